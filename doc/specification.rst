@@ -1,0 +1,456 @@
+Segment finder specification
+============================
+
+The segment finder is the Level-1 trigger path of the muon chamber chip. It
+reconstructs straight track segments from the hits of one drift-tube chamber.
+Hits come in as two 32-bit words per cycle. Two r-t tables turn each drift
+time into a radius, a window builder groups hits of one bunch crossing into
+candidate windows, and four identical fit engines each find the best line
+through one window by a tangent vote and a weighted least-squares fit. One
+48-bit segment leaves on the east edge for every window that yields a track.
+
+The design is implemented in sky130hd at 80 MHz as a top level,
+``segment_finder``, around four copies of one hardened partition,
+``fit_engine`` (``u_engine0`` to ``u_engine3``, west to east). The ports and
+registers are given in the interface notes (Segment finder interface). This
+document fixes the function, the number formats, the pipelines and the
+floorplan.
+
+Clocks, modes and resets
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period (func)
+     - Period (shift)
+     - Uncertainty setup / hold
+     - Registers
+   * - ``clk``
+     - ``clk``
+     - 12.5 ns
+     - 40 ns
+     - 375 ps / 50 ps
+     - all core logic, the engines, the banks, port 1 of the r-t tables
+   * - ``fabric_clk``
+     - ``fabric_clk``
+     - 20 ns
+     - 40 ns
+     - 600 ps / 50 ps
+     - AHB slave, port 0 of the r-t tables
+
+The two clocks are asynchronous. The core clock is twice the 40 MHz bunch
+clock. In mode ``func`` both clocks run at their functional rates with
+``test_mode`` and ``scan_en`` at 0. In mode ``shift`` both are driven at
+25 MHz with ``test_mode`` and ``scan_en`` at 1.
+
+``rst_n`` is asserted asynchronously and released through one reset
+synchronizer (two flops) in the top. Its output resets the top's core logic
+and all four engines, so every engine leaves reset in the same cycle.
+``ahb_hresetn`` is released synchronously to ``fabric_clk`` by the AHB
+system and resets the AHB slave directly, without a synchronizer, so the
+first transfer after its release is served. In ``test_mode`` the core
+synchronizer is bypassed and ``rst_n`` drives the core reset directly.
+
+Number formats
+--------------
+
+Lengths are counted in radius LSBs. The tube pitch is 510 LSB, the layer
+spacing H0 is 442 LSB (close-packed tubes, 510 times sqrt(3)/2), and odd
+layers are shifted by half a pitch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Width
+     - Definition
+   * - hit word
+     - 32
+     - layer [31:30], tube [29:22], drift time [21:12], bunch crossing [11:0]
+   * - radius
+     - 8
+     - r-t table output, unsigned, 0 to 255
+   * - tube centre
+     - 13 signed
+     - x(l, t) = 510 (t - T) + 255 (l mod 2), local to the window's base tube T
+   * - layer height
+     - constant
+     - z(l) = 442 l; u(l) = 2 l - 3, so z(l) - 663 = 221 u(l)
+   * - slope code q
+     - 11 signed
+     - dx/dz in units of 1/1024, -1023 to 1023
+   * - slope bin
+     - 8
+     - bin = (q + 1024) >> 3; bin b covers q from 8b - 1024 to 8b - 1017
+   * - bin centre
+     - 11 signed
+     - qc(b) = 8b - 1020
+   * - intercept
+     - 16 signed
+     - local x of the tangent at the chamber centre plane (z = 663)
+   * - bank word
+     - 32
+     - count [31:27], epoch tag [26:24], intercept sum [23:0] signed
+   * - segment
+     - 48
+     - position [47:28], slope [27:16], quality [15:12], bunch crossing [11:0]
+
+The window's base tube T is the tube of its lowest valid layer. The segment
+position is 510 T plus the fitted local intercept at the centre plane, as a
+20-bit two's complement number. The slope is the fitted dx/dz in units of
+1/1024, saturated to 12 bits signed. The quality field is
+{rejected, hits used [2:0]}, where rejected is 1 when the residual cut
+removed a hit.
+
+Window bus
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Bits
+   * - valid
+     - 1
+   * - target, one-hot, bit 0 for the next engine
+     - 4
+   * - bunch crossing
+     - 12
+   * - hit valid, one per layer
+     - 4
+   * - tube, 8 per layer, layer 0 in bits [7:0]
+     - 32
+   * - radius, 8 per layer, layer 0 in bits [7:0]
+     - 32
+
+The bus is 85 bits wide. The result bus is a valid bit and a 48-bit segment.
+
+Data flow of the top
+--------------------
+
+Hit input and r-t lookup
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Let a hit be on the ports in cycle h. It is sampled into the input register
+at the end of h, but only while the core is running (synchronized stop bit 0)
+and not in reset. In cycle h+1 the drift time addresses port 1 of the lane's
+table (table A for lane 0, table B for lane 1). The table's data arrives after
+the falling edge in h+2 and is captured with the hit at the end of h+2. The
+window builder processes the hit in cycle n = h+3.
+
+Window builder
+~~~~~~~~~~~~~~
+
+The builder keeps one open window: bunch crossing, anchor tube T0 (the tube
+of the window's first hit), a layer mask and the tube and radius of each
+filled layer. In each cycle n it takes lane 0 first, then lane 1. For each
+valid hit:
+
+1. If no window is open, the hit opens one.
+2. Else the hit joins the window if its bunch crossing equals the window's,
+   its layer is empty, and abs(tube - T0) is at most 2 (the road).
+3. Else the window closes and the hit opens a new one.
+4. A window closes right after a join that fills all four layers.
+
+A window also closes at the end of the fourth consecutive cycle in which no
+hit joined or opened it (the time-out): a hit in cycle n joins only if the
+window's last join or opening was in cycle n-4 or later.
+
+A closed window with three or four hits is emitted; one with fewer is
+discarded. At most one window is emitted per cycle. An emitted window stands
+in the builder's output register in cycle n+1.
+
+Window queue
+~~~~~~~~~~~~
+
+The queue holds 8 windows. The window in the builder's output register in
+cycle n+1 is written at the end of n+1, unless the queue held 8 windows at
+the start of n+1, in which case it is dropped and the drop count (16 bits,
+saturating) is incremented. A pop in the same cycle does not make room.
+
+Dispatcher
+~~~~~~~~~~
+
+The dispatcher hands windows to the engines in strict round robin, engine 0
+first after reset. In cycle m it pops the head of the queue if the queue is
+not empty (a window written at the end of m-1 counts) and engine p may take a
+window, and the window then stands in the dispatcher's output register in
+cycle d = m+1 with target 1 << p. Engine p may take a window in cycle m only
+if m+1 is at least 24 cycles after its previous window stood in the output
+register. It tracks each engine with a local counter; nothing runs back
+along the strip.
+
+Buses and latency
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Cycles
+     - Limit
+   * - dispatcher output register to engine k's window station
+     - k + 1 (engine 3: 4)
+     - at most 4
+   * - engine k's result station to the ``seg_*`` pins
+     - (3 - k) stations + 1 collector register (engine 0: 4)
+     - at most 5
+   * - window station to result station, any engine
+     - L = 85
+     - fixed
+   * - dispatcher output register to ``seg_valid``
+     - L + 5 = 90
+     - equal for all k
+
+Engine k inserts a segment L + k + 1 cycles after its window left the
+dispatcher. A segment from engine j < k passes engine k's result station
+L + k + 1 cycles after its own window left the dispatcher, so two segments
+meet only for windows issued in the same cycle, which the dispatcher never
+does. The result station still flags a collision, and an assertion holds that
+it never happens.
+
+Collector
+~~~~~~~~~
+
+The collector registers the result bus from engine 3 and drives ``seg_valid``
+and ``seg_data``. ``seg_data`` is zero while ``seg_valid`` is low.
+
+Data flow of the engine
+-----------------------
+
+All cycle numbers below count from cycle c0, in which the engine's window
+station register holds a window whose target bit 0 is set.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycle
+   * - window station holds the window
+     - c0
+   * - window taken into the pair sequencer's context register
+     - c0 + 1
+   * - slot j issued by the pair sequencer (j = 0 to 23)
+     - c0 + 2 + j
+   * - vote of slot j on the ``vote_*`` ports
+     - c0 + 34 + j (tangent pipeline of 32 cycles)
+   * - ``best_*`` on the engine's ports, from the vote unit
+     - c0 + 61 (``vote_last`` + 4)
+   * - segment in the result station register (``res_out_valid``)
+     - c0 + 85 (``best_valid`` + 24)
+
+The engine accepts one window every 24 cycles, so four engines sustain one
+window every 6 cycles. Up to four windows are in flight in an engine, so the
+window's hits are kept in a context queue until its fit.
+
+Pair sequencer
+~~~~~~~~~~~~~~
+
+The sequencer walks the six layer pairs (0,1), (0,2), (0,3), (1,2), (1,3),
+(2,3) and, for each pair, four tangents, on 24 fixed slots: slot j takes pair
+j >> 2 and tangent j & 3. Tangent 0 and 1 are the outer tangents, 2 and 3 the
+inner ones; the even tangent takes the root sign s = +1 and the odd one
+s = -1. A slot whose pair lacks a hit carries no vote. ``vote_first`` marks
+slot 0 and ``vote_last`` slot 23 of every window.
+
+Tangent unit
+~~~~~~~~~~~~
+
+For a pair of hits a (lower layer) and b, with tube centres xa and xb, heights
+za and zb, and radii ra and rb:
+
+::
+
+   D  = xb - xa                        H = zb - za
+   R  = rb - ra  (outer)    or  R = rb + ra  (inner)
+   X  = D*D + H*H - R*R                no vote if X < 0
+   s  = floor(sqrt(X))
+   if s_sign * D < 0:                  conjugate form, the first form cancels
+       num = D*D - R*R
+       den = D*H - s_sign*R*s
+   else:
+       num = D*H + s_sign*R*s
+       den = H*H - R*R
+   no vote if den = 0
+   no vote if abs(num) >= abs(den)     slope outside -1 to 1
+   q   = sign(num*den) * floor(1024*abs(num) / abs(den))
+   bin = (q + 1024) >> 3
+
+With D = 0 both roots take the first form, which cannot cancel there, so the
+two outer tangents of a perpendicular track with equal radii both vote.
+
+The intercept is taken at circle a, whose side sa of the line is
+
+::
+
+   sa = -s_sign                  outer tangents
+   sa = +s_sign                  inner tangents with H > R
+   sa = -sign(D)                 inner tangents with H <= R
+
+   c = xa - ((q * 221 * u(la)) >>> 10) - sa * ((ra * K[bin]) >> 10)
+
+where >>> is an arithmetic (floor) shift and K[b] = round(1024 sqrt(1 +
+(qc(b)/1024)^2)) is a 256-entry constant table. The vote carries bin and c.
+
+Vote unit and histogram bank
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each engine's vote unit sits in the top beside its bank, a 256x32 SRAM with
+port 0 written and port 1 read, both on ``clk``. The window's epoch tag (3
+bits) advances by one with each window and wraps. A vote whose slot is on the
+``vote_*`` ports in cycle R goes through:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cycle
+     - Action
+   * - R
+     - t
+     - ``vote_bin`` addresses port 1, sampled at the end of t
+   * - D
+     - t+1
+     - read data after the falling edge, captured at the end of t+1
+   * - C
+     - t+2
+     - newest value of the bin, one vote and the intercept added, best bin
+       updated
+   * - W
+     - t+3
+     - the result word written on port 0, sampled at the end of t+3
+
+In C the unit takes the youngest result of the three previous slots (in W,
+one cycle past W, two cycles past W) whose bin equals this one, matching on
+the bin alone, and otherwise the read data. The value is empty if its epoch
+tag is not the current one, or, for read data only, if the bin's written bit
+is clear. Empty means count 0 and sum 0. The result is {count + 1, current
+epoch, sum + intercept}; the count saturates at 31.
+
+The written vector holds one bit per bin. It is cleared in the cycle in which
+slot 0 of the epoch-0 window is in C, with or without a vote, and in that
+same cycle every written bit reads as clear. A W stage sets its bit only if
+its epoch is still the current one.
+
+The best bin is reset at slot 0's C and replaced whenever a vote makes a
+count larger than the best count, so of equal counts the first to reach it
+wins. ``best_valid`` and ``best_bin``, ``best_count`` and
+``best_intercept_sum`` stand on the engine's ports 4 cycles after its
+``vote_last`` was on the ``vote_*`` ports, once per window, also when no vote
+came (count 0).
+
+Line fit
+~~~~~~~~
+
+The fit makes a segment when the best count is at least 2; otherwise the
+window gives none. With hit i at layer l(i), local tube centre x(i), radius
+r(i) and u(i) = 2 l(i) - 3:
+
+::
+
+   seed slope      qs = qc(best_bin)
+   seed intercept  cs = (best_intercept_sum * RECIP[best_count]) >>> 16,
+                   RECIP[n] = round(65536 / n)
+   seed at layer   xs(i) = cs + ((qs * 221 * u(i)) >>> 10)
+   side            x(i) = x_tube(i) + r(i) if xs(i) >= x_tube(i), else x_tube(i) - r(i)
+   weight          w(i) = 2 if r(i) >= 16, else 1
+
+The fit over a set of hits S uses the weighted sums A = sum w, B = sum w u,
+C = sum w u^2 and det = A C - B^2, which depend only on each layer's state
+(absent, weight 1, weight 2). A table of 81 entries holds A, B, C and
+INV = round(2^18 / det) for each state vector (INV = 0 where det = 0).
+
+::
+
+   Sx  = sum w x        Sux = sum w u x
+   na  = C*Sx - B*Sux   nb  = A*Sux - B*Sx
+   a   = (na * INV) >>> 18            local intercept at the centre plane
+   bf  = (nb * INV) >>> 14            dx/du with 4 fraction bits
+
+With three or more hits, the residuals of the first fit are
+res(i) = abs(x(i) - a - ((bf * u(i)) >>> 4)). If the largest exceeds 24, that
+hit (the lowest layer among equals) is dropped and the fit is repeated with
+the same x(i). The segment is then
+
+::
+
+   position = 510 T + a                       20 bits, two's complement
+   slope    = (bf * 4745) >>> 14              saturated to 12 bits signed
+   quality  = {rejected, number of hits in the final fit}
+
+``FIT_MULTIPLIERS`` sets how many general multipliers the fit shares
+(accepted 2 to 4). The fit's latency is 24 cycles at every value.
+
+Result station
+~~~~~~~~~~~~~~
+
+The station registers the result bus. In the cycle in which the engine's own
+segment is ready it inserts it; if the incoming bus is valid in that cycle
+the station raises its collision assertion and the engine's segment wins.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Macro
+     - Port 0
+     - Port 1
+   * - r-t table A, B
+     - sky130_sram_1kbyte_1rw1r_8x1024_8
+     - AHB read and write, ``fabric_clk``
+     - lookup read, ``clk``
+   * - histogram bank 0 to 3
+     - sky130_sram_1kbyte_1rw1r_32x256_8
+     - vote write, ``clk``
+     - vote read, ``clk``
+
+Both tables hold the same contents. An AHB write goes to both; each can be
+read back on its own. The macros give undefined read data when both ports
+meet on one address, so a table write is accepted only while the fabric's
+stop bit is 1 and the synchronized stop acknowledge from the core is 1; any
+other table write gets an ERROR response. The stop bit itself may change
+only while the synchronized acknowledge equals its present value, so a stale
+acknowledge can never admit a write.
+
+The macros' Liberty models are typical only. Figures that rest on them are
+estimates, and their timing carries a 10% derate.
+
+Test
+----
+
+Every flop is a scan flop. The top has eight chains and each engine two; the
+engine chains are stitched into the top's. A chain changes clock domain only
+through a lockup latch and never ends on a synchronizer's first stage. Clock
+gates are sky130_fd_sc_hd__sdlclkp cells behind the ``clock_gate`` wrapper,
+with their test enable on ``scan_en``. The SRAMs are not scanned.
+
+Floorplan
+---------
+
+The chip's two L1 readout buffers leave this block a 5:1 strip, about 4,900 by
+980 um. Hits enter on the west edge and segments leave on the east edge.
+AHB-Lite, scan, clocks and resets sit on the north edge at the west end.
+
+- The engines sit in one row along the south edge, each about 900 by 460 um,
+  with 20 um channels between them that are blocked for placement.
+- Above each engine its bank is placed flipped (FS) so that dout1 faces the
+  engine. Only the capture registers and the cycle-C logic sit between the
+  bank and the engine; the written vector and the best-bin logic sit beside
+  the bank. Halos are 10 um.
+- The west section, about 1,050 um wide, holds the r-t tables side by side,
+  table A in FS and table B in S, so that both port-1 side faces share the
+  middle gap. The AHB slave sits above them, the hit input, window builder,
+  queue and dispatcher below, next to engine 0.
+- The east section, about 90 um wide, holds the collector next to the
+  ``seg_*`` pins.
+
+Engines route on met1 to met4, with rails on met1 and straps on met4. The top
+routes signals on met1 to met4 and carries power on met4 outside the engines
+and met5 across the strip. The static IR-drop limit of 3% is shared as 2% for
+the top and 1% for the engine, with each SRAM taken at 6 mW.
