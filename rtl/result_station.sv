@@ -1,0 +1,30 @@
+// Result bus station of one engine, inserting the engine's own segments.
+module result_station (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        in_valid,
+  input  logic [47:0] in_segment,
+  input  logic        own_valid,
+  input  logic [47:0] own_segment,
+
+  output logic        out_valid,
+  output logic [47:0] out_segment
+);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+    end else begin
+      out_valid <= in_valid || own_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    out_segment <= own_valid ? own_segment : in_segment;
+  end
+
+  // The dispatcher never issues two windows in one cycle, so segments never meet
+  collision: assert property (@(posedge clk) own_valid |-> !in_valid);
+
+endmodule
