@@ -1,0 +1,160 @@
+Design review
+=============
+
+The plan was reviewed twice before the RTL was written, by reading it against
+the requirements and working concrete cases through it. Each row below is a
+case that broke the plan, with the fix that the specification now carries and
+the test or run that covers it. Bench runs are named as the sign-off command
+names them (``test=stream,case=wrap``). Rows marked open are listed in
+signoff/pending or tb/pending until their run passes.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 1
+     - A bin voted in epoch 0 and untouched for a lap keeps tag 0 with its
+       written bit set. At the next epoch 0 the first slots reach C before a
+       clear made at W acts, so a count of 3 becomes 4.
+     - high
+     - The vector is cleared in the cycle in which slot 0 of the epoch-0
+       window is in C. A W stage sets its bit only while its epoch is
+       current.
+     - top bench ``test=stream,case=wrap`` (two laps per engine, old bins in
+       slots 0, 1 and 23) and the vote unit's assertion that no count exceeds
+       the votes of the window so far
+   * - 2
+     - At R = H (D = 255, H = 442, r1 = r2 = 221) the minus root is 0/0 for a
+       real slope of -0.578.
+     - high
+     - The cancelling root is computed in its conjugate form, chosen by the
+       sign of D. A negative radicand or a zero divisor gives no vote.
+     - model sweep over every radius pair, layer pair and tube offset against
+       double precision; engine bench ``case=edges``
+   * - 3
+     - Four back-to-back votes to an unwritten bin give 3, because the
+       second sees the written bit still clear and drops the forwarded
+       count.
+     - high
+     - The written bit is checked on read data only. A forwarded value of
+       the current epoch counts as written.
+     - top bench ``test=stream,case=samebin``
+   * - 4
+     - Forwarding that matches on the epoch lets a stale read word through
+       when the next window votes a bin that the previous one still has
+       pending.
+     - high
+     - Forwarding matches on the bin alone, the youngest result wins, and the
+       tag check follows. The bench's bank model returns X when a read and a
+       write of one address meet.
+     - top bench ``test=stream,case=wrap`` and ``case=samebin`` with the
+       X-returning bank model
+   * - 5
+     - A two-flop synchronizer on the fabric reset keeps the slave in reset
+       for two cycles in which the master may already write.
+     - high
+     - ``ahb_hresetn`` resets the slave directly, with recovery and removal
+       timed against its input delay.
+     - top bench ``test=resets`` (write in the first cycle after the release,
+       then read back); sign-off recovery and removal
+   * - 6
+     - Software clears the stop bit and writes the table back to back; the
+       writes get OKAY while port 1 reads.
+     - medium
+     - A table write needs the stop bit and the synchronized acknowledge.
+     - top bench ``test=ahb`` (stop, run and write back to back at varied
+       phases)
+   * - 7
+     - Shift mode gave ``fabric_clk`` the core's 375 ps.
+     - medium
+     - ``fabric_clk`` keeps 600 ps in both modes.
+     - sign-off timing, sdc item in mode shift
+   * - 8
+     - An engine ``test_mode`` input would have no reader.
+     - medium
+     - The engine has no ``test_mode`` port.
+     - engine sign-off, structure check
+   * - 9
+     - The north band is too low for the bank, the vote unit, the channel and
+       two default halos.
+     - medium
+     - Band of about 500 um, only capture registers and cycle-C logic under
+       the bank, halos of 10 um, north channel for the write port.
+     - floorplan check in CI; global-route overflow in the north band
+   * - 10
+     - Two tables side by side leave 39 um for three macro gaps in the west
+       section.
+     - medium
+     - West section of about 1,050 um, table A in FS and table B in S.
+     - floorplan check in CI; router pin access; global-route overflow
+   * - 11
+     - A zero-wait AHB table read misses the 11 ns output budget by 2.2 ns.
+     - medium
+     - Every transfer takes one wait state and table read data is
+       registered.
+     - sign-off setup on ``ahb_hrdata`` at ss in func; top bench
+       ``test=ahb`` checks ``ahb_hreadyout``
+   * - 12
+     - The top's estimate leaves out the written vectors.
+     - low
+     - The top estimate is about 17,500 cells.
+     - first synthesis cell count per ``vote_unit`` in the run records
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - S1
+     - At the wrap, the clear made in cycle T acts only from T+1, so the
+       first slot of the new epoch 0 still sees an old written bit in T and
+       adds to last lap's count.
+     - high
+     - In the cycle that clears the vector every written bit reads as clear.
+     - top bench ``test=stream,case=wrap``
+   * - S2
+     - Stop, run and stop written back to back leave a stale acknowledge at
+       1, so a table write is accepted while the core reads the tables.
+     - high
+     - A change of the stop bit is refused with ERROR until the synchronized
+       acknowledge equals the bit's present value.
+     - top bench ``test=ahb`` at varied clock phases
+   * - S3
+     - With D = 0 and equal radii the minus root takes the conjugate form,
+       0/0, so one outer tangent of a perpendicular track is lost.
+     - medium
+     - The conjugate form is taken only where s D < 0, so D = 0 uses the
+       first form for both roots.
+     - model sweep; engine bench ``case=edges``; top bench
+       ``case=samebin``
+   * - S4
+     - The fit's constant table, indexed by the layer subset alone, cannot
+       give a weighted fit when weights differ between hits.
+     - high
+     - Two weights, chosen by radius; the table has 81 entries indexed by
+       each layer's state (absent, weight 1, weight 2) and holds the
+       weighted sums and the inverse determinant.
+     - engine bench ``case=random`` and ``case=edges`` against the model
+   * - S5
+     - A table read right after a table write needs port 0 twice in one
+       cycle.
+     - medium
+     - Every transfer has one wait state, and a write uses port 0 in its
+       first data cycle, so the following read's address is sampled a cycle
+       later.
+     - top bench ``test=ahb`` (write then read without idle cycles)

@@ -1,0 +1,25 @@
+# FLOORPLAN CHECK
+# The top's placed layout against its floorplan, pin and scan plan.
+top_floorplan_lefs = $(CELL_LEF) $(call views_lef,segment_finder) $(BUILD)/fit_engine/abstract/fit_engine.lef
+
+top-floorplan-check: $(BUILD)/segment_finder/place/segment_finder.odb $(BUILD)/fit_engine/abstract/fit_engine.lef
+	python3 scripts/check_floorplan.py $(BUILD)/segment_finder/place/segment_finder.def \
+	    --settings flow/segment_finder/settings.tcl --limits signoff/segment_finder.limits.toml \
+	    --lef $(top_floorplan_lefs)
+
+# A hand-made layout with one fault of each kind. The check must fail on it with exit code 1 and
+# name every fault in the list beside it.
+floorplan_bad := tests/cases/floorplan_bad
+
+ci-floorplan-bad:
+	mkdir -p $(BUILD)/floorplan_bad
+	python3 scripts/check_floorplan.py $(floorplan_bad)/segment_finder.def \
+	    --settings flow/segment_finder/settings.tcl --limits signoff/segment_finder.limits.toml \
+	    --lef $(CELL_LEF) $(foreach memory,$(segment_finder_memories),$(MEMORY_KIT)/lef/$(memory).lef) \
+	    $(floorplan_bad)/fit_engine.lef > $(BUILD)/floorplan_bad/check.txt; test $$? -eq 1
+	while read -r fault; do \
+	    grep -qF -- "$$fault" $(BUILD)/floorplan_bad/check.txt || { echo "not found: $$fault"; exit 1; }; \
+	done < $(floorplan_bad)/expected.txt
+	@echo "floorplan check fails on the bad layout as it must"
+
+.PHONY: top-floorplan-check ci-floorplan-bad
