@@ -17,21 +17,52 @@
     "rtl/fit_engine.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 12.5, "target_ns": 12.5}],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 12.5,
+      "target_ns": 12.5
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "fit_engine_tb",
-    "files": ["tb/fit_engine_tb.sv"],
+    "files": [
+      "tb/fit_engine_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
-    "seconds": 10,
-    "plusargs": ["+case=random", "+case=edges", "+test=passthrough", "+test=reset"]
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 5,
+    "plusargs": [
+      "+case=random",
+      "+case=edges",
+      "+test=passthrough +seed=2",
+      "+test=reset +seed=3"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/segment_model.py",
   "macros": [],
   "platform": "sky130hd",
-  "flow": {"config": "Makefile", "sdc": ["constraints/fit_engine.sdc"]},
-  "goal": {"figure": "bench_cycles_per_window", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/fit_engine.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_cycles_per_window",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -31,33 +31,72 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 12.5, "target_ns": 12.5},
-    {"port": "fabric_clk", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "clk",
+      "period_ns": 12.5,
+      "target_ns": 12.5
+    },
+    {
+      "port": "fabric_clk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "ahb_hresetn", "active": "low", "sync": true}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ahb_hresetn",
+      "active": "low",
+      "sync": true
+    }
+  ],
   "bench": {
     "top": "segment_finder_tb",
-    "files": ["tb/segment_finder_tb.sv"],
+    "files": [
+      "tb/segment_finder_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
-    "seconds": 40,
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 10,
     "plusargs": [
-      "+test=workload +case=workload",
-      "+test=stream +case=random_1",
-      "+test=stream +case=random_2",
-      "+test=stream +case=wrap",
-      "+test=stream +case=samebin",
-      "+test=stream +case=overflow",
-      "+test=resets",
-      "+test=ahb"
-    ]
+      "+test=workload +case=workload +seed=1",
+      "+test=stream +case=rate +seed=2",
+      "+test=stream +case=random_1 +seed=3",
+      "+test=stream +case=random_2 +seed=4",
+      "+test=stream +case=wrap +seed=5",
+      "+test=stream +case=samebin +seed=6",
+      "+test=stream +case=overflow +seed=7",
+      "+test=ahb +case=random_2 +seed=8",
+      "+test=resets +seed=9"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/segment_model.py",
-  "macros": ["sky130_sram_1kbyte_1rw1r_8x1024_8", "sky130_sram_1kbyte_1rw1r_32x256_8", "fit_engine"],
+  "macros": [
+    "sky130_sram_1kbyte_1rw1r_8x1024_8",
+    "sky130_sram_1kbyte_1rw1r_32x256_8",
+    "fit_engine"
+  ],
   "platform": "sky130hd",
-  "flow": {"config": "Makefile", "sdc": ["constraints/segment_finder.sdc"]},
-  "goal": {"figure": "bench_cycles_per_window", "claimed": 6.0},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/segment_finder.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_cycles_per_window",
+    "claimed": 6.0
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
