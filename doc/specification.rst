@@ -268,7 +268,7 @@ za and zb, and radii ra and rb:
    R  = rb - ra  (outer)    or  R = rb + ra  (inner)
    X  = D*D + H*H - R*R                no vote if X < 0
    s  = floor(sqrt(X))
-   if s_sign * D < 0:                  conjugate form, the first form cancels
+   if s_sign * D * R < 0:              conjugate form, the first form cancels
        num = D*D - R*R
        den = D*H - s_sign*R*s
    else:
@@ -279,8 +279,11 @@ za and zb, and radii ra and rb:
    q   = sign(num*den) * floor(1024*abs(num) / abs(den))
    bin = (q + 1024) >> 3
 
-With D = 0 both roots take the first form, which cannot cancel there, so the
-two outer tangents of a perpendicular track with equal radii both vote.
+The first form cancels where D H and s_sign R s have opposite signs, so the
+choice takes the sign of R as well as that of D (outer tangents have R < 0
+where rb < ra). With D = 0 or R = 0 both roots take the first form, which
+cannot cancel there, so the two outer tangents of a perpendicular track with
+equal radii both vote.
 
 The intercept is taken at circle a, whose side sa of the line is
 

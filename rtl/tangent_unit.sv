@@ -96,7 +96,9 @@ module tangent_unit (
   logic               side_negative;
 
   assign distance_positive = ~distance_1[12] && distance_1 != 13'sd0;
-  assign conjugate = tangent_1[0] ? distance_positive : distance_1[12];
+
+  // The first form cancels where D and the root term s R have opposite signs.
+  assign conjugate = radius_term_1 != 10'sd0 && ((tangent_1[0] ^ radius_term_1[9]) ? distance_positive : distance_1[12]);
 
   // Only the nearest layer pair can have H <= R, because R stays below 884.
   assign wide_inner = gap_pipe[1] == 2'd1 && radius_term_1 >= 10'sd442;
