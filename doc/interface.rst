@@ -110,7 +110,7 @@ Engine ports
    * - ``win_out_*``
      - out
      - as above
-     - window bus to the east, target shifted right by one
+     - window bus to the east, target rotated right by one
    * - ``res_in_valid``, ``res_in_segment``
      - in
      - 1, 48

@@ -246,6 +246,17 @@ The engine accepts one window every 24 cycles, so four engines sustain one
 window every 6 cycles. Up to four windows are in flight in an engine, so the
 window's hits are kept in a context queue until its fit.
 
+Window station
+~~~~~~~~~~~~~~
+
+The station registers the whole window bus in every cycle and drives it on to
+the east with the target rotated right by one (bit 0 moves to bit 3), so the
+four copies need no position input. The engine takes the window when the
+registered valid and target bit 0 are both set. A rotation rather than a shift
+keeps every bit of ``win_out_target`` driven by the bus; a shift would leave
+bit 3 constant, an output without a timing arc in the engine's views. Engine
+3's ``win_out_*`` is left open.
+
 Pair sequencer
 ~~~~~~~~~~~~~~
 

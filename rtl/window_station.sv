@@ -39,7 +39,8 @@ module window_station (
     out_radius <= in_radius;
   end
 
-  assign out_target = {1'b0, target[3:1]};
+  // Rotated, not shifted, so that no output of the engine is a constant.
+  assign out_target = {target[0], target[3:1]};
   assign take = out_valid && target[0];
 
 endmodule

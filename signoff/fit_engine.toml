@@ -32,11 +32,6 @@ name = ["*"]
 driver = "sky130_fd_sc_hd__buf_4"
 load_ff = 20.0
 
-[[allow]]
-what = "constant_output"
-names = ["win_out_target[3]"]
-reason = "the window target shifts right by one at each station, so the top bit leaving an engine is always zero"
-
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
