@@ -1,0 +1,155 @@
+proc need {name} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+        error "flat timing: $name is not set"
+    }
+    return $::env($name)
+}
+
+proc need_file {path} {
+    if {![file isfile $path]} {
+        error "flat timing: missing $path"
+    }
+    return $path
+}
+
+set step [need STEP]
+
+# ESTIMATED PARASITICS
+if {$step eq "estimate"} {
+    source flow/common/platform.tcl
+    read_db [need_file [need INPUT_DB]]
+    estimate_parasitics -placement -spef_file [need SPEF_OUT]
+    need_file $::env(SPEF_OUT)
+    exit 0
+}
+
+# REPORT
+proc read_result {path} {
+    set values {}
+    set handle [open [need_file $path]]
+    foreach line [split [read $handle] "\n"] {
+        if {[string trim $line] eq ""} {
+            continue
+        }
+        if {![regexp {^(\w+) (\S+)$} $line -> key value]} {
+            close $handle
+            error "flat timing: cannot read '$line' in $path"
+        }
+        dict set values $key $value
+    }
+    close $handle
+    foreach key {setup hold parasitics clocks} {
+        if {![dict exists $values $key]} {
+            error "flat timing: $path has no $key"
+        }
+    }
+    return $values
+}
+
+if {$step eq "report"} {
+    set folder [need RESULTS_DIR]
+    set lines {}
+    lappend lines [format "%-6s %-14s %10s %10s %10s %10s %10s %10s  %s" mode corner \
+        "setup flat" "setup top" difference "hold flat" "hold top" difference parasitics]
+    foreach mode {func shift} {
+        foreach corner {ss_100C_1v60 ff_n40C_1v95} {
+            set flat [read_result $folder/flat_${mode}_$corner.txt]
+            set level [read_result $folder/level_${mode}_$corner.txt]
+            set row [list $mode $corner]
+            foreach kind {setup hold} {
+                set difference [expr {[dict get $flat $kind] - [dict get $level $kind]}]
+                lappend row [dict get $flat $kind] [dict get $level $kind] [format %.3f $difference]
+            }
+            lappend row "[dict get $flat parasitics], [dict get $flat clocks] clocks"
+            lappend lines [format "%-6s %-14s %10s %10s %10s %10s %10s %10s  %s" {*}$row]
+        }
+    }
+    set handle [open [need REPORT] w]
+    puts $handle [join $lines "\n"]
+    close $handle
+    puts [join $lines "\n"]
+    exit 0
+}
+
+if {$step ne "time"} {
+    error "flat timing: unknown step $step"
+}
+
+# DESIGN
+set view [need VIEW]
+set mode [need MODE]
+set corner [need CORNER]
+set pdk $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
+
+read_liberty [need_file $pdk/lib/sky130_fd_sc_hd__$corner.lib]
+foreach lib [need MACRO_LIBS] {
+    read_liberty [need_file $lib]
+}
+if {$view eq "level"} {
+    read_liberty [need_file [need ENGINE_VIEW]_$corner.lib]
+} else {
+    read_verilog [need_file [need ENGINE_NETLIST]]
+}
+read_verilog [need_file [need TOP_NETLIST]]
+link_design segment_finder
+
+set engines {}
+foreach index {0 1 2 3} {
+    set engine [get_cells -quiet u_engine$index]
+    if {[llength $engine] != 1 || [get_property $engine ref_name] ne "fit_engine"} {
+        error "flat timing: the top has no fit_engine u_engine$index"
+    }
+    lappend engines $engine
+}
+
+# PARASITICS
+# Routed SPEF where given, else the placement estimates; without either the nets have no wire load and
+# the report says so.
+set parasitics none
+if {[info exists ::env(TOP_SPEF)] && $::env(TOP_SPEF) ne ""} {
+    read_spef [need_file $::env(TOP_SPEF)]
+    set parasitics [expr {[info exists ::env(PARASITICS)] ? $::env(PARASITICS) : "routed"}]
+    if {$view eq "flat"} {
+        set engine_spef [need_file [need ENGINE_SPEF]]
+        foreach engine $engines {
+            read_spef -path [get_full_name $engine] $engine_spef
+        }
+    }
+}
+
+# CONSTRAINTS
+set ::env(SIGNOFF_MODE) $mode
+read_sdc [need_file [need SDC_FILE]]
+if {![check_setup]} {
+    error "flat timing: check_setup finds unconstrained or unclocked logic"
+}
+
+# The clocks are propagated where a tree exists, else they stay ideal and the report says so.
+set clocks ideal
+if {[info exists ::env(CLOCK_TREE)] && $::env(CLOCK_TREE) eq "1"} {
+    set_propagated_clock [all_clocks]
+    set clocks propagated
+}
+
+# SLACK
+set setup [sta::worst_slack -max]
+set hold [sta::worst_slack -min]
+foreach value [list $setup $hold] {
+    if {![string is double -strict $value]} {
+        error "flat timing: worst slack '$value' is no number"
+    }
+}
+
+set result [need RESULT]
+file mkdir [file dirname $result]
+set handle [open $result w]
+puts $handle "setup [format %.3f $setup]"
+puts $handle "hold [format %.3f $hold]"
+puts $handle "parasitics $parasitics"
+puts $handle "clocks $clocks"
+close $handle
+
+report_checks -path_delay max -group_path_count 5 -format end > [file rootname $result]_setup.txt
+report_checks -path_delay min -group_path_count 5 -format end > [file rootname $result]_hold.txt
+report_checks -path_delay max -fields {slew capacitance fanout} -digits 3 > [file rootname $result]_setup_path.txt
+puts "flat timing: $view $mode $corner setup [format %.3f $setup] hold [format %.3f $hold] ($parasitics, $clocks clocks)"
