@@ -1,0 +1,133 @@
+# Commands of the team's tools for the project's own checks, included by the Makefile after tools/flow.mk.
+
+SIMULATE := poppy sim --threads 2 -nospecify
+TIMER := $(LAYOUT) -exit -no_splash
+
+CHECKS := $(BUILD)/checks
+CHECK_CORNERS := ss_100C_1v60 ff_n40C_1v95
+
+# NETLISTS AND LAYOUTS
+# The stitched netlists until the routed ones exist; each can be set on the command line.
+CHECK_ENGINE_DIR ?= $(BUILD)/fit_engine/scan_stitch
+CHECK_TOP_DIR ?= $(BUILD)/segment_finder/scan_stitch
+CHECK_ENGINE_SYNTH ?= $(BUILD)/fit_engine/synth/fit_engine.v
+CHECK_TOP_SYNTH ?= $(BUILD)/segment_finder/synth/segment_finder.v
+CHECK_ENGINE_LAYOUT ?= $(BUILD)/fit_engine/place
+CHECK_TOP_LAYOUT ?= $(BUILD)/segment_finder/place
+CHECK_ENGINE_VIEW ?= $(BUILD)/fit_engine/abstract/fit_engine
+
+# Routed parasitics and a built clock tree switch the timing and layout checks from estimates.
+CHECK_TOP_SPEF ?=
+CHECK_ENGINE_SPEF ?=
+CHECK_CLOCK_TREE ?= 0
+
+memory_lefs := $(foreach memory,$(segment_finder_memories),$(MEMORY_KIT)/lef/$(memory).lef)
+memory_models := $(foreach memory,$(segment_finder_memories),tb/models/$(memory).sv)
+memory_libs := $(call views_lib,segment_finder)
+top_lefs := $(foreach memory,$(segment_finder_memories),$(BUILD)/views/$(memory).lef) $(CHECK_ENGINE_VIEW).lef
+
+# SCAN SHIFT
+check-scan-engine:
+	python3 scripts/scan_shift_sim.py --engine $(CHECK_ENGINE_DIR)/fit_engine.v \
+	    --engine-log $(CHECK_ENGINE_DIR)/scan_stitch.log \
+	    --simulator "$(SIMULATE)" --work $(CHECKS)/scan_engine
+
+check-scan-top:
+	python3 scripts/scan_shift_sim.py --engine $(CHECK_ENGINE_DIR)/fit_engine.v \
+	    --top $(CHECK_TOP_DIR)/segment_finder.v \
+	    $(if $(wildcard $(CHECK_TOP_DIR)/scan_stitch.log),--top-log $(CHECK_TOP_DIR)/scan_stitch.log) \
+	    $(foreach lef,$(memory_lefs),--lef $(lef)) $(foreach model,$(memory_models),--model $(model)) \
+	    --simulator "$(SIMULATE)" --work $(CHECKS)/scan_top
+
+# One flop of the engine loses its scan enable. The check must fail on it.
+check-scan-bad:
+	mkdir -p $(CHECKS)/scan_bad
+	sed -f tests/cases/scan/break_chain.sed $(CHECK_ENGINE_DIR)/fit_engine.v > $(CHECKS)/scan_bad/fit_engine.v
+	! python3 scripts/scan_shift_sim.py --engine $(CHECKS)/scan_bad/fit_engine.v \
+	    --simulator "$(SIMULATE)" --work $(CHECKS)/scan_bad
+	@echo "scan shift fails on the broken chain as it must"
+
+# RESET X-CHECK
+check-xcheck-rtl:
+	python3 scripts/reset_xcheck.py --level fit_engine --simulator "$(SIMULATE)" --work $(CHECKS)/xcheck_rtl_engine
+	python3 scripts/reset_xcheck.py --level segment_finder --simulator "$(SIMULATE)" --work $(CHECKS)/xcheck_rtl_top
+
+check-xcheck-netlist:
+	python3 scripts/reset_xcheck.py --level fit_engine --netlist $(CHECK_ENGINE_SYNTH) \
+	    --simulator "$(SIMULATE)" --work $(CHECKS)/xcheck_netlist_engine
+	python3 scripts/reset_xcheck.py --level segment_finder --netlist $(CHECK_TOP_SYNTH) --netlist $(CHECK_ENGINE_SYNTH) \
+	    --simulator "$(SIMULATE)" --work $(CHECKS)/xcheck_netlist_top
+
+# A control register of the engine loses its reset. The check must fail on it.
+check-xcheck-bad:
+	mkdir -p $(CHECKS)/xcheck_bad
+	sed -f tests/cases/xcheck/drop_reset.sed $(CHECK_ENGINE_SYNTH) > $(CHECKS)/xcheck_bad/fit_engine.v
+	! python3 scripts/reset_xcheck.py --level fit_engine --netlist $(CHECKS)/xcheck_bad/fit_engine.v \
+	    --simulator "$(SIMULATE)" --work $(CHECKS)/xcheck_bad
+	@echo "reset x-check fails on the register without reset as it must"
+
+# BUS LATENCY
+check-latency:
+	python3 scripts/bus_latency_sim.py --top $(CHECK_TOP_DIR)/segment_finder.v --engine $(CHECK_ENGINE_DIR)/fit_engine.v \
+	    $(foreach lef,$(memory_lefs),--lef $(lef)) $(foreach model,$(memory_models),--model $(model)) \
+	    --simulator "$(SIMULATE)" --work $(CHECKS)/latency
+
+# The engine's result valid gets one register more. The check must fail on it.
+check-latency-bad:
+	mkdir -p $(CHECKS)/latency_bad
+	sed -f tests/cases/latency/extra_stage.sed $(CHECK_ENGINE_DIR)/fit_engine.v > $(CHECKS)/latency_bad/fit_engine.v
+	! python3 scripts/bus_latency_sim.py --top $(CHECK_TOP_DIR)/segment_finder.v --engine $(CHECKS)/latency_bad/fit_engine.v \
+	    $(foreach lef,$(memory_lefs),--lef $(lef)) $(foreach model,$(memory_models),--model $(model)) \
+	    --simulator "$(SIMULATE)" --work $(CHECKS)/latency_bad
+	@echo "bus latency fails on the extra register as it must"
+
+# FLAT TIMING
+# Without routed SPEF, each level's placement estimate stands in, written by a session of its own.
+flat := $(CHECKS)/flat_timing
+flat_top_spef = $(or $(CHECK_TOP_SPEF),$(flat)/top_estimate.spef)
+flat_engine_spef = $(or $(CHECK_ENGINE_SPEF),$(flat)/engine_estimate.spef)
+flat_parasitics = $(if $(CHECK_TOP_SPEF),routed,placement)
+flat_environment = THREADS=$(THREADS) DONT_USE="$(DONT_USE)" SDC_FILE=$(segment_finder_sdc) \
+    MACRO_LIBS="$(memory_libs)" TOP_NETLIST=$(CHECK_TOP_LAYOUT)/segment_finder.v \
+    ENGINE_NETLIST=$(CHECK_ENGINE_LAYOUT)/fit_engine.v ENGINE_VIEW=$(CHECK_ENGINE_VIEW) \
+    TOP_SPEF=$(flat_top_spef) ENGINE_SPEF=$(flat_engine_spef) PARASITICS=$(flat_parasitics) \
+    CLOCK_TREE=$(CHECK_CLOCK_TREE)
+
+check-flat-timing: $(memory_libs)
+	mkdir -p $(flat)
+	$(if $(CHECK_TOP_SPEF),,env STEP=estimate CORNERS=ss_100C_1v60 INPUT_DB=$(CHECK_ENGINE_LAYOUT)/fit_engine.odb \
+	    MACRO_LEFS= MACRO_LIBS= BLOCK_VIEWS= SPEF_OUT=$(flat)/engine_estimate.spef THREADS=$(THREADS) \
+	    $(TIMER) scripts/flat_timing.tcl > $(flat)/engine_estimate.log 2>&1 || { tail -5 $(flat)/engine_estimate.log; exit 1; })
+	$(if $(CHECK_TOP_SPEF),,env STEP=estimate CORNERS=ss_100C_1v60 INPUT_DB=$(CHECK_TOP_LAYOUT)/segment_finder.odb \
+	    MACRO_LEFS="$(top_lefs)" MACRO_LIBS="$(memory_libs)" \
+	    BLOCK_VIEWS=$(CHECK_ENGINE_VIEW) SPEF_OUT=$(flat)/top_estimate.spef THREADS=$(THREADS) \
+	    $(TIMER) scripts/flat_timing.tcl > $(flat)/top_estimate.log 2>&1 || { tail -5 $(flat)/top_estimate.log; exit 1; })
+	$(foreach view,flat level,$(foreach mode,func shift,$(foreach corner,$(CHECK_CORNERS),\
+	    env STEP=time VIEW=$(view) MODE=$(mode) CORNER=$(corner) RESULT=$(flat)/results/$(view)_$(mode)_$(corner).txt \
+	    $(flat_environment) $(TIMER) scripts/flat_timing.tcl > $(flat)/$(view)_$(mode)_$(corner).log 2>&1 \
+	    || { tail -5 $(flat)/$(view)_$(mode)_$(corner).log; exit 1; } ;)))
+	env STEP=report RESULTS_DIR=$(flat)/results REPORT=$(flat)/report.txt $(TIMER) scripts/flat_timing.tcl \
+	    > $(flat)/report.log 2>&1 || { tail -5 $(flat)/report.log; exit 1; }
+	cat $(flat)/report.txt
+
+# LAYOUT MEASURES
+check-layout: $(memory_libs)
+	mkdir -p $(CHECKS)/layout
+	$(foreach corner,$(CHECK_CORNERS),\
+	    env CORNER=$(corner) INPUT_DB=$(CHECK_ENGINE_LAYOUT)/fit_engine.odb SDC_FILE=$(fit_engine_sdc) \
+	    MACRO_LEFS= MACRO_LIBS= BLOCK_VIEWS= SPEF=$(CHECK_ENGINE_SPEF) CLOCK_TREE=$(CHECK_CLOCK_TREE) \
+	    THREADS=$(THREADS) REPORT=$(CHECKS)/layout/fit_engine_$(corner).txt \
+	    $(TIMER) scripts/measure_layout.tcl > $(CHECKS)/layout/fit_engine_$(corner).log 2>&1 \
+	    || { tail -5 $(CHECKS)/layout/fit_engine_$(corner).log; exit 1; } ; \
+	    env CORNER=$(corner) INPUT_DB=$(CHECK_TOP_LAYOUT)/segment_finder.odb SDC_FILE=$(segment_finder_sdc) \
+	    MACRO_LEFS="$(top_lefs)" MACRO_LIBS="$(memory_libs)" \
+	    BLOCK_VIEWS=$(CHECK_ENGINE_VIEW) SPEF=$(CHECK_TOP_SPEF) CLOCK_TREE=$(CHECK_CLOCK_TREE) \
+	    THREADS=$(THREADS) REPORT=$(CHECKS)/layout/segment_finder_$(corner).txt \
+	    $(TIMER) scripts/measure_layout.tcl > $(CHECKS)/layout/segment_finder_$(corner).log 2>&1 \
+	    || { tail -5 $(CHECKS)/layout/segment_finder_$(corner).log; exit 1; } ;)
+	cat $(CHECKS)/layout/*.txt
+
+check-bad: check-scan-bad check-xcheck-bad check-latency-bad
+
+.PHONY: check-scan-engine check-scan-top check-scan-bad check-xcheck-rtl check-xcheck-netlist check-xcheck-bad \
+    check-latency check-latency-bad check-flat-timing check-layout check-bad
