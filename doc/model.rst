@@ -135,14 +135,15 @@ be swept with ``--conjugate-rule without-r``.
 Line fit
 --------
 
-The fit places each hit at the tube centre plus or minus the radius, so for
-a track of slope m every point is off by r (sqrt(1 + m^2) - 1), up to 75 LSB
-at m = 1. Where the wires of the four layers lie on one line, a second line
-touches all four circles and gets as many votes as the track, and the first
-bin to reach the count wins. Both follow from the specification. Ideal tracks
-with radii rounded to 1 LSB (``--resolution 20000``) give:
+The fit places each hit at the tube centre plus or minus (r K[best_bin]) >>
+10, the radius scaled by the secant of the seed bin. A line of slope m
+crosses the wire's height r sqrt(1 + m^2) from the wire, so the first
+specification, which took r itself, put every point off by r (sqrt(1 + m^2) -
+1), up to 75 LSB at m = 1. Ideal tracks with radii rounded to 1 LSB
+(``--resolution 20000``) give the slope errors below, first with r and then
+with the secant.
 
-.. list-table::
+.. list-table:: Radius as drift distance
    :header-rows: 1
 
    * - abs(m)
@@ -162,32 +163,88 @@ with radii rounded to 1 LSB (``--resolution 20000``) give:
    * - 0.2 to 0.4
      - 4057
      - 1486
-     - 2035
+     - 2021
      - 115
-     - 421
+     - 435
      - 17
    * - 0.4 to 0.6
      - 3937
      - 566
-     - 1373
+     - 1364
      - 1036
-     - 962
+     - 971
      - 54
    * - 0.6 to 0.8
      - 4016
      - 30
      - 552
-     - 2119
-     - 1315
+     - 2128
+     - 1306
      - 1328
    * - 0.8 to 1.0
      - 4094
      - 417
      - 925
-     - 2117
-     - 635
+     - 2129
+     - 623
      - 3394
 
+.. list-table:: Radius scaled by the secant
+   :header-rows: 1
+
+   * - abs(m)
+     - Tracks
+     - Within 4/1024
+     - Within 16/1024
+     - Within 64/1024
+     - Further
+     - Rejected
+   * - 0 to 0.2
+     - 3896
+     - 3895
+     - 0
+     - 0
+     - 1
+     - 30
+   * - 0.2 to 0.4
+     - 4057
+     - 3613
+     - 2
+     - 5
+     - 437
+     - 17
+   * - 0.4 to 0.6
+     - 3937
+     - 2448
+     - 131
+     - 380
+     - 978
+     - 21
+   * - 0.6 to 0.8
+     - 4016
+     - 2629
+     - 0
+     - 64
+     - 1323
+     - 10
+   * - 0.8 to 1.0
+     - 4094
+     - 3656
+     - 6
+     - 6
+     - 426
+     - 36
+
+The secant moves most tracks into the first column and takes the spurious
+rejections of steep tracks from 83% to under 1%. It does not change the
+votes, so the tracks further than 64/1024 stay. Of the 3,165 left, 3,150 have
+a seed bin more than 16/1024 from the true slope. Where the wires of the four
+layers lie on one line, a second line touches all four circles and gets as
+many votes as the track, and the first bin to reach the count wins. The other
+15 lie at abs(m) = 0.577, parallel to a diagonal row of wires. The track and
+its mirror image through the row then vote the same bin, the seed intercept
+is their mean and runs close to the wires, and the sides are taken wrongly.
+
 The self-test therefore compares the fit with a double precision
-least-squares fit of the same points, which it matches within 1.3 LSB, and
+least-squares fit of the same points, which it matches within 1.4 LSB, and
 checks that a perpendicular track gives slope 0 and its position within 1 LSB.

@@ -360,8 +360,8 @@ Line fit
 ~~~~~~~~
 
 The fit makes a segment when the best count is at least 2; otherwise the
-window gives none. With hit i at layer l(i), local tube centre x(i), radius
-r(i) and u(i) = 2 l(i) - 3:
+window gives none. With hit i at layer l(i), local tube centre x_tube(i),
+radius r(i) and u(i) = 2 l(i) - 3:
 
 ::
 
@@ -369,8 +369,15 @@ r(i) and u(i) = 2 l(i) - 3:
    seed intercept  cs = (best_intercept_sum * RECIP[best_count]) >>> 16,
                    RECIP[n] = round(65536 / n)
    seed at layer   xs(i) = cs + ((qs * 221 * u(i)) >>> 10)
-   side            x(i) = x_tube(i) + r(i) if xs(i) >= x_tube(i), else x_tube(i) - r(i)
+   offset          e(i) = (r(i) * K[best_bin]) >> 10      unsigned, at most 359
+   side            x(i) = x_tube(i) + e(i) if xs(i) >= x_tube(i), else x_tube(i) - e(i)
    weight          w(i) = 2 if r(i) >= 16, else 1
+
+A line of slope m crosses the wire's height r sqrt(1 + m^2) from the wire,
+not r, so the radius is scaled by the secant of the seed bin, taken from the
+same table K as the tangent unit's intercept. Without it every point would
+be off by up to 75 LSB at a slope of 1, and the residual cut would reject
+good hits of steep tracks.
 
 The fit over a set of hits S uses the weighted sums A = sum w, B = sum w u,
 C = sum w u^2 and det = A C - B^2, which depend only on each layer's state

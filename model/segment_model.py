@@ -238,7 +238,8 @@ def line_fit(window, best):
         tube_x = local_x(layer, window.tubes[layer], base)
         radius = window.radii[layer]
         seed_x = seed_intercept + ((seed_slope * HALF_HEIGHT * layer_u(layer)) >> 10)
-        x = tube_x + radius if seed_x >= tube_x else tube_x - radius
+        offset = (radius * K_TABLE[slope_bin]) >> 10
+        x = tube_x + offset if seed_x >= tube_x else tube_x - offset
         weight = 2 if radius >= 16 else 1
         hits.append((layer, x, weight))
 
@@ -522,7 +523,8 @@ def reference_fit(window, best, quality):
         tube_x = local_x(layer, window.tubes[layer], base)
         seed_x = seed_intercept + ((bin_centre(slope_bin) * HALF_HEIGHT * layer_u(layer)) >> 10)
         radius = window.radii[layer]
-        x = tube_x + radius if seed_x >= tube_x else tube_x - radius
+        offset = (radius * K_TABLE[slope_bin]) >> 10
+        x = tube_x + offset if seed_x >= tube_x else tube_x - offset
         points.append((layer_u(layer), x, 2 if radius >= 16 else 1))
 
     def least_squares(points):

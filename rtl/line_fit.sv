@@ -196,14 +196,28 @@ module line_fit #(
 
   // SEED AND SIDES
   logic signed [11:0] seed_slope;
+  logic [8:0]         secant_excess;             // K - 1024
+  logic [8:0]         seed_secant_excess;
   logic signed [12:0] tube_centre [4];
   logic signed [10:0] seed_offset [4];
   logic signed [14:0] threshold [4];
+  logic [8:0]         reach [4];                 // (r * K) >> 10
   logic signed [13:0] hit_x [4];
   logic signed [23:0] seed_intercept;
 
   assign seed_slope = signed'({1'b0, bin, 3'b000}) - 12'sd1020;
   assign seed_intercept = product[0][39:16];
+
+  tangent_secant_table u_secant (
+    .slope_bin     (bin),
+    .secant_excess (secant_excess)
+  );
+
+  always_ff @(posedge clk) begin
+    if (now[STEP_SEED]) begin
+      seed_secant_excess <= secant_excess;
+    end
+  end
 
   for (genvar layer = 0; layer < 4; layer++) begin : side
     logic signed [8:0]  tube_step;
@@ -220,13 +234,14 @@ module line_fit #(
 
       if (now[STEP_THRESHOLD]) begin
         threshold[layer] <= 15'(tube_centre[layer]) - 15'(seed_offset[layer]);
+        reach[layer] <= 9'(hit_radius[layer]) + 9'((17'(hit_radius[layer]) * 17'(seed_secant_excess)) >> 10);
       end
 
       if (now[STEP_SIDE]) begin
         if (seed_intercept >= 24'(threshold[layer])) begin
-          hit_x[layer] <= 14'(tube_centre[layer]) + 14'(hit_radius[layer]);
+          hit_x[layer] <= 14'(tube_centre[layer]) + 14'(reach[layer]);
         end else begin
-          hit_x[layer] <= 14'(tube_centre[layer]) - 14'(hit_radius[layer]);
+          hit_x[layer] <= 14'(tube_centre[layer]) - 14'(reach[layer]);
         end
       end
     end
