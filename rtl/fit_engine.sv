@@ -1,6 +1,6 @@
 // Fit engine partition: window station, tangent vote path, line fit and result station.
 module fit_engine #(
-  parameter int FIT_MULTIPLIERS = 3
+  parameter int FIT_MULTIPLIERS = 2
 ) (
   input  logic        clk,
   input  logic        rst_n,
