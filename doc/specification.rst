@@ -296,6 +296,11 @@ where rb < ra). With D = 0 or R = 0 both roots take the first form, which
 cannot cancel there, so the two outer tangents of a perpendicular track with
 equal radii both vote.
 
+Swept over every radius pair, layer pair and tube offset against double
+precision, including R = H +- 2 and overlapping circles, the integer slope is
+at most 0.49 bins from the exact one, and no tangent is lost or added away
+from the edge of the slope range (Reference model, Tangent sweep).
+
 The intercept is taken at circle a, whose side sa of the line is
 
 ::
@@ -403,7 +408,12 @@ the same x(i). The segment is then
    quality  = {rejected, number of hits in the final fit}
 
 ``FIT_MULTIPLIERS`` sets how many general multipliers the fit shares
-(accepted 2 to 4). The fit's latency is 24 cycles at every value.
+(accepted 2 to 4). The fit's latency is 24 cycles at every value, because the
+schedule of the fit's steps is fixed and only the spread of the products over
+the multipliers changes. It is set to 2. The first synthesis at the slow
+corner gave 16,059 engine cells at 2, 17,293 at 3 and 16,928 at 4 (run record
+R01), so 2 comes nearest the planned 16,000 cells. At 4 the extra units take
+only narrow products and shrink, which is why 4 is smaller than 3.
 
 Result station
 ~~~~~~~~~~~~~~
