@@ -1,0 +1,180 @@
+SHELL := /bin/bash
+BUILD ?= build
+THREADS ?= 4
+PDK_ROOT ?= /opt/pdk
+
+export PDK_ROOT THREADS
+
+.DEFAULT_GOAL := engine-place
+
+# KIT
+KIT := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
+MEMORY_KIT := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+LIB_SLOW := $(KIT)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+TECH_LEF := $(KIT)/techlef/sky130_fd_sc_hd__nom.tlef
+CELL_LEF := $(KIT)/lef/sky130_fd_sc_hd.lef
+CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+
+# Probes, low-power cells and enable flops are never placed. Synthesis also keeps off the scan flops,
+# which the scan swap puts in.
+DONT_USE := sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__edf* sky130_fd_sc_hd__sedf*
+DONT_USE_SYNTH := $(DONT_USE) sky130_fd_sc_hd__sdf*
+
+export DONT_USE
+
+# LEVELS
+LEVELS := fit_engine segment_finder
+STAGES := synth floorplan scan_swap global_place scan_stitch place cts route final
+
+# Stages behind the clock tree read the SDC with clock_tree_built set.
+TREE_STAGES := route final
+
+design_files = $(shell python3 -c 'import json, sys; print(*json.load(open(sys.argv[1]))["files"])' designs/$(1).json)
+
+fit_engine_short := engine
+fit_engine_rtl := $(call design_files,fit_engine)
+fit_engine_sdc := constraints/fit_engine.sdc
+fit_engine_clocks := clk
+fit_engine_resets := rst_n
+fit_engine_test_inputs := scan_en
+fit_engine_blackboxes :=
+fit_engine_blocks :=
+fit_engine_memories :=
+fit_engine_scan_chains := 2
+fit_engine_utilization := 50
+fit_engine_aspect := 2.0
+fit_engine_density := 0.60
+
+segment_finder_short := top
+segment_finder_rtl := $(call design_files,segment_finder)
+segment_finder_sdc := constraints/segment_finder.sdc
+segment_finder_clocks := clk fabric_clk
+segment_finder_resets := rst_n ahb_hresetn
+segment_finder_test_inputs := scan_en test_mode
+segment_finder_blackboxes := fit_engine
+segment_finder_blocks := fit_engine
+segment_finder_memories := sky130_sram_1kbyte_1rw1r_8x1024_8 sky130_sram_1kbyte_1rw1r_32x256_8
+segment_finder_scan_chains := 8
+segment_finder_density := 0.60
+
+# MEMORY VIEWS
+# Run-time copies of the memories' Liberty and LEF, without the address slew limit and with antenna
+# areas on the inputs; they are never committed.
+$(BUILD)/views/%.lib $(BUILD)/views/%.lef &: scripts/macro_views.py
+	python3 scripts/macro_views.py $(MEMORY_KIT) $* $(BUILD)/views
+
+# BLOCK VIEWS
+# A hardened block's LEF and its timing views, one a corner, as the block's abstract stage writes them.
+block_lef = $(foreach block,$($(1)_blocks),$(BUILD)/$(block)/abstract/$(block).lef)
+block_views = $(foreach block,$($(1)_blocks),$(BUILD)/$(block)/abstract/$(block))
+block_lib_slow = $(foreach block,$(call block_views,$(1)),$(block)_ss_100C_1v60.lib)
+block_libs = $(foreach block,$(call block_views,$(1)),$(foreach corner,$(CORNERS),$(block)_$(corner).lib))
+
+views_lib = $(foreach memory,$($(1)_memories),$(BUILD)/views/$(memory).lib)
+views_lef = $(foreach memory,$($(1)_memories),$(BUILD)/views/$(memory).lef) $(call block_lef,$(1))
+
+include tools/flow.mk
+
+# STAGES
+# Each stage writes build/LEVEL/STAGE/ and runs again only when the content of its inputs changes, as
+# scripts/stamp.py rewrites the stage's key file just then. A stage runs flow/LEVEL/STAGE.tcl where that
+# file exists, else flow/common/STAGE.tcl, so a level's own floorplan and placement go into flow/LEVEL/.
+stage_script = $(firstword $(wildcard flow/$(1)/$(2).tcl) flow/common/$(2).tcl)
+
+stage_values = $(1) $(2) chains=$($(1)_scan_chains) utilization=$($(1)_utilization) \
+    aspect=$($(1)_aspect) density=$($(1)_density) dont_use=$(DONT_USE)
+
+stage_environment = DESIGN=$(1) STAGE_DIR=$(BUILD)/$(1)/$(2) SDC_FILE=$($(1)_sdc) \
+    MACRO_LEFS="$(call views_lef,$(1))" MACRO_LIBS="$(call views_lib,$(1))" BLOCK_VIEWS="$(call block_views,$(1))" \
+    SCAN_CHAINS=$($(1)_scan_chains) CORE_UTILIZATION=$($(1)_utilization) \
+    CORE_ASPECT=$($(1)_aspect) PLACE_DENSITY=$($(1)_density) \
+    CLOCK_TREE_BUILT=$(if $(filter $(2),$(TREE_STAGES)),1,0)
+
+define synth_rules
+$(BUILD)/$(1)/synth/key: $(call views_lib,$(1)) $(call views_lef,$(1)) FORCE
+	@python3 scripts/stamp.py $$@ $$($(1)_rtl) $$($(1)_sdc) tools/synth.tcl $(call views_lib,$(1)) $(call views_lef,$(1)) \
+	    $(call block_lib_slow,$(1)) \
+	    --value "$(1) blackboxes=$$($(1)_blackboxes) resets=$$($(1)_resets) dont_use=$$(DONT_USE_SYNTH)"
+
+$(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/synth/key
+	$$(call synthesize,$(1))
+
+$$($(1)_short)-synth: $(BUILD)/$(1)/synth/$(1).v
+.PHONY: $$($(1)_short)-synth
+endef
+
+# A layout stage: level, stage, what it reads (NETLIST or INPUT_DB) and the file behind that.
+define layout_rules
+$(BUILD)/$(1)/$(2)/key: $(4) $(call views_lib,$(1)) $(call views_lef,$(1)) FORCE
+	@python3 scripts/stamp.py $$@ $(4) $$(call stage_script,$(1),$(2)) $$($(1)_sdc) \
+	    $(call views_lib,$(1)) $(call views_lef,$(1)) $(call block_libs,$(1)) --value "$$(call stage_values,$(1),$(2))"
+
+$(BUILD)/$(1)/$(2)/$(1).odb: $(BUILD)/$(1)/$(2)/key
+	$$(call lay_out,$(1),$(2),$(3) $$(call stage_environment,$(1),$(2)),$$(call stage_script,$(1),$(2)))
+
+$$($(1)_short)-$(2): $(BUILD)/$(1)/$(2)/$(1).odb
+.PHONY: $$($(1)_short)-$(2)
+endef
+
+define level_rules
+$(eval $(call synth_rules,$(1)))
+$(eval $(call layout_rules,$(1),floorplan,NETLIST=$(BUILD)/$(1)/synth/$(1).v,$(BUILD)/$(1)/synth/$(1).v))
+$(foreach index,2 3 4 5 6 7 8,$(eval $(call layout_rules,$(1),$(word $(index),$(wordlist 2,99,$(STAGES))),INPUT_DB=$(BUILD)/$(1)/$(word $(index),$(STAGES))/$(1).odb,$(BUILD)/$(1)/$(word $(index),$(STAGES))/$(1).odb)))
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# GDS
+# The routed DEF with the cells' and macros' own layouts, by the kit's LEF and DEF layer map.
+block_gds = $(foreach block,$($(1)_blocks),$(BUILD)/$(block)/final/$(block).gds)
+memory_gds = $(foreach memory,$($(1)_memories),$(MEMORY_KIT)/gds/$(memory).gds)
+
+define gds_rules
+$(BUILD)/$(1)/final/$(1).gds: $(BUILD)/$(1)/final/$(1).odb $(call block_gds,$(1)) scripts/def_to_gds.py
+	klayout -zz -r scripts/def_to_gds.py -rd def=$(BUILD)/$(1)/final/$(1).def \
+	    -rd lefs="$(TECH_LEF) $(CELL_LEF) $(call views_lef,$(1))" \
+	    -rd gds="$(KIT)/gds/sky130_fd_sc_hd.gds $(call memory_gds,$(1)) $(call block_gds,$(1))" \
+	    -rd map=$(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.map -rd out=$$@ > $(BUILD)/$(1)/final/gds.log 2>&1 \
+	    || { tail -20 $(BUILD)/$(1)/final/gds.log; exit 1; }
+
+$$($(1)_short)-gds: $(BUILD)/$(1)/final/$(1).gds
+.PHONY: $$($(1)_short)-gds
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call gds_rules,$(level))))
+
+# ABSTRACT
+# The engine's LEF and one timing view a corner, each corner in a session of its own, so that no view
+# takes another corner's delays. ABSTRACT_SOURCE=place lets the top start before the engine is routed.
+ABSTRACT_SOURCE := final
+
+abstract_source = $(BUILD)/fit_engine/$(ABSTRACT_SOURCE)/fit_engine
+
+$(BUILD)/fit_engine/abstract/key: $(abstract_source).odb FORCE
+	@python3 scripts/stamp.py $@ $< flow/common/abstract.tcl $(fit_engine_sdc) \
+	    $(if $(filter final,$(ABSTRACT_SOURCE)),$(foreach corner,$(CORNERS),$(abstract_source).$(corner).spef)) \
+	    --value "$(CORNERS)"
+
+$(BUILD)/fit_engine/abstract/fit_engine.lef: $(BUILD)/fit_engine/abstract/key
+	$(foreach corner,$(CORNERS),$(call lay_out,fit_engine,abstract,INPUT_DB=$(abstract_source).odb \
+	    $(call stage_environment,fit_engine,abstract) CORNERS=$(corner) SPEF=$(abstract_source).$(corner).spef \
+	    CLOCK_TREE_BUILT=$(if $(filter $(ABSTRACT_SOURCE),$(TREE_STAGES)),1,0),flow/common/abstract.tcl,$(corner)) &&) true
+
+engine-abstract: $(BUILD)/fit_engine/abstract/fit_engine.lef
+.PHONY: engine-abstract
+
+# LEVEL RULES AND CHECKS
+# A level's own make rules stand in flow/LEVEL/*.mk.
+include $(wildcard $(foreach level,$(LEVELS),flow/$(level)/*.mk))
+include tools/checks.mk
+
+# CI
+# The engine through global placement and scan stitching, then its stitched netlist against the RTL.
+ci-flow: engine-scan_stitch engine-equivalence
+
+clean-%:
+	rm -rf $(BUILD)/$*
+
+FORCE:
+.PHONY: ci-flow FORCE
+.DELETE_ON_ERROR:

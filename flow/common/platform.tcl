@@ -1,0 +1,36 @@
+set pdk $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
+
+set_thread_count $::env(THREADS)
+
+# TECHNOLOGY AND CELLS
+read_lef $pdk/techlef/sky130_fd_sc_hd__nom.tlef
+read_lef $pdk/lef/sky130_fd_sc_hd.lef
+foreach lef $::env(MACRO_LEFS) {
+    read_lef $lef
+}
+
+# CORNERS
+# Macros with a typical view only read it at each corner, and the SDC derates their instances. A
+# hardened block brings one view a corner, named after it.
+set corners {ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95}
+if {[info exists ::env(CORNERS)]} {
+    set corners $::env(CORNERS)
+}
+define_corners {*}$corners
+foreach corner $corners {
+    read_liberty -corner $corner $pdk/lib/sky130_fd_sc_hd__$corner.lib
+    foreach lib $::env(MACRO_LIBS) {
+        read_liberty -corner $corner $lib
+    }
+    foreach block $::env(BLOCK_VIEWS) {
+        read_liberty -corner $corner ${block}_$corner.lib
+    }
+}
+
+# WIRES
+# Estimates follow the slow corner's extraction rules, since placement judges setup only. Extraction
+# after routing reads each corner's own rules.
+set_extraction_rules_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+
+# CELLS
+set_dont_use $::env(DONT_USE)
