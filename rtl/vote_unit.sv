@@ -85,7 +85,8 @@ module vote_unit (
   assign mark_bit = 16'd1 << result_bin[0][3:0];
 
   for (genvar group = 0; group < 16; group++) begin : written_group
-    logic gated_clk;
+    logic        gated_clk;
+    logic [15:0] bits;
 
     clock_gate u_clock_gate (
       .clk         (clk),
@@ -93,8 +94,6 @@ module vote_unit (
       .test_enable (scan_en),
       .gated_clk   (gated_clk)
     );
-
-    logic [15:0] bits;
 
     always_ff @(posedge gated_clk) begin
       bits <= clearing ? 16'd0 : bits | mark_bit;

@@ -44,7 +44,8 @@ module window_queue (
   logic [7:0][79:0] entry;
 
   for (genvar index = 0; index < 8; index++) begin : slot
-    logic gated_clk;
+    logic        gated_clk;
+    logic [79:0] held;
 
     clock_gate u_clock_gate (
       .clk         (clk),
@@ -52,8 +53,6 @@ module window_queue (
       .test_enable (scan_en),
       .gated_clk   (gated_clk)
     );
-
-    logic [79:0] held;
 
     always_ff @(posedge gated_clk) begin
       held <= write_data;
