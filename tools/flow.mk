@@ -65,3 +65,11 @@ endef
 comma := ,
 space := $(subst x,,x x)
 $(foreach level,$(LEVELS),$(eval $(call equivalence_rules,$(level))))
+
+# TOOL CHECK
+TEAM_TOOLS := $(SYNTHESIS) $(LAYOUT) $(EQUIVALENCE) poppy
+
+tools-check:
+	@for tool in $(TEAM_TOOLS); do command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; done
+
+.PHONY: tools-check
