@@ -172,9 +172,33 @@ include tools/checks.mk
 # The engine through global placement and scan stitching, then its stitched netlist against the RTL.
 ci-flow: engine-scan_stitch engine-equivalence
 
+# The test command. Sign-off's source checks of both levels, the engine's flow and proof, the top
+# placed on the engine's placed views, the early sign-off of both layouts, and the floorplan check with
+# its bad case. Each sign-off run gets a folder of its own, because a run empties its folder.
+SIGNOFF := signoff
+SIGNOFF_SOURCE_CHECKS := lock,design,bench,mutants
+
+ci-source:
+	$(SIGNOFF) run signoff/fit_engine.toml --only $(SIGNOFF_SOURCE_CHECKS) -j $(THREADS) --out $(BUILD)/signoff/ci_engine
+	$(SIGNOFF) run signoff/segment_finder.toml --only $(SIGNOFF_SOURCE_CHECKS) -j $(THREADS) --out $(BUILD)/signoff/ci_top
+
+ci-early: engine-place top-place
+	$(SIGNOFF) run signoff/fit_engine.toml --early $(BUILD)/fit_engine/place/fit_engine.def -j $(THREADS) \
+	    --out $(BUILD)/signoff/ci_engine_early
+	$(SIGNOFF) run signoff/segment_finder.toml --early $(BUILD)/segment_finder/place/segment_finder.def \
+	    -j $(THREADS) --out $(BUILD)/signoff/ci_top_early
+
+ci-floorplan: top-floorplan-check ci-floorplan-bad
+
+ci: tools-check
+	$(MAKE) ci-source
+	$(MAKE) ci-flow
+	$(MAKE) ABSTRACT_SOURCE=place ci-early ci-floorplan
+	@echo "CI PASS"
+
 clean-%:
 	rm -rf $(BUILD)/$*
 
 FORCE:
-.PHONY: ci-flow FORCE
+.PHONY: ci ci-source ci-flow ci-early ci-floorplan FORCE
 .DELETE_ON_ERROR:
