@@ -5,6 +5,10 @@ source flow/common/load.tcl
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 global_placement -incremental -timing_driven -density $::env(PLACE_DENSITY)
 
+# PORT BUFFERS
+# Every port that switches gets a buffer of its own, so the outside sees one known pin load and drive.
+buffer_ports -inputs -outputs
+
 # REPAIR AND LEGALIZATION
 estimate_parasitics -placement
 repair_design

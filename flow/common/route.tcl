@@ -24,6 +24,16 @@ global_connect
 
 # DETAILED ROUTE
 detailed_route -output_drc $reports/route_drc.rpt
+
+# ANTENNAS AFTER ROUTING
+# The detailed route can lay a net's long run on a higher layer than the global route did, so the
+# antennas are checked again on the real wires and repaired with a second route of the touched nets.
+if {[check_antennas -report_file $reports/antennas_routed.txt] > 0} {
+    repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30 -iterations 5
+    global_connect
+    detailed_route -output_drc $reports/route_drc.rpt
+    check_antennas -report_file $reports/antennas_repaired.txt
+}
 check_placement -verbose
 
 source flow/common/check_supplies.tcl
