@@ -164,6 +164,33 @@ $(BUILD)/fit_engine/abstract/fit_engine.lef: $(BUILD)/fit_engine/abstract/key
 engine-abstract: $(BUILD)/fit_engine/abstract/fit_engine.lef
 .PHONY: engine-abstract
 
+# HAND-OFF
+# The top's views for chip integration: GDS, LEF, one Liberty view a corner, the routed netlist, the
+# parasitics of each corner and the constraints of both modes.
+top_final = $(BUILD)/segment_finder/final/segment_finder
+top_views = $(BUILD)/segment_finder/abstract
+
+$(top_views)/key: $(top_final).odb FORCE
+	@python3 scripts/stamp.py $@ $< flow/common/abstract.tcl $(segment_finder_sdc) \
+	    $(foreach corner,$(CORNERS),$(top_final).$(corner).spef) --value "$(CORNERS)"
+
+$(top_views)/segment_finder.lef: $(top_views)/key
+	$(foreach corner,$(CORNERS),$(call lay_out,segment_finder,abstract,INPUT_DB=$(top_final).odb \
+	    $(call stage_environment,segment_finder,abstract) CORNERS=$(corner) SPEF=$(top_final).$(corner).spef \
+	    CLOCK_TREE_BUILT=1,flow/common/abstract.tcl,$(corner)) &&) true
+
+handoff: top-gds $(top_views)/segment_finder.lef
+	rm -rf $(BUILD)/handoff
+	mkdir -p $(BUILD)/handoff
+	cp $(top_final).gds $(top_final).v $(top_views)/segment_finder.lef $(BUILD)/handoff/
+	cp $(foreach corner,$(CORNERS),$(top_views)/segment_finder_$(corner).lib $(top_final).$(corner).spef) $(BUILD)/handoff/
+	$(foreach mode,func shift,$(call lay_out,segment_finder,abstract,INPUT_DB=$(top_final).odb \
+	    $(call stage_environment,segment_finder,abstract) SIGNOFF_MODE=$(mode) CLOCK_TREE_BUILT=1, \
+	    flow/common/constraints_out.tcl,sdc_$(mode)) &&) true
+	cp $(top_views)/segment_finder_func.sdc $(top_views)/segment_finder_shift.sdc $(BUILD)/handoff/
+
+.PHONY: handoff
+
 # LEVEL RULES AND CHECKS
 # A level's own make rules stand in flow/LEVEL/*.mk.
 include $(wildcard $(foreach level,$(LEVELS),flow/$(level)/*.mk))
