@@ -15,10 +15,10 @@ TECH_LEF := $(KIT)/techlef/sky130_fd_sc_hd__nom.tlef
 CELL_LEF := $(KIT)/lef/sky130_fd_sc_hd.lef
 CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 
-# Probes, low-power cells and enable flops are never placed. o21ai_0 beside an and2_0 broke the kit's
-# npc.2 rule at four places of the first routed engine, so it is left out too. Synthesis also keeps off
+# Probes, low-power cells and enable flops are never placed. and2_0 beside an o21ai broke the kit's
+# npc.2 rule at every one of six places in the first two routed engines, so it is left out too. Synthesis also keeps off
 # the scan flops, which the scan swap puts in.
-DONT_USE := sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__edf* sky130_fd_sc_hd__sedf* sky130_fd_sc_hd__o21ai_0
+DONT_USE := sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__edf* sky130_fd_sc_hd__sedf* sky130_fd_sc_hd__and2_0
 DONT_USE_SYNTH := $(DONT_USE) sky130_fd_sc_hd__sdf*
 
 export DONT_USE

@@ -63,6 +63,14 @@ cycles with IDLE, BUSY and unselected transfers. It checks the wait state of
 every transfer (``hreadyout`` and ``hresp`` low in D1), the OKAY and the
 two-cycle ERROR responses, and a zero-wait OKAY in every other cycle.
 
+The bench rebuilds the stop acknowledge from the interface's description:
+the stop bit from the accepted CTRL writes, the core's reset and stop
+synchronizers, the three stopped cycles before the acknowledge rises and the
+fabric's synchronizer. Every STATUS read in every run must return the
+rebuilt acknowledge of D1 or of the address phase. Because both clocks are
+simulated without metastability, the rebuilt bit changes in exactly the
+cycle in which the design's does.
+
 A stream run loads ``rt_table.hex`` over AHB, reads back a sample of both
 tables, clears the stop bit, waits for STATUS to read 0 and plays the hits
 file one line per cycle. The segments must match the expect file in order,
@@ -91,7 +99,9 @@ Runs
      - S4
    * - ``case=edges``
      - engine: edge windows (D = 0, R near H, nearly touching circles,
-       residual rejection, slopes out of range, saturation)
+       residual rejection, slopes out of range, saturation), every best count
+       from 2 to 24 but 23, every layer state of the fit with one to four
+       hits, seeds on the edge of a side decision
      - 2, S3, S4
    * - ``test=passthrough,seed=2``
      - engine: a window for another engine in every free cycle, a passing
@@ -100,14 +110,17 @@ Runs
    * - ``test=reset,seed=3``
      - engine: ``rst_n`` for 2 cycles while one window is in its slots and
        three are in the fit; nothing of them leaves, and the window in the
-       first cycle after the release is processed exactly
+       first cycle after the release is processed exactly. A passing window
+       and segment stand in both stations when the reset falls, and must
+       vanish at once
      -
    * - ``test=workload,case=workload,seed=1``
      - top: full rate and above; prints ``FIGURE cycles_per_window`` and the
        traffic window (``traffic_start_ns``, ``traffic_end_ns``) for power
      -
    * - ``test=stream,case=rate,seed=2``
-     - top: four-hit windows every 6 cycles
+     - top: four-hit windows every 6 cycles, then noise windows whose
+       segment changes when the seed moves by one LSB, 24 for each engine
      -
    * - ``test=stream,case=random_1,seed=3``, ``case=random_2,seed=4``
      - top: random traffic, segments, order, latency and DROPS
@@ -140,6 +153,8 @@ cycles of its clock:
   track whose first hits come one cycle before the first accepting cycle
   (the fifth rising edge after the release) gives nothing, and a track whose
   first hits come in that cycle gives its segment. DROPS reads 0 afterwards.
+- The same with ``test_mode`` high. The reset synchronizer is then bypassed,
+  so the first accepting cycle is the third rising edge after the release.
 - ``ahb_hresetn`` alone in traffic. The stop bit returns to 1, so the tracks
   stop within a few cycles. A CTRL write in the first cycle after the release
   and a read right behind it are served. The acknowledge then returns to 1.
@@ -178,8 +193,8 @@ returns X, so a design that used such data would fail.
 Not covered
 -----------
 
-- Scan shift and ``test_mode``. Both are tied to 0, so the bypass of the core
-  reset synchronizer is not simulated.
+- Scan shift. ``scan_en`` is tied to 0, and ``test_mode`` is high only in
+  the resets run, without a scan shift.
 - Metastability. The synchronizers are simulated without it, and the
   outcome of a stop bit change whose acknowledge is in flight is checked only
   for the transfer right after the change, where the old acknowledge is
@@ -187,6 +202,31 @@ Not covered
 - ``hready`` low from another slave. The bench returns ``ahb_hreadyout`` as
   ``ahb_hready``, so a pending address is only held during the slave's own
   wait states.
-- DROPS saturation at 65535, which needs more traffic than the runs allow.
 - The collision assertion of the result station, which the engine bench
   never provokes.
+- A best count of 23. A window of points on one line gives 24 votes, and
+  every search of small radii lost its votes in pairs, so the table entry
+  for 23 is not reached. The entries for 25 to 31 are excluded from
+  coverage, because a window has only 24 slots.
+
+Mutants left
+------------
+
+Some mutants survive the runs for reasons that no test at the ports can
+change, and some need more traffic than the runs allow:
+
+- The valid bits of engine 0's window and result stations without their
+  reset, in the top. The reset reaches every register that they feed in the
+  same instant, and after one edge the stations take 0 from their own reset
+  inputs. Only the engine bench can see the difference, and its reset run
+  does.
+- The fit's sum registers loaded in every cycle rather than in their two
+  steps. Their inputs change only in steps that no product reads between a
+  load and its use, as long as windows come at least 24 cycles apart.
+- Bit 20 of the divider's remainder after stage 6, where it feeds stage 7's
+  difference. That bit of the difference can be set only for a denominator of
+  2^21 or more, which only conjugate tangents of hits four tubes apart
+  reach.
+- Bit 11 of the Gray drop count stuck in the conversion to binary. The
+  overflow runs give at most 92 drops, and neither this bit nor the
+  saturation of DROPS at 65,535 is reached.

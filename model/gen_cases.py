@@ -10,6 +10,7 @@ import segment_model as model
 COMMAND = "python3 model/gen_cases.py"
 TARGET_WINDOWS = 300
 END_MARGIN = 16
+RATE_EDGE_WINDOWS = 96
 
 
 # DRIFT TIMES
@@ -234,7 +235,54 @@ def edge_windows(generator):
                       model.unpack_segment(result.segment)[1] in (-2048, 2047))
     windows.append(window_from_hits(track_hits(0.2, -150.0 + 0.2 * model.CENTRE_PLANE, 21)))
     windows.append(window_from_hits(track_hits(-0.1, 510 * 255 + 100.0, 22)))
+
+    # best counts up to 24 from small radii on aligned tubes
+    windows += count_windows(random.Random(201))
+
+    # every layer state of the fit, light at radius 15 and heavy at 16
+    for mask in range(1, 16):
+        layers = [layer for layer in range(4) if mask >> layer & 1]
+        for weights in range(1 << len(layers)):
+            radii = [None] * 4
+            for index, layer in enumerate(layers):
+                radii[layer] = 16 if weights >> index & 1 else 15
+            windows.append(radius_window(len(windows), [70] * 4, radii))
+
+    # seeds on the edge of a side decision
+    edge_generator = random.Random(202)
+    windows += [seed_edge_window(edge_generator, 40 + index) for index in range(12)]
     return windows
+
+
+def count_windows(generator):
+    patterns = ([0, 0, 1, 1], [0, 0, 0, 0], [0, -1, -1, -2], [0, 1, 1, 2], [0, 0, -1, -1])
+    found = {}
+    for _ in range(60000):
+        tubes = [100 + step for step in generator.choice(patterns)]
+        radii = [generator.choice((0, 0, 0, 1, 2, 3, 4, 6, 8, 10, 13, 20, 40)) for _ in range(4)]
+        window = model.Window(0xF, 60, tubes, radii)
+        found.setdefault(model.run_engine(window).best[0], window)
+    return [found[count] for count in sorted(found) if count >= 2]
+
+
+def seed_on_edge(window):
+    result = model.run_engine(window)
+    count, slope_bin, total = result.best
+    if result.segment is None:
+        return False
+    moved = [(count, slope_bin, model.wrap(total + step, 24)) for step in (-count, count)]
+    return any(model.line_fit(window, best) != result.segment for best in moved)
+
+
+# Noise hits whose segment changes when the seed moves by one LSB
+def seed_edge_window(generator, bx):
+    while True:
+        anchor = generator.randrange(4, 252)
+        tubes = [anchor] + [anchor + generator.randint(-model.ROAD, model.ROAD) for _ in range(3)]
+        radii = [model.RT_TABLE[generator.randrange(1024)] for _ in range(4)]
+        window = model.Window(0xF, bx, tubes, radii)
+        if seed_on_edge(window):
+            return window
 
 
 # TOP CASES
@@ -245,6 +293,17 @@ def steady_case(generator, windows, spacing, slope_limit):
         bx = (500 + cycle // 2) & 0xFFF
         for slot, hit in enumerate(road_track(generator, slope_limit, bx)):
             schedule.put(cycle + slot // 2, slot % 2, hit)
+    return schedule
+
+
+def seed_edge_tail(schedule, generator, windows):
+    start = schedule.end() + 6
+    for index in range(windows):
+        cycle = start + index * 6
+        window = seed_edge_window(generator, (500 + cycle // 2) & 0xFFF)
+        for layer in range(4):
+            hit = (layer, window.tubes[layer], INVERSE_TABLE[window.radii[layer]], window.bx)
+            schedule.put(cycle + layer // 2, layer % 2, hit)
     return schedule
 
 
@@ -358,7 +417,8 @@ def main():
     write_engine_case(directory, "edges", edge_windows(random.Random(200)))
 
     workload = write_top_case(directory, "workload", steady_case(random.Random(300), 200, 3, 0.5))
-    rate = write_top_case(directory, "rate", steady_case(random.Random(301), 200, 6, 0.5))
+    rate = write_top_case(directory, "rate", seed_edge_tail(steady_case(random.Random(301), 200, 6, 0.5),
+                                                           random.Random(305), RATE_EDGE_WINDOWS))
     write_top_case(directory, "random_1", random_case(1))
     write_top_case(directory, "random_2", random_case(2))
     write_top_case(directory, "wrap", wrap_case(random.Random(302), 96))
@@ -366,7 +426,7 @@ def main():
     overflow = write_top_case(directory, "overflow", overflow_case(random.Random(304)))
 
     assert workload.drops > 0 and overflow.drops > 0, "the full-rate cases must drop windows"
-    assert rate.drops == 0 and rate.emitted == 200, "the rate case must keep every window"
+    assert rate.drops == 0 and rate.emitted == 200 + RATE_EDGE_WINDOWS, "the rate case must keep every window"
     return 0
 
 

@@ -37,3 +37,13 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
+
+[[coverage.exclude]]
+module = "fit_reciprocal_table"
+text = ["5'd25:", "5'd26:", "5'd27:", "5'd28:", "5'd29:", "5'd30:", "5'd31:"]
+reason = "a window has 24 slots of one vote at most, so the best count never exceeds 24"
+
+[[coverage.exclude]]
+module = "fit_state_table"
+text = ["default:"]
+reason = "every layer is absent, light or heavy, so no layer state holds the code 3"
