@@ -42,7 +42,9 @@ fit_engine_blackboxes :=
 fit_engine_blocks :=
 fit_engine_memories :=
 fit_engine_scan_chains := 2
-fit_engine_utilization := 50
+# The core is sized from the synthesized area. Scan flops, port buffers, the tree and repair add about
+# 4% to it, so 48% here gives the 50% of cells and taps over the core that the outline is frozen at.
+fit_engine_utilization := 48
 fit_engine_aspect := 2.0
 fit_engine_density := 0.60
 
