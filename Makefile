@@ -132,10 +132,14 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 block_gds = $(foreach block,$($(1)_blocks),$(BUILD)/$(block)/final/$(block).gds)
 memory_gds = $(foreach memory,$($(1)_memories),$(MEMORY_KIT)/gds/$(memory).gds)
 
+# The merge takes the memories' own LEF: with the run-time copies KLayout placed every flipped memory
+# one macro height off, which sign-off's LVS found.
+memory_lef = $(foreach memory,$($(1)_memories),$(MEMORY_KIT)/lef/$(memory).lef)
+
 define gds_rules
 $(BUILD)/$(1)/final/$(1).gds: $(BUILD)/$(1)/final/$(1).odb $(call block_gds,$(1)) scripts/def_to_gds.py
 	klayout -zz -r scripts/def_to_gds.py -rd def=$(BUILD)/$(1)/final/$(1).def \
-	    -rd lefs="$(TECH_LEF) $(CELL_LEF) $(call views_lef,$(1))" \
+	    -rd lefs="$(TECH_LEF) $(CELL_LEF) $(call memory_lef,$(1)) $(call block_lef,$(1))" \
 	    -rd gds="$(KIT)/gds/sky130_fd_sc_hd.gds $(call memory_gds,$(1)) $(call block_gds,$(1))" \
 	    -rd map=$(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.map -rd out=$$@ > $(BUILD)/$(1)/final/gds.log 2>&1 \
 	    || { tail -20 $(BUILD)/$(1)/final/gds.log; exit 1; }

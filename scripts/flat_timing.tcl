@@ -118,7 +118,10 @@ if {[info exists ::env(TOP_SPEF)] && $::env(TOP_SPEF) ne ""} {
 }
 
 # CONSTRAINTS
+# Behind a built tree the port budgets count from the registers' mean clock arrival, which the
+# constraints find only with clock_tree_built set.
 set ::env(SIGNOFF_MODE) $mode
+set ::clock_tree_built [expr {[info exists ::env(CLOCK_TREE)] && $::env(CLOCK_TREE) eq "1"}]
 read_sdc [need_file [need SDC_FILE]]
 if {![check_setup]} {
     error "flat timing: check_setup finds unconstrained or unclocked logic"

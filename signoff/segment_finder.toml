@@ -15,12 +15,15 @@ sdc = ["constraints/segment_finder.sdc"]
 name = "shift"
 sdc = ["constraints/segment_finder.sdc"]
 
+# The memories' LEF copies of the flow, with the antenna gate area that the kit's LEF leaves out
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_8x1024_8"
+lef = "build/views/sky130_sram_1kbyte_1rw1r_8x1024_8.lef"
 model = ["tb/models/sky130_sram_1kbyte_1rw1r_8x1024_8.sv"]
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv"]
 
 [[macro]]
@@ -30,7 +33,7 @@ gds = "build/fit_engine/final/fit_engine.gds"
 lib = { slow = "build/fit_engine/abstract/fit_engine_ss_100C_1v60.lib", typical = "build/fit_engine/abstract/fit_engine_tt_025C_1v80.lib", fast = "build/fit_engine/abstract/fit_engine_ff_n40C_1v95.lib" }
 
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0, test_mode = 0, "u_engine*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
@@ -41,3 +44,32 @@ name = ["scan_in*", "scan_out*"]
 modes = ["func"]
 input_pct = [0.0, 40.0]
 output_pct = [0.0, 40.0]
+
+# The memories' 0.04 ns limit on address, mask and data inputs is met by no cell
+[[timing.macro_pin]]
+name = ["u_table_a.u_sram/*", "u_table_b.u_sram/*", "u_vote0.u_bank.u_sram/*", "u_vote1.u_bank.u_sram/*", "u_vote2.u_bank.u_sram/*", "u_vote3.u_bank.u_sram/*"]
+reason = "the SRAMs' Liberty sets a 0.04 ns transition limit on their inputs that no cell of the kit meets; the pins are held to the SDC's 1.5 ns"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_slave.stop", "u_stop_control.acknowledge", "u_window_queue.drop_count_gray"]
+reason = "the stop bit into clk, its acknowledge into fabric_clk and the Gray-coded drop count into fabric_clk, each bit through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.stages"]
+modes = ["func"]
+reason = "rst_n is asserted asynchronously and released through the reset synchronizer"
+
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["ahb_hrdata[16]", "ahb_hrdata[19]", "ahb_hrdata[20]", "ahb_hrdata[21]", "ahb_hrdata[23]", "ahb_hrdata[26]", "ahb_hrdata[27]", "ahb_hrdata[29]", "ahb_hrdata[31]"]
+reason = "only the ID register drives the upper half of the read data, and these bits are zero in it and in every other register"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_hsize", "ahb_htrans[0]", "ahb_hwdata[8]", "ahb_hwdata[9]", "ahb_hwdata[10]", "ahb_hwdata[11]", "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "the slave decodes word addresses only, does not decode HSIZE, serves SEQ as NONSEQ, and every writable field lies in bits 7 to 0"
