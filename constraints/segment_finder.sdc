@@ -104,7 +104,10 @@ if {$mode eq "layout"} {
 # rst_n is asserted asynchronously and released through the reset synchronizer, or in test mode drives
 # the core reset directly. Its paths are bounded by the functional core period in every mode.
 set bound 12.5
-set_input_delay {*}$core 0.0 [get_ports rst_n]
+# The input delay counts from the clock source, not from the registers' mean arrival: an asynchronous
+# edge owes nothing to the tree, and with the tree's 7.9 ns counted against the bound the test-mode path
+# into the engines' flops missed it by 1.5 ns in flat timing.
+set_input_delay -clock clk 0.0 [get_ports rst_n]
 set_max_delay -ignore_clock_latency $bound -from [get_ports rst_n]
 # An asynchronous assertion has no hold requirement.
 set_false_path -hold -from [get_ports rst_n]
