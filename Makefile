@@ -3,7 +3,7 @@ BUILD ?= build
 THREADS ?= 4
 PDK_ROOT ?= /opt/pdk
 
-export PDK_ROOT THREADS
+export PDK_ROOT THREADS TECH_LEF CELL_LEF
 
 .DEFAULT_GOAL := engine-place
 
@@ -11,8 +11,9 @@ export PDK_ROOT THREADS
 KIT := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
 MEMORY_KIT := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 LIB_SLOW := $(KIT)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
-TECH_LEF := $(KIT)/techlef/sky130_fd_sc_hd__nom.tlef
-CELL_LEF := $(KIT)/lef/sky130_fd_sc_hd.lef
+FLOW_HOME ?= /opt/orfs/flow
+TECH_LEF := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
+CELL_LEF := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
 CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 
 # Probes, low-power cells and enable flops are never placed. and2_0 beside an o21ai broke the kit's
@@ -210,7 +211,7 @@ ci-flow: engine-scan_stitch engine-equivalence
 # placed on the engine's placed views, the early sign-off of both layouts, and the floorplan check with
 # its bad case. Each sign-off run gets a folder of its own, because a run empties its folder.
 SIGNOFF := signoff
-SIGNOFF_SOURCE_CHECKS := lock,design,bench,mutants
+SIGNOFF_SOURCE_CHECKS := lock,design,bench,coverage,mutants
 
 ci-source:
 	$(SIGNOFF) run signoff/fit_engine.toml --only $(SIGNOFF_SOURCE_CHECKS) -j $(THREADS) --out $(BUILD)/signoff/ci_engine

@@ -485,3 +485,35 @@ Engines route on met1 to met4, with rails on met1 and straps on met4. The top
 routes signals on met1 to met4 and carries power on met4 outside the engines
 and met5 across the strip. The static IR-drop limit of 3% is shared as 2% for
 the top and 1% for the engine, with each SRAM taken at 6 mW.
+
+RTL freeze and outlines
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL is frozen at commit a9a40e0, the last commit that changed rtl/.
+From freeze on, every RTL change needs a reason from a report, a review
+finding or a failing test, and CI runs coverage with the other source checks.
+
+The engine's core is sized from its synthesized cell area so that cells and
+taps fill 50% of it once scan flops, port buffers, the clock tree and repair
+are in (50.4% measured by the layout script after routing, run R06). The
+top's outline follows from four engines, three channels of 20.7 um, the
+west section of 1,050 um for the r-t tables and the east section of 90 um,
+with the height of the engine row, the bank band and the north channel.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Die width (um)
+     - Die height (um)
+     - Die area (um2)
+   * - ``fit_engine``
+     - 945.30
+     - 478.72
+     - 452,534
+   * - ``segment_finder``
+     - 4,995.14
+     - 998.24
+     - 4,986,349
+
+The top is a 5.0:1 strip.

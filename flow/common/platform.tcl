@@ -3,8 +3,10 @@ set pdk $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
 set_thread_count $::env(THREADS)
 
 # TECHNOLOGY AND CELLS
-read_lef $pdk/techlef/sky130_fd_sc_hd__nom.tlef
-read_lef $pdk/lef/sky130_fd_sc_hd.lef
+# The flow platform's LEF pair, which sign-off reads too: with the kit's own LEF the router's antenna
+# repair saw a quarter of the metal ratio that sign-off found on the same wires.
+read_lef $::env(TECH_LEF)
+read_lef $::env(CELL_LEF)
 foreach lef $::env(MACRO_LEFS) {
     read_lef $lef
 }

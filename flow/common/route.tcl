@@ -19,9 +19,11 @@ set_global_routing_layer_adjustment met3 0.2
 set_global_routing_layer_adjustment met4 0.15
 global_route -congestion_report_file $reports/congestion.rpt
 
-# Diodes only: sign-off's antenna check did not credit the load gates that the router's repair may
-# choose, and found six such nets over their ratio at the first top.
-repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30 -diode_only
+# Bridges first, then diodes for what is left. Sign-off's antenna check credited neither the load gates
+# that the repair may choose (six nets over at the first top) nor all of the diodes' allowance that the
+# router counts (six nets over at an engine repaired by diodes alone).
+repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30 -jumper_only
+repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 50 -diode_only
 global_connect
 
 # DETAILED ROUTE
@@ -31,7 +33,8 @@ detailed_route -output_drc $reports/route_drc.rpt
 # The detailed route can lay a net's long run on a higher layer than the global route did, so the
 # antennas are checked again on the real wires and repaired with a second route of the touched nets.
 if {[check_antennas -report_file $reports/antennas_routed.txt] > 0} {
-    repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30 -diode_only
+    repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30 -jumper_only
+    repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 50 -diode_only
     global_connect
     detailed_route -output_drc $reports/route_drc.rpt
     check_antennas -report_file $reports/antennas_repaired.txt
