@@ -6,9 +6,6 @@ and2_0 left out, the bench's new cases), ``make engine-gds`` at twelve
 threads (one minute from RTL to GDS), then ``signoff run
 signoff/fit_engine.toml -j 12 --record`` (4 min 33 s).
 
-.. image:: images/fit_engine_R04_routed.png
-   :width: 60%
-
 ::
 
     PASS  antenna      1 of 1 items passed
