@@ -1,7 +1,7 @@
 R06 Engine at the frozen outline
 ================================
 
-Commit 30e0d4a plus the sign-off record, ``make engine-gds engine-abstract
+Commit 53b1a31, ``make engine-gds engine-abstract
 top-gds`` (one minute for both levels), then ``signoff run
 signoff/fit_engine.toml -j 12 --record`` (4 min 52 s).
 
