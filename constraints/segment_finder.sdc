@@ -45,9 +45,10 @@ foreach memory {sky130_sram_1kbyte_1rw1r_8x1024_8 sky130_sram_1kbyte_1rw1r_32x25
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
-# The memories' own 0.04 ns limit on address and mask pins is met by no cell and stays out of the
-# layout's view, so the kit's usual limit stands everywhere.
-set_max_transition 1.5 [current_design]
+# The memories' own 0.04 ns limit on their inputs is met by no cell and stays out of the layout's
+# view. SDC cannot bound single pins, so the whole top is held to half the kit's usual 1.5 ns, which
+# keeps the long nets into the SRAMs sharp.
+set_max_transition 0.75 [current_design]
 
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]

@@ -76,9 +76,10 @@ module tangent_unit (
   end
 
   // The datapath is sized for |D| <= 2550, which keeps X below 2^23. Tubes of
-  // one window lie within four pitches, so |D| stays at 2295 or less.
+  // one window lie within four pitches, so |D| stays at 2295 or less. The
+  // check waits for the reset, because the slot registers power up at random.
   always_ff @(posedge clk) begin
-    if (slot_valid) begin
+    if (rst_n && slot_valid) begin
       distance_in_range: assert (separation <= 14'sd2550 && separation >= -14'sd2550);
     end
   end

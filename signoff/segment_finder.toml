@@ -47,8 +47,8 @@ output_pct = [0.0, 40.0]
 
 # The memories' 0.04 ns limit on address, mask and data inputs is met by no cell
 [[timing.macro_pin]]
-name = ["u_table_a.u_sram/*", "u_table_b.u_sram/*", "u_vote0.u_bank.u_sram/*", "u_vote1.u_bank.u_sram/*", "u_vote2.u_bank.u_sram/*", "u_vote3.u_bank.u_sram/*"]
-reason = "the SRAMs' Liberty sets a 0.04 ns transition limit on their inputs that no cell of the kit meets; the pins are held to the SDC's 1.5 ns"
+name = ["u_table_*.u_sram/addr*", "u_table_*.u_sram/din*", "u_table_*.u_sram/wmask*", "u_table_*.u_sram/csb*", "u_table_*.u_sram/web*", "u_vote*.u_bank.u_sram/addr*", "u_vote*.u_bank.u_sram/din*", "u_vote*.u_bank.u_sram/wmask*", "u_vote*.u_bank.u_sram/csb*", "u_vote*.u_bank.u_sram/web*"]
+reason = "the SRAMs' Liberty sets a 0.04 ns transition limit on their inputs that no cell of the kit meets; the inputs are held to the SDC's 0.75 ns instead"
 
 # CROSSINGS
 [[crossing]]

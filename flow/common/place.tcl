@@ -9,6 +9,36 @@ global_placement -incremental -timing_driven -density $::env(PLACE_DENSITY)
 # Every port that switches gets a buffer of its own, so the outside sees one known pin load and drive.
 buffer_ports -inputs -outputs
 
+# PORT DIODES
+# Every data input gets a diode beside its pin. The level above then sees a protected pin in this
+# level's abstract: the router's antenna check on the top did not count an engine's input pins as gates
+# below met4, while sign-off's did, and three nets into engines broke the met3 ratio.
+set block [ord::get_db_block]
+set diode [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
+set core [$block getCoreArea]
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        lappend clock_ports [get_full_name $source]
+    }
+}
+set index 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in $clock_ports || [$bterm getNet] eq "NULL"} {
+        continue
+    }
+    set pin [$bterm getBBox]
+    set x [expr {min(max([$pin xCenter], [$core xMin]), [$core xMax] - [$diode getWidth])}]
+    set y [expr {min(max([$pin yCenter], [$core yMin]), [$core yMax] - [$diode getHeight])}]
+    set cell [odb::dbInst_create $block $diode port_diode_$index]
+    [$cell findITerm DIODE] connect [$bterm getNet]
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+    incr index
+}
+puts "port diodes: $index"
+global_connect
+
 # REPAIR AND LEGALIZATION
 estimate_parasitics -placement
 repair_design

@@ -1,7 +1,10 @@
 source flow/common/load.tcl
 
-# TIMING REPAIR
+# DESIGN AND TIMING REPAIR
+# Slew and load are repaired once more with a margin, since routed wires come out longer than the
+# placement estimate: the first top's SRAM pins ended 5% over their limits.
 estimate_parasitics -placement
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin 0.05
 
