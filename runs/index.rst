@@ -64,3 +64,47 @@ record beside this table.
      - 4
      - 431,919 (die)
      - R03_engine_first_signoff
+   * - R04
+     - 230221e
+     - fit_engine
+     - sign-off PASS
+     - +0.386
+     - 0
+     - +0.043
+     - 0
+     - 0
+     - 437,028 (die)
+     - R04_engine_signoff_pass
+   * - R05
+     - 230221e
+     - segment_finder
+     - sign-off, stopped in DRC
+     - +0.65
+     - 0
+     - +0.04
+     - 0
+     - not run
+     - 4,844,800 (die)
+     - R05_top_first_signoff
+   * - R06
+     - 53b1a31
+     - fit_engine
+     - sign-off PASS
+     - +0.307
+     - 0
+     - +0.062
+     - 0
+     - 0
+     - 452,534 (die)
+     - R06_engine_frozen_outline
+   * - R07
+     - a3cf99e
+     - fit_engine
+     - sign-off PASS
+     - +0.396
+     - 0
+     - +0.091
+     - 0
+     - 0
+     - 452,534 (die)
+     - R07_engine_protected_inputs

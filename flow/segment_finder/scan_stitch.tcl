@@ -114,14 +114,19 @@ if {[llength $runs] != $chains} {
 }
 
 # A chain that ended on the first stage of a synchronizer would fail the
-# crossing checks, so such a flop trades places with the one before it.
+# crossing checks, so the last element that is no first stage moves to the
+# end. The fabric_clk chain holds seventeen first stages, so the flop before
+# the last is not enough.
 set first_stage {first_stage|u_reset_sync\.stages\\?\[0\\?\]}
 set runs [lmap run $runs {
-    set last [lindex $run end 0]
-    if {[lindex $run end 1] eq "" && [regexp $first_stage [$last getName]]} {
-        set run [lreplace $run end-1 end [lindex $run end] [lindex $run end-1]]
+    set position [expr {[llength $run] - 1}]
+    while {$position >= 0 && [lindex $run $position 1] eq "" && [regexp $first_stage [[lindex $run $position 0] getName]]} {
+        incr position -1
     }
-    set run
+    if {$position < 0} {
+        error "scan: a chain holds only first stages of synchronizers"
+    }
+    concat [lreplace $run $position $position] [list [lindex $run $position]]
 }]
 
 # STITCH
