@@ -26,10 +26,10 @@ export DONT_USE
 
 # LEVELS
 LEVELS := fit_engine segment_finder
-STAGES := synth floorplan scan_swap global_place scan_stitch place cts route final
+STAGES := synth floorplan scan_swap global_place scan_stitch place cts route eco final
 
 # Stages behind the clock tree read the SDC with clock_tree_built set.
-TREE_STAGES := route final
+TREE_STAGES := route eco final
 
 design_files = $(shell python3 -c 'import json, sys; print(*json.load(open(sys.argv[1]))["files"])' designs/$(1).json)
 
@@ -123,7 +123,7 @@ endef
 define level_rules
 $(eval $(call synth_rules,$(1)))
 $(eval $(call layout_rules,$(1),floorplan,NETLIST=$(BUILD)/$(1)/synth/$(1).v,$(BUILD)/$(1)/synth/$(1).v))
-$(foreach index,2 3 4 5 6 7 8,$(eval $(call layout_rules,$(1),$(word $(index),$(wordlist 2,99,$(STAGES))),INPUT_DB=$(BUILD)/$(1)/$(word $(index),$(STAGES))/$(1).odb,$(BUILD)/$(1)/$(word $(index),$(STAGES))/$(1).odb)))
+$(foreach index,2 3 4 5 6 7 8 9,$(eval $(call layout_rules,$(1),$(word $(index),$(wordlist 2,99,$(STAGES))),INPUT_DB=$(BUILD)/$(1)/$(word $(index),$(STAGES))/$(1).odb,$(BUILD)/$(1)/$(word $(index),$(STAGES))/$(1).odb)))
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
