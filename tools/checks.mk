@@ -7,19 +7,21 @@ CHECKS := $(BUILD)/checks
 CHECK_CORNERS := ss_100C_1v60 ff_n40C_1v95
 
 # NETLISTS AND LAYOUTS
-# The stitched netlists until the routed ones exist; each can be set on the command line.
-CHECK_ENGINE_DIR ?= $(BUILD)/fit_engine/scan_stitch
-CHECK_TOP_DIR ?= $(BUILD)/segment_finder/scan_stitch
+# The routed netlists, layouts and slow-corner parasitics of both levels; each can be set on the command
+# line, for example to check the stitched netlists before routing.
+CHECK_ENGINE_DIR ?= $(BUILD)/fit_engine/final
+CHECK_TOP_DIR ?= $(BUILD)/segment_finder/final
 CHECK_ENGINE_SYNTH ?= $(BUILD)/fit_engine/synth/fit_engine.v
 CHECK_TOP_SYNTH ?= $(BUILD)/segment_finder/synth/segment_finder.v
-CHECK_ENGINE_LAYOUT ?= $(BUILD)/fit_engine/place
-CHECK_TOP_LAYOUT ?= $(BUILD)/segment_finder/place
+CHECK_ENGINE_LAYOUT ?= $(BUILD)/fit_engine/final
+CHECK_TOP_LAYOUT ?= $(BUILD)/segment_finder/final
 CHECK_ENGINE_VIEW ?= $(BUILD)/fit_engine/abstract/fit_engine
+CHECK_ENGINE_STITCH_LOG ?= $(BUILD)/fit_engine/scan_stitch/scan_stitch.log
 
 # Routed parasitics and a built clock tree switch the timing and layout checks from estimates.
-CHECK_TOP_SPEF ?=
-CHECK_ENGINE_SPEF ?=
-CHECK_CLOCK_TREE ?= 0
+CHECK_TOP_SPEF ?= $(CHECK_TOP_LAYOUT)/segment_finder.ss_100C_1v60.spef
+CHECK_ENGINE_SPEF ?= $(CHECK_ENGINE_LAYOUT)/fit_engine.ss_100C_1v60.spef
+CHECK_CLOCK_TREE ?= 1
 
 memory_lefs := $(foreach memory,$(segment_finder_memories),$(MEMORY_KIT)/lef/$(memory).lef)
 memory_models := $(foreach memory,$(segment_finder_memories),tb/models/$(memory).sv)
@@ -29,7 +31,7 @@ top_lefs := $(foreach memory,$(segment_finder_memories),$(BUILD)/views/$(memory)
 # SCAN SHIFT
 check-scan-engine:
 	python3 scripts/scan_shift_sim.py --engine $(CHECK_ENGINE_DIR)/fit_engine.v \
-	    --engine-log $(CHECK_ENGINE_DIR)/scan_stitch.log \
+	    --engine-log $(CHECK_ENGINE_STITCH_LOG) \
 	    --simulator "$(SIMULATE)" --work $(CHECKS)/scan_engine
 
 check-scan-top:
@@ -75,7 +77,7 @@ check-latency:
 # The engine's result valid gets one register more. The check must fail on it.
 check-latency-bad:
 	mkdir -p $(CHECKS)/latency_bad
-	sed -f tests/cases/latency/extra_stage.sed $(CHECK_ENGINE_DIR)/fit_engine.v > $(CHECKS)/latency_bad/fit_engine.v
+	python3 tests/cases/latency/extra_stage.py $(CHECK_ENGINE_DIR)/fit_engine.v > $(CHECKS)/latency_bad/fit_engine.v
 	! python3 scripts/bus_latency_sim.py --top $(CHECK_TOP_DIR)/segment_finder.v --engine $(CHECKS)/latency_bad/fit_engine.v \
 	    $(foreach lef,$(memory_lefs),--lef $(lef)) $(foreach model,$(memory_models),--model $(model)) \
 	    --simulator "$(SIMULATE)" --work $(CHECKS)/latency_bad
@@ -131,3 +133,9 @@ check-bad: check-scan-bad check-xcheck-bad check-latency-bad
 
 .PHONY: check-scan-engine check-scan-top check-scan-bad check-xcheck-rtl check-xcheck-netlist check-xcheck-bad \
     check-latency check-latency-bad check-flat-timing check-layout check-bad
+
+# ALL OWN CHECKS
+# The project's own scripts on the routed netlists, and each on its bad input.
+checks: check-scan-engine check-scan-top check-xcheck-rtl check-xcheck-netlist check-latency check-flat-timing check-layout check-bad
+
+.PHONY: checks
