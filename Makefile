@@ -225,6 +225,13 @@ ci-early: engine-place top-place
 
 ci-floorplan: top-floorplan-check ci-floorplan-bad
 
+# Every level from RTL to GDS, the timing ECO included, the whole sign-off of each level and the
+# project's own checks. It runs outside CI.
+signoff: engine-gds engine-abstract top-gds
+	$(SIGNOFF) run signoff/fit_engine.toml -j $(THREADS)
+	$(SIGNOFF) run signoff/segment_finder.toml -j $(THREADS)
+	$(MAKE) checks
+
 ci: tools-check
 	$(MAKE) ci-source
 	$(MAKE) ci-flow
@@ -235,5 +242,5 @@ clean-%:
 	rm -rf $(BUILD)/$*
 
 FORCE:
-.PHONY: ci ci-source ci-flow ci-early ci-floorplan FORCE
+.PHONY: signoff ci ci-source ci-flow ci-early ci-floorplan FORCE
 .DELETE_ON_ERROR:

@@ -495,7 +495,7 @@ finding or a failing test, and CI runs coverage with the other source checks.
 
 The engine's core is sized from its synthesized cell area so that cells and
 taps fill 50% of it once scan flops, port buffers, the clock tree and repair
-are in (50.6% by the sign-off run R07). The
+are in (50.9% by the sign-off run R09). The
 top's outline follows from four engines, three channels of 20.7 um, the
 west section of 1,050 um for the r-t tables and the east section of 90 um,
 with the height of the engine row, the bank band and the north channel.

@@ -274,7 +274,7 @@ class Graph:
 
 # CHAIN TRACE
 SCAN_FLOP = re.compile(r"^sky130_fd_sc_hd__sdf")
-BUFFER = re.compile(r"^sky130_fd_sc_hd__(buf|clkbuf|dlygate|dlymetal|dlybuf)\w*_\d+$")
+BUFFER = re.compile(r"^sky130_fd_sc_hd__(buf|clkbuf|clkdlybuf|dlygate|dlymetal|dlybuf)\w*_\d+$")
 INVERTER = re.compile(r"^sky130_fd_sc_hd__(inv|clkinv)\w*_\d+$")
 
 
