@@ -108,3 +108,36 @@ record beside this table.
      - 0
      - 452,534 (die)
      - R07_engine_protected_inputs
+   * - R08
+     - 53b1a31 to 591e9dc
+     - segment_finder
+     - sign-off rounds 1 to 3
+     - +2.11
+     - 0
+     - -0.092
+     - 0
+     - 0 (round 2)
+     - 4,986,349 (die)
+     - R08_top_signoff_rounds
+   * - R09
+     - 4c1b00d
+     - fit_engine
+     - sign-off PASS
+     - +0.397
+     - 0
+     - +0.150
+     - 0
+     - 0
+     - 452,534 (die)
+     - R09_engine_signoff
+   * - R10
+     - 4c1b00d
+     - segment_finder
+     - sign-off PASS
+     - +1.781
+     - 0
+     - +0.153
+     - 0
+     - 0
+     - 4,986,349 (die)
+     - R10_top_signoff
