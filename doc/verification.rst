@@ -227,6 +227,18 @@ change, and some need more traffic than the runs allow:
   difference. That bit of the difference can be set only for a denominator of
   2^21 or more, which only conjugate tangents of hits four tubes apart
   reach.
-- Bit 11 of the Gray drop count stuck in the conversion to binary. The
-  overflow runs give at most 92 drops, and neither this bit nor the
-  saturation of DROPS at 65,535 is reached.
+- Bit 11 of the Gray drop count stuck in the conversion to binary, and the
+  saturation flag stuck at 0. The overflow runs give at most 92 drops, and
+  neither this bit nor the saturation of DROPS at 65,535 is reached.
+- The stop acknowledge rising one cycle early. The STATUS check accepts the
+  value of either of two fabric cycles, which does not resolve two core
+  cycles, and no table lookup is in flight in that cycle in any run.
+- A vote unit's ``best_valid`` without its reset, and the written-vector
+  clear inverted in vote unit 0. The first depends on the random start of
+  the register, the second on the random start of the written vector, which
+  has no reset; a first window that votes many bins would catch it reliably.
+
+The last sign-off run (R10) gives 26 of 30 mutants caught over all modules
+and 17 of 20 in control logic, both at or over the bars; the engine's own
+run (R09) gives 29 of 30 and 19 of 20. These survivors are the project's
+listed weaknesses until better tests catch them.
