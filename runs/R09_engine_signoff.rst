@@ -52,3 +52,8 @@ The eco stage found no hold miss in the engine and repaired two pins over
 their slew limit. The layout script gives 49.2% for logic and 1.7% for taps
 over the core of 437,945 um2, and port-register insertion of 1.92 to
 2.18 ns at ss (skew 0.27 ns across the 204 port registers).
+
+The engine's slow-corner timing view was also written from a copy of its
+constraints without ``set_driving_cell``, in a session of its own on this
+layout; it came out byte for byte equal to the view the flow wrote, so the
+driver of the engine's SDC adds nothing to the views' arcs.
