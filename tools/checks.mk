@@ -86,8 +86,9 @@ check-latency-bad:
 # FLAT TIMING
 # Without routed SPEF, each level's placement estimate stands in, written by a session of its own.
 flat := $(CHECKS)/flat_timing
-flat_top_spef = $(or $(CHECK_TOP_SPEF),$(flat)/top_estimate.spef)
-flat_engine_spef = $(or $(CHECK_ENGINE_SPEF),$(flat)/engine_estimate.spef)
+# Routed parasitics are read for each corner from the SPEF of that corner beside the one named.
+flat_top_spef = $(if $(CHECK_TOP_SPEF),$(subst ss_100C_1v60,$(corner),$(CHECK_TOP_SPEF)),$(flat)/top_estimate.spef)
+flat_engine_spef = $(if $(CHECK_ENGINE_SPEF),$(subst ss_100C_1v60,$(corner),$(CHECK_ENGINE_SPEF)),$(flat)/engine_estimate.spef)
 flat_parasitics = $(if $(CHECK_TOP_SPEF),routed,placement)
 flat_environment = THREADS=$(THREADS) DONT_USE="$(DONT_USE)" SDC_FILE=$(segment_finder_sdc) \
     MACRO_LIBS="$(memory_libs)" TOP_NETLIST=$(CHECK_TOP_LAYOUT)/segment_finder.v \
