@@ -56,16 +56,16 @@ The top's own checks on the same routed netlists (``make checks``):
 
     mode   corner         setup flat  setup top difference  hold flat   hold top difference
     func   ss_100C_1v60        0.270      1.659     -1.389      0.503      0.503      0.000
-    func   ff_n40C_1v95        5.174      5.215     -0.041      0.162      0.162      0.000
+    func   ff_n40C_1v95        5.200      5.200      0.000      0.153      0.155     -0.002
     shift  ss_100C_1v60        2.790      4.608     -1.818      0.503      0.503      0.000
-    shift  ff_n40C_1v95        8.729      9.468     -0.739      0.162      0.162      0.000
+    shift  ff_n40C_1v95        8.964      9.629     -0.665      0.153      0.155     -0.002
 
 - Flat timing across both levels, with each level's routed parasitics and
   each engine's by ``read_spef -path``, holds in both modes at both
   corners. Its worst setup path lies inside an engine (+0.270 ns), which
-  the top's own run times by the engine's view only. Both levels' slow-
-  corner parasitics were used at the fast corner as well, which makes the
-  flat hold figure at ff slightly optimistic.
+  the top's own run times by the engine's view only. Each corner reads its
+  own extracted parasitics. A first pass that read the slow corner's
+  parasitics at ff as well gave +0.162 ns of hold there.
 - Every scan chain shifts on the routed netlists: the engine's two chains
   (2,152 and 2,151 flops) and the top's eight (3,665, 2,670, 4,303, 2,752,
   2,674, 4,303, 199 and 73 flops, the engines' chains inside).
