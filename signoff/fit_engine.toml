@@ -14,12 +14,43 @@ sdc = ["constraints/fit_engine.sdc"]
 name = "shift"
 sdc = ["constraints/fit_engine.sdc"]
 
-# Port budgets of the partition, derived from the top's paths
+# Port budgets of the partition: the outside part of each group, which with the next engine's or the
+# top's part adds up to the period
 [[timing.port]]
 name = ["*"]
 modes = ["func"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["win_in_*", "res_in_*", "scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 7.125]
+
+[[timing.port]]
+name = ["win_out_*", "res_out_*"]
+modes = ["func"]
+output_ns = [-0.3, 7.125]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 7.125]
+
+[[timing.port]]
+name = ["vote_*"]
+modes = ["func"]
+output_ns = [0.0, 8.125]
+
+[[timing.port]]
+name = ["best_*"]
+modes = ["func"]
+input_ns = [0.0, 6.125]
+
+[[timing.port]]
+name = ["rst_n"]
+modes = ["func"]
+input_ns = [0.0, 6.625]
 
 [[timing.port]]
 name = ["*"]
