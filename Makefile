@@ -43,10 +43,7 @@ fit_engine_blackboxes :=
 fit_engine_blocks :=
 fit_engine_memories :=
 fit_engine_scan_chains := 2
-# The core is sized from the synthesized area. Scan flops, port buffers, the tree and repair add about
-# 4% to it, so 48% here gives the 50% of cells and taps over the core that the outline is frozen at.
-fit_engine_utilization := 48
-fit_engine_aspect := 2.0
+# The outline is frozen in flow/fit_engine/settings.tcl.
 fit_engine_density := 0.60
 
 segment_finder_short := top
@@ -85,13 +82,11 @@ include tools/flow.mk
 # file exists, else flow/common/STAGE.tcl, so a level's own floorplan and placement go into flow/LEVEL/.
 stage_script = $(firstword $(wildcard flow/$(1)/$(2).tcl) flow/common/$(2).tcl)
 
-stage_values = $(1) $(2) chains=$($(1)_scan_chains) utilization=$($(1)_utilization) \
-    aspect=$($(1)_aspect) density=$($(1)_density) dont_use=$(DONT_USE)
+stage_values = $(1) $(2) chains=$($(1)_scan_chains) density=$($(1)_density) dont_use=$(DONT_USE)
 
 stage_environment = DESIGN=$(1) STAGE_DIR=$(BUILD)/$(1)/$(2) SDC_FILE=$($(1)_sdc) \
     MACRO_LEFS="$(call views_lef,$(1))" MACRO_LIBS="$(call views_lib,$(1))" BLOCK_VIEWS="$(call block_views,$(1))" \
-    SCAN_CHAINS=$($(1)_scan_chains) CORE_UTILIZATION=$($(1)_utilization) \
-    CORE_ASPECT=$($(1)_aspect) PLACE_DENSITY=$($(1)_density) \
+    SCAN_CHAINS=$($(1)_scan_chains) PLACE_DENSITY=$($(1)_density) \
     CLOCK_TREE_BUILT=$(if $(filter $(2),$(TREE_STAGES)),1,0)
 
 define synth_rules

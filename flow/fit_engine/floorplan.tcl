@@ -4,9 +4,11 @@ source flow/common/scan.tcl
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
-# CORE SIZE
-# The core follows the netlist's cell area with every flop already in its scan form, at the target
-# utilization with the taps counted, about twice as wide as high.
+source flow/fit_engine/settings.tcl
+
+# UTILIZATION
+# The outline is frozen, so the netlist's cell area with every flop in its scan form only reports the
+# share of the core that it takes before placement.
 set cell_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -17,36 +19,23 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
 
-# Taps stand every 14 um in alternate rows, so they take their width in every 28 um of row.
-set site_width 0.46
-set row_height 2.72
-set tap_distance 14.0
-set tap_share [expr {$site_width / (2 * $tap_distance)}]
-
-set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
-set aspect $::env(CORE_ASPECT)
-set core_area [expr {$cell_area / ($utilization - $tap_share)}]
-set rows [expr {int(ceil(sqrt($core_area / $aspect) / $row_height))}]
-set sites [expr {int(ceil($rows * $row_height * $aspect / $site_width))}]
-set core_width [expr {$sites * $site_width}]
-set core_height [expr {$rows * $row_height}]
-
-# Margins of whole sites and rows keep the rows on the tracks of met1 and met2.
-set margin_x [expr {10 * $site_width}]
-set margin_y [expr {2 * $row_height}]
-set die_width [expr {$core_width + 2 * $margin_x}]
-set die_height [expr {$core_height + 2 * $margin_y}]
-puts [format "floorplan: cells %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
-    $cell_area $core_width $core_height $die_width $die_height]
+set core_width [expr {$die_width - 2 * $core_margin_x}]
+set core_height [expr {$die_height - 2 * $core_margin_y}]
+set utilization [expr {100.0 * $cell_area / ($core_width * $core_height)}]
+puts [format "floorplan: cells %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um, %.1f%% of the core" \
+    $cell_area $core_width $core_height $die_width $die_height $utilization]
+if {$utilization > $utilization_max} {
+    error "floorplan: the cells take $utilization% of the frozen core, more than $utilization_max%"
+}
 
 initialize_floorplan -site unithd \
     -die_area [list 0 0 $die_width $die_height] \
-    -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+    -core_area [list $core_margin_x $core_margin_y [expr {$core_margin_x + $core_width}] [expr {$core_margin_y + $core_height}]]
 make_tracks
-set_routing_layers -signal met1-met4 -clock met1-met4
+set_routing_layers -signal met1-$top_routing_layer -clock met1-$top_routing_layer
 
 # TAPS
-tapcell -distance $tap_distance -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1
+tapcell -distance $tap_distance -tapcell_master $tap_cell
 
 # PINS AND POWER
 source flow/fit_engine/pins.tcl

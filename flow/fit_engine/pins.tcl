@@ -39,8 +39,8 @@ set start [expr {int(($die_height - $count * $step * $track) / 2.0 / $track)}]
 set index 0
 foreach key $keys {
     set y [expr {$first_track + ($start + $index * $step) * $track}]
-    place_pin -pin_name [dict get $passing in $key] -layer met3 -location [list 0 $y] -force_to_die_boundary
-    place_pin -pin_name [dict get $passing out $key] -layer met3 -location [list $die_width $y] -force_to_die_boundary
+    place_pin -pin_name [dict get $passing in $key] -layer $pin_layer_feedthrough -location [list 0 $y] -force_to_die_boundary
+    place_pin -pin_name [dict get $passing out $key] -layer $pin_layer_feedthrough -location [list $die_width $y] -force_to_die_boundary
     incr index
 }
 
@@ -55,6 +55,6 @@ set start [expr {int(($die_width - $count * $step * $track) / 2.0 / $track)}]
 set index 0
 foreach name $north {
     set x [expr {$first_track + ($start + $index * $step) * $track}]
-    place_pin -pin_name $name -layer met2 -location [list $x $die_height] -force_to_die_boundary
+    place_pin -pin_name $name -layer $pin_layer_north -location [list $x $die_height] -force_to_die_boundary
     incr index
 }
