@@ -113,6 +113,34 @@ check-flat-timing: $(memory_libs)
 	    > $(flat)/report.log 2>&1 || { tail -5 $(flat)/report.log; exit 1; }
 	cat $(flat)/report.txt
 
+# PORT BUDGETS
+# Each engine's outside delays in the flat top against the budgets of the engine's constraints, one
+# session a mode and corner.
+budgets := $(CHECKS)/port_budgets
+budget_environment = MACRO_LIBS="$(memory_libs)" TOP_NETLIST=$(CHECK_TOP_LAYOUT)/segment_finder.v \
+    ENGINE_NETLIST=$(CHECK_ENGINE_LAYOUT)/fit_engine.v TOP_SDC=$(segment_finder_sdc) \
+    TOP_SPEF=$(subst ss_100C_1v60,$(corner),$(CHECK_TOP_SPEF)) ENGINE_SPEF=$(subst ss_100C_1v60,$(corner),$(CHECK_ENGINE_SPEF))
+
+measure_budgets = $(foreach mode,func shift,$(foreach corner,$(CHECK_CORNERS),\
+    env STEP=measure MODE=$(mode) CORNER=$(corner) RESULT=$(1)/$(mode)_$(corner).txt ENGINE_SDC=$(2) \
+    $(budget_environment) $(TIMER) scripts/port_budgets.tcl > $(1)/$(mode)_$(corner).log 2>&1 \
+    || { tail -5 $(1)/$(mode)_$(corner).log; exit 1; } ;)) \
+    env STEP=report RESULTS_DIR=$(1) REPORT=$(1)/table.rst $(TIMER) scripts/port_budgets.tcl > $(1)/report.log 2>&1
+
+check-port-budgets: $(memory_libs)
+	mkdir -p $(budgets)
+	( $(call measure_budgets,$(budgets),$(fit_engine_sdc)) ) || { tail -5 $(budgets)/report.log; exit 1; }
+	cat $(budgets)/table.rst
+
+# The window inputs get an inside budget that leaves less outside than the top takes. The check must
+# fail on it.
+check-port-budgets-bad: $(memory_libs)
+	mkdir -p $(budgets)_bad
+	sed -f tests/cases/budgets/tight_window.sed $(fit_engine_sdc) > $(budgets)_bad/fit_engine.sdc
+	! ( $(call measure_budgets,$(budgets)_bad,$(budgets)_bad/fit_engine.sdc) )
+	grep -q "breaks its budget" $(budgets)_bad/report.log
+	@echo "port budget check fails on the tight window budget as it must"
+
 # LAYOUT MEASURES
 check-layout: $(memory_libs)
 	mkdir -p $(CHECKS)/layout
@@ -130,13 +158,14 @@ check-layout: $(memory_libs)
 	    || { tail -5 $(CHECKS)/layout/segment_finder_$(corner).log; exit 1; } ;)
 	cat $(CHECKS)/layout/*.txt
 
-check-bad: check-scan-bad check-xcheck-bad check-latency-bad
+check-bad: check-scan-bad check-xcheck-bad check-latency-bad check-port-budgets-bad
 
 .PHONY: check-scan-engine check-scan-top check-scan-bad check-xcheck-rtl check-xcheck-netlist check-xcheck-bad \
-    check-latency check-latency-bad check-flat-timing check-layout check-bad
+    check-latency check-latency-bad check-flat-timing check-port-budgets check-port-budgets-bad check-layout check-bad
 
 # ALL OWN CHECKS
 # The project's own scripts on the routed netlists, and each on its bad input.
-checks: check-scan-engine check-scan-top check-xcheck-rtl check-xcheck-netlist check-latency check-flat-timing check-layout check-bad
+checks: check-scan-engine check-scan-top check-xcheck-rtl check-xcheck-netlist check-latency check-flat-timing \
+    check-port-budgets check-layout check-bad
 
 .PHONY: checks
