@@ -486,6 +486,81 @@ routes signals on met1 to met4 and carries power on met4 outside the engines
 and met5 across the strip. The static IR-drop limit of 3% is shared as 2% for
 the top and 1% for the engine, with each SRAM taken at 6 mW.
 
+Port budgets
+~~~~~~~~~~~~
+
+Every port path of an engine runs from a register of one engine to a register
+of its neighbour or of the top. We give each port group of the engine an
+inside budget at ss, from the mean clock arrival at the engine's registers to
+the port for an output, and from the port to the capturing register's setup
+for an input. The engine's constraints set the rest of the period, less the
+0.375 ns setup uncertainty, as the outside delay, and the engine is signed off
+against that. A hop then closes at ss when the driver's part, the part between
+the pins, the receiver's part and the uncertainty add up to the 12.5 ns period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Hop
+     - Driver (ns)
+     - Between the pins (ns)
+     - Receiver (ns)
+     - Uncertainty (ns)
+   * - ``win_*``, ``res_*``, engine k to engine k+1
+     - 5.0 inside
+     - 2.125
+     - 5.0 inside
+     - 0.375
+   * - ``win_*``, dispatcher to engine 0
+     - 7.125 top
+     -
+     - 5.0 inside
+     - 0.375
+   * - ``res_*``, engine 3 to the collector
+     - 5.0 inside
+     -
+     - 7.125 top
+     - 0.375
+   * - ``vote_*``, engine to bank port 1 and the vote unit's D stage
+     - 4.0 inside
+     -
+     - 8.125 top
+     - 0.375
+   * - ``best_*``, vote unit to engine
+     - 6.125 top
+     -
+     - 6.0 inside
+     - 0.375
+   * - ``rst_n``, reset synchronizer to the engines' flops (recovery)
+     - 6.625 top
+     -
+     - 5.5 inside
+     - 0.375
+   * - ``scan_*`` in shift (40 ns), engine to top flop or top flop to engine
+     - 5.0 inside or 34.625 top
+     -
+     - 34.625 top or 5.0 inside
+     - 0.375
+
+The 2.125 ns between two engines hold the 20 um channel wire (under 0.05 ns),
+the skew between the two engines' ``clk`` pins and the on-chip variation of
+the clock paths that the two engines do not share, which is 10% of the
+engine's own 2.1 ns tree and of the top's branches to both pins, about
+0.3 ns. That leaves about 1.5 ns of margin. Engine 0's result inputs are tied
+off and engine 3's window outputs are left open, so neither forms a hop. The
+inside budgets leave at least 2 ns over what the engine uses in R11 (1.8 ns on
+``win_in``, 2.9 ns on ``win_out``, 3.7 ns on ``best_*`` and 3.2 ns on
+``rst_n``). Each scan hop has one engine in it, and scan hops are timed only
+in shift, where the scan multiplexers select them.
+
+For hold at ff, a feedthrough output stays stable for 0.35 ns after the
+engine's mean clock (an outside minimum of -0.30 ns plus the 0.05 ns hold
+uncertainty), and the receiving engine holds with no outside delay, so a hop
+between engines tolerates up to 0.30 ns of clock skew and on-chip variation.
+Every other group holds with no outside delay, so the top's part must not
+arrive before the engine's mean clock at ff. The measured figures for each
+engine position are in the integration notes (Per-engine port budgets).
+
 RTL freeze and outlines
 ~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -493,10 +568,11 @@ The RTL is frozen at commit a9a40e0, the last commit that changed rtl/.
 From freeze on, every RTL change needs a reason from a report, a review
 finding or a failing test, and CI runs coverage with the other source checks.
 
-The engine's core is sized from its synthesized cell area so that cells and
-taps fill 50% of it once scan flops, port buffers, the clock tree and repair
-are in (50.9% by the sign-off run R09). The
-top's outline follows from four engines, three channels of 20.7 um, the
+At freeze the engine's core was sized from its synthesized cell area so that
+cells and taps filled 50% of it once scan flops, port buffers, the clock tree
+and repair were in (50.9% by the sign-off run R09). That outline is now fixed
+in the engine's floorplan settings, and the floorplan check holds the placed
+engine to it. The top's outline follows from four engines, three channels of 20.7 um, the
 west section of 1,050 um for the r-t tables and the east section of 90 um,
 with the height of the engine row, the bank band and the north channel.
 
