@@ -146,6 +146,24 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call gds_rules,$(level))))
 
+# PICTURES
+# Each level's routed layout as OpenROAD draws it, for the run records and the README.
+PICTURE_WIDTH := 900
+
+define picture_rules
+$(BUILD)/pictures/$(1).png: $(BUILD)/$(1)/final/$(1).odb scripts/layout_picture.tcl
+	mkdir -p $(BUILD)/pictures
+	env QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(TECH_LEF) $(CELL_LEF) $(call views_lef,$(1))" \
+	    PICTURE_DEF=$(BUILD)/$(1)/final/$(1).def PICTURE_WIDTH=$(PICTURE_WIDTH) PICTURE_PNG=$$@ \
+	    openroad -exit -no_splash -gui scripts/layout_picture.tcl > $(BUILD)/pictures/$(1).log 2>&1 \
+	    || { tail -5 $(BUILD)/pictures/$(1).log; exit 1; }
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call picture_rules,$(level))))
+
+pictures: $(foreach level,$(LEVELS),$(BUILD)/pictures/$(level).png)
+.PHONY: pictures
+
 # ABSTRACT
 # The engine's LEF and one timing view a corner, each corner in a session of its own, so that no view
 # takes another corner's delays. ABSTRACT_SOURCE=place lets the top start before the engine is routed.

@@ -141,3 +141,14 @@ record beside this table.
      - 0
      - 4,986,349 (die)
      - R10_top_signoff
+   * - R11
+     - d1986fe
+     - fit_engine
+     - sign-off, all but record
+     - +0.729
+     - 0
+     - +0.132
+     - 0
+     - 0
+     - 452,534 (die)
+     - R11_engine_port_budgets
