@@ -48,20 +48,20 @@ proc read_result {path} {
 
 if {$step eq "report"} {
     set folder [need RESULTS_DIR]
+    set format "%-6s %-14s %10s %10s %10s %10s %10s %10s  %s"
     set lines {}
-    lappend lines [format "%-6s %-14s %10s %10s %10s %10s %10s %10s  %s" mode corner \
-        "setup flat" "setup top" difference "hold flat" "hold top" difference parasitics]
+    lappend lines [format $format mode corner "setup flat" "setup top" "setup eng" "hold flat" "hold top" "hold eng" parasitics]
     foreach mode {func shift} {
-        foreach corner {ss_100C_1v60 ff_n40C_1v95} {
-            set flat [read_result $folder/flat_${mode}_$corner.txt]
-            set level [read_result $folder/level_${mode}_$corner.txt]
+        foreach corner [need CORNERS] {
             set row [list $mode $corner]
             foreach kind {setup hold} {
-                set difference [expr {[dict get $flat $kind] - [dict get $level $kind]}]
-                lappend row [dict get $flat $kind] [dict get $level $kind] [format %.3f $difference]
+                foreach view {flat level engine} {
+                    lappend row [dict get [read_result $folder/${view}_${mode}_$corner.txt] $kind]
+                }
             }
+            set flat [read_result $folder/flat_${mode}_$corner.txt]
             lappend row "[dict get $flat parasitics], [dict get $flat clocks] clocks"
-            lappend lines [format "%-6s %-14s %10s %10s %10s %10s %10s %10s  %s" {*}$row]
+            lappend lines [format $format {*}$row]
         }
     }
     set handle [open [need REPORT] w]
@@ -85,28 +85,40 @@ read_liberty [need_file $pdk/lib/sky130_fd_sc_hd__$corner.lib]
 foreach lib [need MACRO_LIBS] {
     read_liberty [need_file $lib]
 }
-if {$view eq "level"} {
-    read_liberty [need_file [need ENGINE_VIEW]_$corner.lib]
-} else {
+set sdc [need SDC_FILE]
+if {$view eq "engine"} {
     read_verilog [need_file [need ENGINE_NETLIST]]
+    link_design fit_engine
+    set sdc [need ENGINE_SDC]
+} else {
+    if {$view eq "level"} {
+        read_liberty [need_file [need ENGINE_VIEW]_$corner.lib]
+    } else {
+        read_verilog [need_file [need ENGINE_NETLIST]]
+    }
+    read_verilog [need_file [need TOP_NETLIST]]
+    link_design segment_finder
 }
-read_verilog [need_file [need TOP_NETLIST]]
-link_design segment_finder
 
 set engines {}
-foreach index {0 1 2 3} {
-    set engine [get_cells -quiet u_engine$index]
-    if {[llength $engine] != 1 || [get_property $engine ref_name] ne "fit_engine"} {
-        error "flat timing: the top has no fit_engine u_engine$index"
+if {$view ne "engine"} {
+    foreach index {0 1 2 3} {
+        set engine [get_cells -quiet u_engine$index]
+        if {[llength $engine] != 1 || [get_property $engine ref_name] ne "fit_engine"} {
+            error "flat timing: the top has no fit_engine u_engine$index"
+        }
+        lappend engines $engine
     }
-    lappend engines $engine
 }
 
 # PARASITICS
 # Routed SPEF where given, else the placement estimates; without either the nets have no wire load and
 # the report says so.
 set parasitics none
-if {[info exists ::env(TOP_SPEF)] && $::env(TOP_SPEF) ne ""} {
+if {$view eq "engine"} {
+    read_spef [need_file [need ENGINE_SPEF]]
+    set parasitics [expr {[info exists ::env(PARASITICS)] ? $::env(PARASITICS) : "routed"}]
+} elseif {[info exists ::env(TOP_SPEF)] && $::env(TOP_SPEF) ne ""} {
     read_spef [need_file $::env(TOP_SPEF)]
     set parasitics [expr {[info exists ::env(PARASITICS)] ? $::env(PARASITICS) : "routed"}]
     if {$view eq "flat"} {
@@ -122,7 +134,7 @@ if {[info exists ::env(TOP_SPEF)] && $::env(TOP_SPEF) ne ""} {
 # constraints find only with clock_tree_built set.
 set ::env(SIGNOFF_MODE) $mode
 set ::clock_tree_built [expr {[info exists ::env(CLOCK_TREE)] && $::env(CLOCK_TREE) eq "1"}]
-read_sdc [need_file [need SDC_FILE]]
+read_sdc [need_file $sdc]
 
 # Behind the tree the timer counts an input that drives nothing, such as an undecoded AHB bit, as an
 # unconstrained endpoint, which OpenSTA does not; that one check is then left to sign-off.
@@ -162,4 +174,6 @@ close $handle
 report_checks -path_delay max -group_path_count 5 -format end > [file rootname $result]_setup.txt
 report_checks -path_delay min -group_path_count 5 -format end > [file rootname $result]_hold.txt
 report_checks -path_delay max -fields {slew capacitance fanout} -digits 3 > [file rootname $result]_setup_path.txt
+report_checks -path_delay max -group_path_count 5 -digits 3 > [file rootname $result]_setup_paths.txt
+report_checks -path_delay min -group_path_count 5 -digits 3 > [file rootname $result]_hold_paths.txt
 puts "flat timing: $view $mode $corner setup [format %.3f $setup] hold [format %.3f $hold] ($parasitics, $clocks clocks)"
