@@ -90,7 +90,8 @@ flat := $(CHECKS)/flat_timing
 flat_top_spef = $(if $(CHECK_TOP_SPEF),$(subst ss_100C_1v60,$(corner),$(CHECK_TOP_SPEF)),$(flat)/top_estimate.spef)
 flat_engine_spef = $(if $(CHECK_ENGINE_SPEF),$(subst ss_100C_1v60,$(corner),$(CHECK_ENGINE_SPEF)),$(flat)/engine_estimate.spef)
 flat_parasitics = $(if $(CHECK_TOP_SPEF),routed,placement)
-flat_environment = THREADS=$(THREADS) DONT_USE="$(DONT_USE)" SDC_FILE=$(segment_finder_sdc) \
+FLAT_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+flat_environment = THREADS=$(THREADS) DONT_USE="$(DONT_USE)" SDC_FILE=$(segment_finder_sdc) ENGINE_SDC=$(fit_engine_sdc) \
     MACRO_LIBS="$(memory_libs)" TOP_NETLIST=$(CHECK_TOP_LAYOUT)/segment_finder.v \
     ENGINE_NETLIST=$(CHECK_ENGINE_LAYOUT)/fit_engine.v ENGINE_VIEW=$(CHECK_ENGINE_VIEW) \
     TOP_SPEF=$(flat_top_spef) ENGINE_SPEF=$(flat_engine_spef) PARASITICS=$(flat_parasitics) \
@@ -105,11 +106,11 @@ check-flat-timing: $(memory_libs)
 	    MACRO_LEFS="$(top_lefs)" MACRO_LIBS="$(memory_libs)" \
 	    BLOCK_VIEWS=$(CHECK_ENGINE_VIEW) SPEF_OUT=$(flat)/top_estimate.spef THREADS=$(THREADS) \
 	    $(TIMER) scripts/flat_timing.tcl > $(flat)/top_estimate.log 2>&1 || { tail -5 $(flat)/top_estimate.log; exit 1; })
-	$(foreach view,flat level,$(foreach mode,func shift,$(foreach corner,$(CHECK_CORNERS),\
+	$(foreach view,flat level engine,$(foreach mode,func shift,$(foreach corner,$(FLAT_CORNERS),\
 	    env STEP=time VIEW=$(view) MODE=$(mode) CORNER=$(corner) RESULT=$(flat)/results/$(view)_$(mode)_$(corner).txt \
 	    $(flat_environment) $(TIMER) scripts/flat_timing.tcl > $(flat)/$(view)_$(mode)_$(corner).log 2>&1 \
 	    || { tail -5 $(flat)/$(view)_$(mode)_$(corner).log; exit 1; } ;)))
-	env STEP=report RESULTS_DIR=$(flat)/results REPORT=$(flat)/report.txt $(TIMER) scripts/flat_timing.tcl \
+	env STEP=report CORNERS="$(FLAT_CORNERS)" RESULTS_DIR=$(flat)/results REPORT=$(flat)/report.txt $(TIMER) scripts/flat_timing.tcl \
 	    > $(flat)/report.log 2>&1 || { tail -5 $(flat)/report.log; exit 1; }
 	cat $(flat)/report.txt
 
