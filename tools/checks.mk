@@ -85,13 +85,17 @@ check-latency-bad:
 
 # FLAT TIMING
 # Without routed SPEF, each level's placement estimate stands in, written by a session of its own.
-flat := $(CHECKS)/flat_timing
+# A constraints file whose name holds MODE stands for one resolved file a mode, as the hand-off has.
+CHECK_TOP_SDC ?= $(segment_finder_sdc)
+CHECK_FLAT_DIR ?= $(CHECKS)/flat_timing
+flat := $(CHECK_FLAT_DIR)
 # Routed parasitics are read for each corner from the SPEF of that corner beside the one named.
 flat_top_spef = $(if $(CHECK_TOP_SPEF),$(subst ss_100C_1v60,$(corner),$(CHECK_TOP_SPEF)),$(flat)/top_estimate.spef)
 flat_engine_spef = $(if $(CHECK_ENGINE_SPEF),$(subst ss_100C_1v60,$(corner),$(CHECK_ENGINE_SPEF)),$(flat)/engine_estimate.spef)
 flat_parasitics = $(if $(CHECK_TOP_SPEF),routed,placement)
 FLAT_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
-flat_environment = THREADS=$(THREADS) DONT_USE="$(DONT_USE)" SDC_FILE=$(segment_finder_sdc) ENGINE_SDC=$(fit_engine_sdc) \
+flat_environment = THREADS=$(THREADS) DONT_USE="$(DONT_USE)" SDC_FILE=$(subst MODE,$(mode),$(CHECK_TOP_SDC)) \
+    ENGINE_SDC=$(fit_engine_sdc) \
     MACRO_LIBS="$(memory_libs)" TOP_NETLIST=$(CHECK_TOP_LAYOUT)/segment_finder.v \
     ENGINE_NETLIST=$(CHECK_ENGINE_LAYOUT)/fit_engine.v ENGINE_VIEW=$(CHECK_ENGINE_VIEW) \
     TOP_SPEF=$(flat_top_spef) ENGINE_SPEF=$(flat_engine_spef) PARASITICS=$(flat_parasitics) \
