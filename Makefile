@@ -185,10 +185,15 @@ engine-abstract: $(BUILD)/fit_engine/abstract/fit_engine.lef
 .PHONY: engine-abstract
 
 # HAND-OFF
-# The top's views for chip integration: GDS, LEF, one Liberty view a corner, the routed netlist, the
-# parasitics of each corner and the constraints of both modes.
+# The top's views for chip integration, each from the final layout of its level: the merged GDS, a LEF
+# that closes the signal layers, one Liberty view a corner, both levels' netlists and parasitics, and
+# the constraints of both modes with the port budgets written as numbers.
+HANDOFF := $(BUILD)/handoff
 top_final = $(BUILD)/segment_finder/final/segment_finder
 top_views = $(BUILD)/segment_finder/abstract
+engine_final = $(BUILD)/fit_engine/final/fit_engine
+handoff_macros := $(segment_finder_blocks) $(segment_finder_memories)
+handoff_checks = $(BUILD)/checks/handoff
 
 $(top_views)/key: $(top_final).odb FORCE
 	@python3 scripts/stamp.py $@ $< flow/common/abstract.tcl $(segment_finder_sdc) \
@@ -200,16 +205,54 @@ $(top_views)/segment_finder.lef: $(top_views)/key
 	    CLOCK_TREE_BUILT=1,flow/common/abstract.tcl,$(corner)) &&) true
 
 handoff: top-gds $(top_views)/segment_finder.lef
-	rm -rf $(BUILD)/handoff
-	mkdir -p $(BUILD)/handoff
-	cp $(top_final).gds $(top_final).v $(top_views)/segment_finder.lef $(BUILD)/handoff/
-	cp $(foreach corner,$(CORNERS),$(top_views)/segment_finder_$(corner).lib $(top_final).$(corner).spef) $(BUILD)/handoff/
-	$(foreach mode,func shift,$(call lay_out,segment_finder,abstract,INPUT_DB=$(top_final).odb \
-	    $(call stage_environment,segment_finder,abstract) SIGNOFF_MODE=$(mode) CLOCK_TREE_BUILT=1, \
+	rm -rf $(HANDOFF) $(handoff_checks)
+	mkdir -p $(HANDOFF) $(handoff_checks)
+	klayout -zz -r scripts/check_gds.py -rd gds=$(top_final).gds -rd def=$(top_final).def \
+	    -rd cells="$(handoff_macros)" > $(handoff_checks)/gds.txt 2>&1 || { cat $(handoff_checks)/gds.txt; exit 1; }
+	$(call lay_out,segment_finder,handoff,INPUT_DB=$(top_final).odb $(call stage_environment,segment_finder,handoff) \
+	    CORNERS=ss_100C_1v60 CLOCK_TREE_BUILT=1,flow/common/handoff_lef.tcl,lef)
+	python3 scripts/check_lef.py $(BUILD)/segment_finder/handoff/segment_finder.lef --def $(top_final).def \
+	    --settings flow/segment_finder/settings.tcl > $(handoff_checks)/lef.txt || { cat $(handoff_checks)/lef.txt; exit 1; }
+	$(foreach mode,func shift,$(call lay_out,segment_finder,handoff,INPUT_DB=$(top_final).odb \
+	    $(call stage_environment,segment_finder,handoff) SIGNOFF_MODE=$(mode) CLOCK_TREE_BUILT=1, \
 	    flow/common/constraints_out.tcl,sdc_$(mode)) &&) true
-	cp $(top_views)/segment_finder_func.sdc $(top_views)/segment_finder_shift.sdc $(BUILD)/handoff/
+	cp $(top_final).gds $(BUILD)/segment_finder/handoff/segment_finder.lef $(HANDOFF)/
+	cp $(foreach corner,$(CORNERS),$(top_views)/segment_finder_$(corner).lib) $(HANDOFF)/
+	cp $(top_final).v $(engine_final).v $(HANDOFF)/
+	cp $(foreach corner,$(CORNERS),$(top_final).$(corner).spef $(engine_final).$(corner).spef) $(HANDOFF)/
+	cp $(foreach mode,func shift,$(BUILD)/segment_finder/handoff/segment_finder_$(mode).sdc) $(HANDOFF)/
+	cd $(HANDOFF) && sha256sum * > SHA256SUMS
+	cat $(handoff_checks)/gds.txt $(handoff_checks)/lef.txt
 
-.PHONY: handoff
+# The hand-off set in a timer session of its own: the netlists, each corner's parasitics of both
+# levels and each mode's written constraints, against the engine's Liberty views for the level column.
+check-handoff-timing:
+	$(MAKE) check-flat-timing CHECK_TOP_LAYOUT=$(HANDOFF) CHECK_ENGINE_LAYOUT=$(HANDOFF) \
+	    CHECK_TOP_SPEF=$(HANDOFF)/segment_finder.ss_100C_1v60.spef CHECK_ENGINE_SPEF=$(HANDOFF)/fit_engine.ss_100C_1v60.spef \
+	    CHECK_TOP_SDC=$(HANDOFF)/segment_finder_MODE.sdc CHECK_FLAT_DIR=$(handoff_checks)/timing
+
+# A LEF and a GDS with faults of each kind. Both checks must fail on them with exit code 1 and name
+# every fault in the lists beside them.
+lef_bad := tests/cases/lef_bad
+gds_bad := tests/cases/gds_bad
+
+check-handoff-bad:
+	mkdir -p $(BUILD)/handoff_bad
+	python3 scripts/check_lef.py $(lef_bad)/segment_finder.lef --def $(lef_bad)/segment_finder.def \
+	    --settings flow/segment_finder/settings.tcl > $(BUILD)/handoff_bad/check_lef.txt; test $$? -eq 1
+	while read -r fault; do \
+	    grep -qF -- "$$fault" $(BUILD)/handoff_bad/check_lef.txt || { echo "not found: $$fault"; exit 1; }; \
+	done < $(lef_bad)/expected.txt
+	klayout -zz -r $(gds_bad)/merge_faults.py -rd out=$(BUILD)/handoff_bad/segment_finder.gds
+	klayout -zz -r scripts/check_gds.py -rd gds=$(BUILD)/handoff_bad/segment_finder.gds \
+	    -rd def=$(gds_bad)/segment_finder.def -rd cells="$(handoff_macros)" > $(BUILD)/handoff_bad/check_gds.txt; \
+	    test $$? -eq 1
+	while read -r fault; do \
+	    grep -qF -- "$$fault" $(BUILD)/handoff_bad/check_gds.txt || { echo "not found: $$fault"; exit 1; }; \
+	done < $(gds_bad)/expected.txt
+	@echo "the hand-off checks fail on the bad LEF and GDS as they must"
+
+.PHONY: handoff check-handoff-timing check-handoff-bad
 
 # LEVEL RULES AND CHECKS
 # A level's own make rules stand in flow/LEVEL/*.mk.
@@ -222,7 +265,8 @@ ci-flow: engine-scan_stitch engine-equivalence
 
 # The test command. Sign-off's source checks of both levels, the engine's flow and proof, the top
 # placed on the engine's placed views, the early sign-off of both layouts, and the floorplan check with
-# its bad case. Each sign-off run gets a folder of its own, because a run empties its folder.
+# its bad case, and the hand-off checks on their bad inputs. Each sign-off run gets a folder of its
+# own, because a run empties its folder.
 SIGNOFF := signoff
 SIGNOFF_SOURCE_CHECKS := lock,design,bench,coverage,mutants
 
@@ -249,6 +293,7 @@ ci: tools-check
 	$(MAKE) ci-source
 	$(MAKE) ci-flow
 	$(MAKE) ABSTRACT_SOURCE=place ci-early ci-floorplan
+	$(MAKE) check-handoff-bad
 	@echo "CI PASS"
 
 clean-%:
