@@ -163,14 +163,43 @@ check-layout: $(memory_libs)
 	    || { tail -5 $(CHECKS)/layout/segment_finder_$(corner).log; exit 1; } ;)
 	cat $(CHECKS)/layout/*.txt
 
-check-bad: check-scan-bad check-xcheck-bad check-latency-bad check-port-budgets-bad
+# BUS PLAN
+# Both buses on the final layouts: the engine's DEF in one session, then the top with its routed
+# parasitics at the setup and at the hold corner, each in a session of its own.
+bus_plan := $(CHECKS)/bus_plan
+bus_plan_top = env STEP=top CORNER=$(corner) INPUT_DB=$(CHECK_TOP_LAYOUT)/segment_finder.odb SDC_FILE=$(segment_finder_sdc) \
+    MACRO_LEFS="$(top_lefs)" MACRO_LIBS="$(memory_libs)" BLOCK_VIEWS=$(CHECK_ENGINE_VIEW) \
+    SPEF=$(subst ss_100C_1v60,$(corner),$(CHECK_TOP_SPEF)) THREADS=$(THREADS) RESULT=$(bus_plan)/top_$(corner).txt
+
+check-bus-plan: $(memory_libs)
+	mkdir -p $(bus_plan)
+	env STEP=engine ENGINE_DEF=$(CHECK_ENGINE_LAYOUT)/fit_engine.def RESULT=$(bus_plan)/engine.txt \
+	    $(TIMER) scripts/bus_plan.tcl > $(bus_plan)/engine.log 2>&1 || { tail -5 $(bus_plan)/engine.log; exit 1; }
+	$(foreach corner,$(CHECK_CORNERS),$(bus_plan_top) $(TIMER) scripts/bus_plan.tcl > $(bus_plan)/top_$(corner).log 2>&1 \
+	    || { tail -5 $(bus_plan)/top_$(corner).log; exit 1; } ;)
+	env STEP=report ENGINE_RESULT=$(bus_plan)/engine.txt SETUP_RESULT=$(bus_plan)/top_ss_100C_1v60.txt \
+	    HOLD_RESULT=$(bus_plan)/top_ff_n40C_1v95.txt REPORT=$(bus_plan)/bus_plan.rst \
+	    $(TIMER) scripts/bus_plan.tcl > $(bus_plan)/report.log 2>&1 || { tail -5 $(bus_plan)/report.log; exit 1; }
+	cat $(bus_plan)/bus_plan.rst
+
+# The hold corner's results lack the output hop. The report must fail on them.
+check-bus-plan-bad:
+	mkdir -p $(CHECKS)
+	! env STEP=report ENGINE_RESULT=tests/cases/bus_plan_bad/engine.txt SETUP_RESULT=tests/cases/bus_plan_bad/setup.txt \
+	    HOLD_RESULT=tests/cases/bus_plan_bad/hold.txt REPORT=$(CHECKS)/bus_plan_bad/bus_plan.rst \
+	    $(TIMER) scripts/bus_plan.tcl > $(CHECKS)/bus_plan_bad.log 2>&1
+	grep -q "hop output is missing at one corner" $(CHECKS)/bus_plan_bad.log
+	@echo "the bus plan report fails on the missing hop as it must"
+
+check-bad: check-scan-bad check-xcheck-bad check-latency-bad check-bus-plan-bad check-port-budgets-bad
 
 .PHONY: check-scan-engine check-scan-top check-scan-bad check-xcheck-rtl check-xcheck-netlist check-xcheck-bad \
-    check-latency check-latency-bad check-flat-timing check-port-budgets check-port-budgets-bad check-layout check-bad
+    check-latency check-latency-bad check-flat-timing check-port-budgets check-port-budgets-bad check-layout check-bus-plan \
+    check-bus-plan-bad check-bad
 
 # ALL OWN CHECKS
 # The project's own scripts on the routed netlists, and each on its bad input.
 checks: check-scan-engine check-scan-top check-xcheck-rtl check-xcheck-netlist check-latency check-flat-timing \
-    check-port-budgets check-layout check-bad
+    check-port-budgets check-layout check-bus-plan check-bad
 
 .PHONY: checks
