@@ -419,7 +419,8 @@ proc repeaters {records} {
     }]
     set text "$total ([span [numbers $records repeaters] 0] a bit): [join [lrange $cells 0 2] {, }]"
     if {[llength $cells] > 3} {
-        append text ", [llength [lrange $cells 3 end]] other kinds"
+        set others [llength [lrange $cells 3 end]]
+        append text ", $others other [expr {$others == 1 ? "kind" : "kinds"}]"
     }
     set spacing [numbers $records spacing]
     if {[llength $spacing]} {
