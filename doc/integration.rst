@@ -5,34 +5,107 @@ Integration notes
 path. These notes give what the chip needs around it. Ports, registers and
 reset behaviour are in the interface notes (Segment finder interface).
 
-Views
------
+Hand-off set
+------------
 
-``make handoff`` writes the views into ``build/handoff/``:
+``make handoff`` writes the set into ``build/handoff/``. It stands alone:
+with the PDK's cell and SRAM views it needs nothing of the project.
 
 .. list-table::
    :header-rows: 1
 
-   * - View
-     - File
-   * - layout
-     - ``segment_finder.gds`` (the engines' and SRAMs' layouts merged in)
-   * - abstract
-     - ``segment_finder.lef``
-   * - timing, one corner a file
-     - ``segment_finder_ss_100C_1v60.lib``, ``_tt_025C_1v80.lib``,
+   * - File
+     - Content
+     - Corner or mode
+     - Made from
+   * - ``segment_finder.gds``
+     - layout with the engines' and SRAMs' layouts merged in
+     - all
+     - the top's final DEF, merged by KLayout with the cells' and SRAMs' GDS
+       of the PDK and the engine's final GDS
+   * - ``segment_finder.lef``
+     - abstract: every pin, li1 to met4 obstructed over the whole outline,
+       the supply pins ``VPWR`` and ``VGND`` on met5 left open
+     - all
+     - the top's final database, pins as the database holds them
+   * - ``segment_finder_ss_100C_1v60.lib``, ``_tt_025C_1v80.lib``,
        ``_ff_n40C_1v95.lib``
-   * - netlist
-     - ``segment_finder.v``, flat but for the four ``fit_engine`` instances
-   * - parasitics, one corner a file
-     - ``segment_finder.CORNER.spef``
-   * - constraints
-     - ``segment_finder_func.sdc``, ``segment_finder_shift.sdc``, with the
-       port budgets written as numbers
+     - timing model of the top
+     - one corner a file
+     - the top's final database with that corner's parasitics, each in a
+       session with only its own corner loaded
+   * - ``segment_finder.v``
+     - the top's routed netlist, flat but for the four ``fit_engine``
+       instances
+     - all
+     - the top's final stage
+   * - ``fit_engine.v``
+     - the engine's routed netlist, which defines ``fit_engine``
+     - all
+     - the engine's final stage
+   * - ``segment_finder.CORNER.spef``
+     - the top's parasitics
+     - ss_100C_1v60, tt_025C_1v80, ff_n40C_1v95
+     - the top's final stage, extracted with the corner's own rules (max,
+       nom, min)
+   * - ``fit_engine.CORNER.spef``
+     - one engine's parasitics, to be read once for each instance
+       (``read_spef -path u_engineK``)
+     - ss_100C_1v60, tt_025C_1v80, ff_n40C_1v95
+     - the engine's final stage, extracted the same way
+   * - ``segment_finder_func.sdc``, ``segment_finder_shift.sdc``
+     - constraints with the port budgets written as numbers and the input
+       driver left to each corner's library
+     - func, shift
+     - the project's constraints, written from the top's final database in
+       that mode
+   * - ``SHA256SUMS``
+     - checksums of the files above
+     - all
+     - ``make handoff``
 
-Each Liberty view was written in a session with only its own corner loaded,
-so the fast view carries the fast clock-to-output. The SRAMs inside have
-typical Liberty only, and every timing figure through them is an estimate.
+The SRAMs have typical Liberty only, and every timing figure through them is
+an estimate. The SRAM views are not part of the set, because the chip takes
+them from the PDK (``sky130_sram_macros``).
+
+The target checks the set as it writes it. The merged GDS must hold
+``fit_engine`` and both SRAMs with layouts of their own (cells, not only
+abstract shapes), each placed as often as the top's DEF places it, and no
+empty cell. The LEF is read back against the top's final DEF: its size must
+equal the outline, met1 to met4 must each be covered by obstructions, every
+pin of the DEF must be in it with the same shapes, direction and use, every
+signal pin must touch the outline on its side of the pin plan on that side's
+layer (met2 north, met3 east and west), and both supply pins must be present
+with no obstruction over them. ``make check-handoff-bad`` shows both checks
+failing on a LEF and a GDS with a fault of each kind.
+
+``make check-handoff-timing`` times the set in fresh timer sessions: the two
+netlists, each corner's SPEF of both levels (the engine's once for each
+instance) and the written SDC of each mode. On the final databases of runs
+R09 and R10 (commit 4c1b00d, set written at commit d8c0f5e in the build
+folder ``wt_handoff``) it gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup at ss (ns)
+     - Hold at ff (ns)
+     - Hold at ss (ns)
+   * - func
+     - +0.270
+     - +0.153
+     - +0.506
+   * - shift
+     - +2.790
+     - +0.153
+     - +0.506
+
+Setup at ss and hold at ff equal the project's own flat timing of the same
+layouts. Hold at ss is 3 ps longer, because the written SDC names the
+reference register for the port budgets that the top's own session chose,
+whose clock arrives 3 ps later in the flat design than the one the
+project's constraints choose there.
 
 Placement and pins
 ------------------
