@@ -29,9 +29,33 @@ if {[dict size $supply_boxes] == 0} {
     error "hand-off LEF: the design has no supply pins"
 }
 
+# A rectangle less the parts that others cover, as rectangles.
+proc subtract {rect cuts} {
+    set pieces [list $rect]
+    foreach cut $cuts {
+        lassign $cut cx1 cy1 cx2 cy2
+        set kept {}
+        foreach piece $pieces {
+            lassign $piece x1 y1 x2 y2
+            if {$cx1 >= $x2 || $cx2 <= $x1 || $cy1 >= $y2 || $cy2 <= $y1} {
+                lappend kept $piece
+                continue
+            }
+            if {$cx1 > $x1} { lappend kept [list $x1 $y1 $cx1 $y2] }
+            if {$cx2 < $x2} { lappend kept [list $cx2 $y1 $x2 $y2] }
+            set mx1 [expr {max($x1, $cx1)}]
+            set mx2 [expr {min($x2, $cx2)}]
+            if {$cy1 > $y1} { lappend kept [list $mx1 $y1 $mx2 $cy1] }
+            if {$cy2 < $y2} { lappend kept [list $mx1 $cy2 $mx2 $y2] }
+        }
+        set pieces $kept
+    }
+    return $pieces
+}
+
 # OBSTRUCTIONS
 # Every layer up to the top routing layer is closed over the whole outline. A layer above it holds only
-# the grid, so it is closed just where the grid has metal that is not a pin; a blanket there would cover
+# the grid, so it is closed just where the grid has metal outside the pins; a blanket there would cover
 # the supply pins that the chip's grid must reach.
 set die [$block getDieArea]
 set outline [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
@@ -55,8 +79,8 @@ foreach layer [$tech getLayers] {
                     continue
                 }
                 set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-                if {$rect ni $pins} {
-                    dict lappend obstructions $name $rect
+                foreach piece [subtract $rect $pins] {
+                    dict lappend obstructions $name $piece
                 }
             }
         }
