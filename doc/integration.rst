@@ -82,7 +82,7 @@ failing on a LEF and a GDS with a fault of each kind.
 ``make check-handoff-timing`` times the set in fresh timer sessions: the two
 netlists, each corner's SPEF of both levels (the engine's once for each
 instance) and the written SDC of each mode. On the final databases of runs
-R09 and R10 (commit 4c1b00d, set written at commit d8c0f5e in the build
+R09 and R10 (commit 4c1b00d, set written at commit ef64b79 in the build
 folder ``wt_handoff``) it gave:
 
 .. list-table::
