@@ -138,7 +138,7 @@ proc chain_forward {start net} {
 
 # The same chain traced back from its last pin to the first driver that is not a repeater.
 proc chain_back {end} {
-    set net [expr {[string match *dbBTerm* $end] ? [$end getNet] : [$end getNet]}]
+    set net [$end getNet]
     set nets {}
     set repeaters {}
     while {1} {
@@ -343,10 +343,10 @@ if {$step eq "top"} {
 
             # The path delay counts from the clock pin of the launching register or engine, so an engine's
             # clock-to-output is in it. Every bus register takes the rising edge, whose arrival is read.
-            set launch [get_cells [plain [file dirname [term_name $start]]]]
             if {[string match *dbBTerm* $start]} {
                 error "bus plan: [term_name $start] is a port, not a register"
             }
+            set launch [get_cells [plain [file dirname [term_name $start]]]]
             set clock_pins [lsearch -all -inline -not [lmap pin [get_pins -of_objects $launch] \
                 {expr {[get_property $pin is_clock] ? $pin : ""}}] {}]
             if {[llength $clock_pins] != 1} {
