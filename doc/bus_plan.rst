@@ -72,7 +72,7 @@ east, and the stations are the registers that drive ``win_out_valid``,
 ``res_out_valid`` and ``seg_valid`` and the one that feeds engine 0's
 ``win_in_valid``.
 
-The tables below are the script's output at commit d065f02 on the final
+The tables below are the script's output at commit 5bdfd0e on the final
 databases of runs R09 and R10 (commit 4c1b00d), copied into the build folder
 ``wt_handoff`` under ``/var/cache/segment_finder``.
 
