@@ -23,3 +23,22 @@ ci-floorplan-bad:
 	@echo "floorplan check fails on the bad layout as it must"
 
 .PHONY: top-floorplan-check ci-floorplan-bad
+
+# CLOCK ARRIVALS
+# Insertion and spread at the port registers, the engines' clock pins and the SRAM clock pins, one
+# corner a session, on a routed layout and its own parasitics of each corner.
+CLOCK_LAYOUT ?= $(BUILD)/segment_finder/final
+CLOCK_REPORTS ?= $(BUILD)/checks/clock_arrivals
+
+check-clock-arrivals: $(call views_lib,segment_finder)
+	mkdir -p $(CLOCK_REPORTS)
+	$(foreach corner,$(CORNERS),\
+	    env CORNER=$(corner) INPUT_DB=$(CLOCK_LAYOUT)/segment_finder.odb SDC_FILE=$(segment_finder_sdc) SIGNOFF_MODE=func \
+	    MACRO_LEFS="$(call views_lef,segment_finder)" MACRO_LIBS="$(call views_lib,segment_finder)" \
+	    BLOCK_VIEWS="$(call block_views,segment_finder)" SPEF=$(CLOCK_LAYOUT)/segment_finder.$(corner).spef \
+	    THREADS=$(THREADS) DONT_USE="$(DONT_USE)" REPORT=$(CLOCK_REPORTS)/$(corner).txt \
+	    $(TIMER) scripts/clock_arrivals.tcl > $(CLOCK_REPORTS)/$(corner).log 2>&1 \
+	    || { tail -5 $(CLOCK_REPORTS)/$(corner).log; exit 1; } ;)
+	cat $(CLOCK_REPORTS)/*.txt
+
+.PHONY: check-clock-arrivals
