@@ -25,7 +25,8 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set lines {}
 lappend lines "[$block getName] at $corner, [file tail $::env(SPEF)]"
-lappend lines [format "%-26s %-10s %6s %8s %8s %8s %8s" group clock count earliest latest mean spread]
+lappend lines "Late arrivals (ns) with the late derate, and the earliest early arrival."
+lappend lines [format "%-26s %-10s %6s %8s %8s %8s %8s %8s" group clock count first last mean spread earliest]
 
 # GROUPS
 # Each group maps a clock to the arrivals (earliest, latest) at its pins.
@@ -53,11 +54,13 @@ proc report_group {label group} {
         error "clock arrivals: no pin in group $label"
     }
     dict for {clock arrivals} $group {
+        set late [lmap item $arrivals {lindex $item 1}]
+        set first [tcl::mathfunc::min {*}$late]
+        set last [tcl::mathfunc::max {*}$late]
+        set mean [expr {[tcl::mathop::+ {*}$late] / [llength $late]}]
         set earliest [tcl::mathfunc::min {*}[lmap item $arrivals {lindex $item 0}]]
-        set latest [tcl::mathfunc::max {*}[lmap item $arrivals {lindex $item 1}]]
-        set mean [expr {[tcl::mathop::+ {*}[lmap item $arrivals {lindex $item 1}]] / [llength $arrivals]}]
-        lappend lines [format "%-26s %-10s %6d %8.3f %8.3f %8.3f %8.3f" $label $clock [llength $arrivals] \
-            $earliest $latest $mean [expr {$latest - $earliest}]]
+        lappend lines [format "%-26s %-10s %6d %8.3f %8.3f %8.3f %8.3f %8.3f" $label $clock [llength $late] \
+            $first $last $mean [expr {$last - $first}] $earliest]
     }
 }
 
@@ -127,9 +130,9 @@ foreach inst [$block getInsts] {
         set pin [get_pins "[$inst getName]/$name"]
         if {$name eq "clk"} {
             add_pin engines $pin
-            set arrivals [arrival $pin]
-            lappend lines [format "  %-24s %-10s %6s %8.3f %8.3f" [$inst getName]/$name \
-                [get_name [get_property $pin clocks]] "" {*}$arrivals]
+            lassign [arrival $pin] early late
+            lappend lines [format "  %-24s %-10s %6s %8.3f %8s %8s %8s %8.3f" [$inst getName]/$name \
+                [get_name [get_property $pin clocks]] "" $late "" "" "" $early]
         } else {
             add_pin memories $pin
         }
@@ -139,14 +142,27 @@ report_group "engine clock pins" $engines
 report_group "SRAM clock pins" $memories
 
 # CLOCK PIN SLEW
-set worst 0.0
+# Flops and clock gates apart: a gate stands early in its tree, often at the end of a long leaf wire.
+set worst [dict create flop 0.0 gate 0.0]
+set worst_pin [dict create flop - gate -]
 foreach pin [get_pins -hierarchical */CLK] {
     set slew [get_property $pin slew_max_rise]
-    if {[string is double -strict $slew] && $slew > $worst} {
-        set worst $slew
+    if {![string is double -strict $slew]} {
+        continue
+    }
+    set cell [get_cells -of_objects $pin]
+    set kind flop
+    if {[llength [get_pins -quiet [get_full_name $cell]/GCLK]] > 0} {
+        set kind gate
+    }
+    if {$slew > [dict get $worst $kind]} {
+        dict set worst $kind $slew
+        dict set worst_pin $kind [get_full_name $pin]
     }
 }
-lappend lines [format "worst slew at a register clock pin %.3f ns" $worst]
+foreach kind {flop gate} {
+    lappend lines [format "worst clock slew at a %s %.3f ns (%s)" $kind [dict get $worst $kind] [dict get $worst_pin $kind]]
+}
 
 set handle [open [need REPORT] w]
 puts $handle [join $lines "\n"]
