@@ -95,7 +95,6 @@ dict set tap_x west [expr {$west_sum / $west_count}]
 # The spine runs along the middle of the north channel, from a root under the clk pin to the west tap
 # and east through every engine tap, with a repeater wherever two nodes lie over spine_step apart.
 set spine_buffer sky130_fd_sc_hd__clkbuf_16
-set branch_buffer sky130_fd_sc_hd__clkbuf_8
 set pad_buffer sky130_fd_sc_hd__clkbuf_4
 set spine_step 1000
 set spine_y [expr {[$core yMax] - [dbu $north_channel] / 2}]
@@ -160,8 +159,8 @@ foreach side {west east} order [list $west_nodes $east_nodes] {
 }
 
 # ENGINE BRANCHES
-# Each engine's clk pin is fed from its spine node past the west side of the bank above it, by a buffer
-# beside the bank and one just above the pin, so that the wire never crosses the SRAM.
+# Each engine's clk pin is fed from its spine node by one buffer beside the west side of the bank above
+# it, so that neither wire crosses the SRAM and the estimate follows the route.
 set halo [dbu $macro_halo]
 set engine_heads [dict create]
 foreach iterm $engines {
@@ -177,11 +176,9 @@ foreach iterm $engines {
             set drop_y [expr {([$box yMin] + [$box yMax]) / 2}]
         }
     }
-    set drop [clock_buffer clock_engine_${name}_drop $branch_buffer $drop_x $drop_y [dict get $nodes $name]]
-    set feed [clock_buffer clock_engine_${name}_pin $branch_buffer [$pin xCenter] \
-        [expr {[$pin yMax] + $halo}] $drop]
+    set feed [clock_buffer clock_engine_${name}_feed $spine_buffer $drop_x $drop_y [dict get $nodes $name]]
     move_sinks [list $iterm] $feed
-    dict set engine_heads $name [$block findInst clock_engine_${name}_drop]
+    dict set engine_heads $name [$block findInst clock_engine_${name}_feed]
 }
 
 # REGISTER BRANCHES
@@ -225,15 +222,16 @@ set gated {}
 foreach name $tap_nets {
     lappend gated {*}[gated_nets [$block findNet $name]]
 }
-set roots $tap_nets
+
+# The other clocks keep the stock tree.
+set other_nets {}
 foreach clock [all_clocks] {
     if {[get_name $clock] eq [get_name [get_ports clk]]} {
         continue
     }
     foreach source [get_property $clock sources] {
         set net [[$block findBTerm [get_name $source]] getNet]
-        lappend roots [$net getName]
-        lappend gated {*}[gated_nets $net]
+        lappend other_nets [$net getName] {*}[gated_nets $net]
     }
 }
 
@@ -247,7 +245,11 @@ estimate_parasitics -placement
 if {[llength $gated] > 0} {
     clock_tree_synthesis -clk_nets $gated {*}$tree_options
 }
-clock_tree_synthesis -clk_nets $roots {*}$tree_options
+clock_tree_synthesis -clk_nets $tap_nets {*}$tree_options
+if {[llength $other_nets] > 0} {
+    clock_tree_synthesis -clk_nets $other_nets -root_buf sky130_fd_sc_hd__clkbuf_16 \
+        -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8} -max_skew 0.2
+}
 set_propagated_clock [all_clocks]
 
 # BALANCE
