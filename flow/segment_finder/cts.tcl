@@ -5,9 +5,6 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 
-proc microns {value} {
-    ord::dbu_to_microns $value
-}
 proc dbu {value} {
     ord::microns_to_dbu $value
 }
@@ -93,7 +90,8 @@ dict set tap_x west [expr {$west_sum / $west_count}]
 
 # SPINE
 # The spine runs along the middle of the north channel, from a root under the clk pin to the west tap
-# and east through every engine tap, with a repeater wherever two nodes lie over spine_step apart.
+# and east through every engine tap, with a repeater wherever two nodes lie over spine_step apart. A tap
+# within 100 um of the root hangs on the root itself.
 set spine_buffer sky130_fd_sc_hd__clkbuf_16
 set pad_buffer sky130_fd_sc_hd__clkbuf_4
 set spine_step 1000
@@ -152,7 +150,9 @@ foreach side {west east} order [list $west_nodes $east_nodes] {
             set position [expr {$x + ($target - $x) * $piece / $pieces}]
             set net [clock_buffer clock_spine_${side}_[incr repeater] $spine_buffer $position $spine_y $net]
         }
-        set net [clock_buffer clock_spine_$region $spine_buffer $target $spine_y $net]
+        if {$length > [dbu 100]} {
+            set net [clock_buffer clock_spine_$region $spine_buffer $target $spine_y $net]
+        }
         dict set nodes $region $net
         set x $target
     }
