@@ -341,7 +341,9 @@ proc branch_arrivals {} {
 array set pad_count {}
 set arrivals [branch_arrivals]
 set target [tcl::mathfunc::max {*}[dict values $arrivals]]
-for {set round 1} {$round <= 8} {incr round} {
+set balanced 0
+set rounds 8
+for {set round 1} {$round <= $rounds} {incr round} {
     set line "cts: round $round, target [format %.3f $target] ns, pad [format %.3f $pad_delay] ns:"
     set added [dict create]
     dict for {key arrival} $arrivals {
@@ -361,6 +363,7 @@ for {set round 1} {$round <= 8} {incr round} {
     }
     puts $line
     if {[dict size $added] == 0} {
+        set balanced 1
         break
     }
     set previous $arrivals
@@ -370,6 +373,9 @@ for {set round 1} {$round <= 8} {incr round} {
         lappend delays [expr {([dict get $arrivals $key] - [dict get $previous $key]) / $count}]
     }
     set pad_delay [expr {[tcl::mathop::+ {*}$delays] / [llength $delays]}]
+}
+if {!$balanced} {
+    error "cts: the branches of [$clock_net getName] still differ by more than half a pad after $rounds rounds"
 }
 
 # LEGALIZATION
