@@ -54,6 +54,115 @@ system and resets the AHB slave directly, without a synchronizer, so the
 first transfer after its release is served. In ``test_mode`` the core
 synchronizer is bypassed and ``rst_n`` drives the core reset directly.
 
+Clock distribution
+~~~~~~~~~~~~~~~~~~
+
+``clk`` enters on the north edge at the east end of the west section, above
+the west edge of engine 0. Its tree is built in three parts:
+
+- A spine of ``sky130_fd_sc_hd__clkbuf_16`` buffers along the middle of the
+  30 um north channel. Its root stands under the pin, one node stands over
+  the middle of the west section's clock sinks and one over each engine's
+  clk pin. Nodes more than 1,000 um apart would get a repeater between them,
+  and a node within 100 um of the root is the root itself.
+- For each engine, a feed buffer (``clkbuf_16``) beside the west side of its
+  bank. It is driven from the engine's spine node and drives the engine's
+  clk pin, so that neither wire crosses the SRAM.
+- For each region, a tap buffer (``clkbuf_16``) on its spine node, below
+  which the tree builder makes the region's tree for the top's registers,
+  clock gates and SRAM clock pins, with at most 0.2 ns of skew and an aim
+  of 0.12 ns of slew. The regions are the west section and the four engine
+  columns, each of which ends halfway across a channel. The east section
+  joins engine 3's column. The nets behind clock gates are built first, so
+  that the tap trees balance them as the gates' insertion.
+
+An engine's registers sit behind its own tree, so its clk pin must see the
+clock one engine insertion before the top's registers next to it. The
+engine's view gives that insertion as its ``max_clock_tree_path``, 2.00 to
+2.07 ns at ss for a clk slew of 0.08 to 0.22 ns (2.09 ns measured in R09).
+Every branch, feed or tap, that comes out early is held back by pads
+(``clkbuf_4``, 0.21 ns each at ss) at its head until it lands within half a
+pad of the latest branch. The pads are cells like the trees' own, so the
+balance holds at the other corners as well. ``fabric_clk`` keeps the
+tree builder's own tree.
+
+The insertion follows from the spine depth. With the routed stage delays of
+R12 at ss:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Wire
+     - Delay at ss (ns)
+   * - port to root output
+     - 160 um west, 500 um east
+     - 0.38
+   * - root to engine 0 node output
+     - 970 um east, 480 um to the feed
+     - 0.51
+   * - one more engine node, each
+     - 970 um east, 480 um to the feed
+     - 0.58
+   * - last engine node
+     - 480 um to the feed
+     - 0.43
+   * - feed buffer to engine clk pin
+     - 530 um
+     - 0.39
+   * - engine's own tree
+     -
+     - 2.05
+   * - tap buffer and tap tree to the registers
+     - one region
+     - 2.47 (engine 3's column)
+
+The farthest engine, engine 3, sees the clock at 0.38 + 0.51 + 2 x 0.58 +
+0.43 + 0.39 = 2.9 ns and its registers at 4.9 to 5.0 ns. That branch needs
+no pad. Every other branch is padded up to it, so the insertion at every
+register of the core clock is about 5.0 ns at ss. Each engine pitch of the
+spine costs one stage of about 0.58 ns, so the pin's place on the north
+edge sets the insertion: a pin above engine 1 would save two stages.
+
+The targets are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target
+   * - ``clk`` insertion at the top's port registers, at ss
+     - at most 5.2 ns
+   * - port registers of each clock, at every corner
+     - within 500 ps of their mean
+   * - engine clk pin arrival plus the engine's insertion, at every corner
+     - within 0.21 ns (one pad) of the mean at the top's registers
+   * - slew at register clock pins, at tt
+     - at most 150 ps
+
+The routed layout of R12 meets them. Arrivals are the late ones, with the
+5% late derate of the constraints:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Port registers (ns)
+     - Engine clk pins (ns)
+     - SRAM clock pins (ns)
+   * - ss_100C_1v60
+     - 4.82 to 5.06
+     - 2.89 to 3.06
+     - 4.85 to 5.13
+   * - tt_025C_1v80
+     - 2.62 to 2.79
+     - 1.58 to 1.69
+     - 2.65 to 2.81
+   * - ff_n40C_1v95
+     - 1.72 to 1.85
+     - 1.05 to 1.12
+     - 1.75 to 1.86
+
 Number formats
 --------------
 

@@ -152,3 +152,14 @@ record beside this table.
      - 0
      - 452,534 (die)
      - R11_engine_port_budgets
+   * - R12
+     - 2611b8b
+     - segment_finder
+     - slack, clocks, electrical PASS
+     - +2.079
+     - 0
+     - +0.139
+     - 0
+     - not run
+     - 4,986,349 (die)
+     - R12_top_clock_spine
