@@ -113,7 +113,10 @@ Sign-off figures
 
 Flat timing across both levels (``make check-flat-timing``) on the same
 netlists gives +0.270 ns of setup at ss (inside an engine, as in R10) and
-+0.153 ns of hold at ff in both modes.
++0.153 ns of hold at ff in both modes. On the routed netlist every scan
+chain shifts (``make check-scan-top``), and the bus latency simulation
+(``make check-latency``) gives 90 cycles from window issue to segment at all
+four engines.
 
 Misses on the way
 -----------------
@@ -139,7 +142,8 @@ Open
 ----
 
 - Only slack, clocks and electrical were run. The whole sign-off (DRC, LVS,
-  antenna, IR and the rest) has not been run on this layout.
+  antenna, gate-level simulation, IR and the rest) has not been run on this
+  layout.
 - Clock-gate clock pins reach 0.315 ns of slew at ss and 0.190 ns at tt
   (R10: 0.311 and 0.183), at gates that the builder places early at the end
   of long leaf wires. Register clock pins stay at 0.161 and 0.100 ns.
