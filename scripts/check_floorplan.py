@@ -319,7 +319,7 @@ def check_utilization(design, masters, settings, core, problems):
     return utilization
 
 
-def check_pins(design, row, problems):
+def check_pins(design, settings, row, problems):
     die = design["die"]
     west_end = row[0][0]
     for name, pin in sorted(design["pins"].items()):
@@ -337,6 +337,11 @@ def check_pins(design, row, problems):
         side = min(distances, key=distances.get)
         if side != rule:
             problems.add("pins", f"{name} is on the {side} edge, {rule} expected")
+        elif side == "north" and name == "clk":
+            middle = (die[0] + die[2]) / 2
+            if abs(x - middle) > settings["clock_pin_window"] + 1e-6:
+                problems.add("pins", f"clk is {x - middle:+.2f} um from the middle of the north edge, "
+                             f"{settings['clock_pin_window']:g} um at most expected")
         elif side == "north" and x > west_end:
             problems.add("pins", f"{name} is east of the west section")
 
@@ -507,7 +512,7 @@ def main():
     if macros:
         boxes, row = check_macros(design, masters, settings, macros, core, problems)
         check_keepouts(design, masters, settings, boxes, row, core, problems)
-        check_pins(design, row, problems)
+        check_pins(design, settings, row, problems)
         lengths = check_scan(design, masters, settings, macros[0], problems)
     check_rows(design, masters, settings, problems)
     check_layers(design, settings, limit, problems)

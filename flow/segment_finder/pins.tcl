@@ -27,8 +27,14 @@ set_io_pin_constraint -pin_names [get_ports {hit_valid* hit_data*}] \
     -region left:$core_ly-[ord::dbu_to_microns $table_y]
 set_io_pin_constraint -pin_names [get_ports {seg_valid seg_data*}] \
     -region right:$core_ly-[ord::dbu_to_microns $engine_top]
-set_io_pin_constraint -pin_names [get_ports {clk rst_n fabric_clk ahb_* scan_* test_mode}] \
+set_io_pin_constraint -pin_names [get_ports {rst_n fabric_clk ahb_* scan_* test_mode}] \
     -region top:$core_lx-[ord::dbu_to_microns $engine_x]
+
+# The core clock enters over the middle of the strip, so that its spine reaches the west section and
+# engine 3 in the same number of stages.
+set middle [ord::dbu_to_microns [expr {([$core xMin] + [$core xMax]) / 2}]]
+set_io_pin_constraint -pin_names [get_ports clk] \
+    -region top:[expr {$middle - $clock_pin_window}]-[expr {$middle + $clock_pin_window}]
 
 # PLACEMENT
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical

@@ -24,6 +24,7 @@ set tap_distance 14
 # PINS
 set pin_layer_horizontal met3
 set pin_layer_vertical met2
+set clock_pin_window 10
 
 # ROUTING
 set top_routing_layer met4
