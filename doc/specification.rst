@@ -57,8 +57,9 @@ synchronizer is bypassed and ``rst_n`` drives the core reset directly.
 Clock distribution
 ~~~~~~~~~~~~~~~~~~
 
-``clk`` enters on the north edge at the east end of the west section, above
-the west edge of engine 0. Its tree is built in three parts:
+``clk`` enters over the middle of the north edge, above engine 1. The other
+north pins (AHB-Lite, scan, ``fabric_clk``, the resets and ``test_mode``)
+stay at the west end. The tree of ``clk`` is built in three parts:
 
 - A spine of ``sky130_fd_sc_hd__clkbuf_16`` buffers along the middle of the
   30 um north channel. Its root stands under the pin, one node stands over
@@ -81,48 +82,21 @@ clock one engine insertion before the top's registers next to it. The
 engine's view gives that insertion as its ``max_clock_tree_path``, 2.00 to
 2.07 ns at ss for a clk slew of 0.08 to 0.22 ns (2.09 ns measured in R09).
 Every branch, feed or tap, that comes out early is held back by pads
-(``clkbuf_4``, 0.21 ns each at ss) at its head until it lands within half a
-pad of the latest branch. The pads are cells like the trees' own, so the
-balance holds at the other corners as well. ``fabric_clk`` keeps the
+(``clkbuf_4``, about 0.2 ns each at ss) at its head until it lands within
+half a pad of the latest branch. The pads are cells like the trees' own, so
+the balance holds at the other corners as well. ``fabric_clk`` keeps the
 tree builder's own tree.
 
-The insertion follows from the spine depth. With the routed stage delays of
-R12 at ss:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Stage
-     - Wire
-     - Delay at ss (ns)
-   * - port to root output
-     - 160 um west, 500 um east
-     - 0.38
-   * - root to engine 0 node output
-     - 970 um east, 480 um to the feed
-     - 0.51
-   * - one more engine node, each
-     - 970 um east, 480 um to the feed
-     - 0.58
-   * - last engine node
-     - 480 um to the feed
-     - 0.43
-   * - feed buffer to engine clk pin
-     - 530 um
-     - 0.39
-   * - engine's own tree
-     -
-     - 2.05
-   * - tap buffer and tap tree to the registers
-     - one region
-     - 2.47 (engine 3's column)
-
-The farthest engine, engine 3, sees the clock at 0.38 + 0.51 + 2 x 0.58 +
-0.43 + 0.39 = 2.9 ns and its registers at 4.9 to 5.0 ns. That branch needs
-no pad. Every other branch is padded up to it, so the insertion at every
-register of the core clock is about 5.0 ns at ss. Each engine pitch of the
-spine costs one stage of about 0.58 ns, so the pin's place on the north
-edge sets the insertion: a pin above engine 1 would save two stages.
+The insertion follows from the spine's depth. Each stage of the spine drives
+about 970 um of wire, one engine pitch, and takes 0.5 to 0.6 ns at ss. A
+branch then needs about 0.35 ns for its feed buffer and 2.05 ns for the
+engine's tree, or 2.4 to 2.5 ns for a tap buffer and a region's tree, so a
+register that is n stages from the root sees the clock at about
+0.5 + 0.58 n + 2.45 ns. With the pin at the west end (R12) engine 3 is four
+stages from the root and the insertion is about 5.0 ns. With the pin over
+the middle both the west section and engine 3 are two stages from the root,
+and the insertion is about 4.2 ns. We place the pin there. A pin placed
+anywhere else on the north edge leaves one side three stages deep or more.
 
 The targets are:
 
@@ -132,7 +106,7 @@ The targets are:
    * - Figure
      - Target
    * - ``clk`` insertion at the top's port registers, at ss
-     - at most 5.2 ns
+     - at most 4.6 ns
    * - port registers of each clock, at every corner
      - within 500 ps of their mean
    * - engine clk pin arrival plus the engine's insertion, at every corner
@@ -140,28 +114,8 @@ The targets are:
    * - slew at register clock pins, at tt
      - at most 150 ps
 
-The routed layout of R12 meets them. Arrivals are the late ones, with the
-5% late derate of the constraints:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Corner
-     - Port registers (ns)
-     - Engine clk pins (ns)
-     - SRAM clock pins (ns)
-   * - ss_100C_1v60
-     - 4.82 to 5.06
-     - 2.89 to 3.06
-     - 4.85 to 5.13
-   * - tt_025C_1v80
-     - 2.62 to 2.79
-     - 1.58 to 1.69
-     - 2.65 to 2.81
-   * - ff_n40C_1v95
-     - 1.72 to 1.85
-     - 1.05 to 1.12
-     - 1.75 to 1.86
+The measured insertion and skew at every corner are in the integration notes
+(Clocks and resets).
 
 Number formats
 --------------
@@ -575,7 +529,8 @@ Floorplan
 
 The chip's two L1 readout buffers leave this block a 5:1 strip, about 4,900 by
 980 um. Hits enter on the west edge and segments leave on the east edge.
-AHB-Lite, scan, clocks and resets sit on the north edge at the west end.
+AHB-Lite, scan, ``fabric_clk`` and the resets sit on the north edge at the
+west end, and ``clk`` over the middle of the north edge.
 
 - The engines sit in one row along the south edge, each about 900 by 460 um,
   with 20 um channels between them that are blocked for placement.
