@@ -280,7 +280,8 @@ ci-early: engine-place top-place
 	$(SIGNOFF) run signoff/segment_finder.toml --early $(BUILD)/segment_finder/place/segment_finder.def \
 	    -j $(THREADS) --out $(BUILD)/signoff/ci_top_early
 
-ci-floorplan: top-floorplan-check ci-floorplan-bad engine-floorplan-check ci-engine-floorplan-bad
+ci-floorplan: top-floorplan-check ci-floorplan-bad engine-floorplan-check ci-engine-floorplan-bad \
+    top-power-sources-check ci-power-sources-bad
 
 # Every level from RTL to GDS, the timing ECO included, the whole sign-off of each level and the
 # project's own checks. It runs outside CI.

@@ -1,4 +1,4 @@
-include = "signoff/segment_finder.limits.toml"
+include = ["signoff/segment_finder.limits.toml", "signoff/segment_finder.power.toml"]
 design = "designs/segment_finder.json"
 patience = 3
 

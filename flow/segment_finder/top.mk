@@ -42,3 +42,25 @@ check-clock-arrivals: $(call views_lib,segment_finder)
 	cat $(CLOCK_REPORTS)/*.txt
 
 .PHONY: check-clock-arrivals
+
+# POWER SOURCES
+# The IR check feeds the grid at the floorplan's supply pins. The list is written into signoff/ and
+# committed, and CI holds it to the floorplan.
+top_floorplan_def = $(BUILD)/segment_finder/floorplan/segment_finder.def
+power_sources = signoff/segment_finder.power.toml
+
+power-sources: $(BUILD)/segment_finder/floorplan/segment_finder.odb
+	python3 scripts/power_sources.py $(top_floorplan_def) -o $(power_sources)
+
+top-power-sources-check: $(BUILD)/segment_finder/floorplan/segment_finder.odb
+	python3 scripts/power_sources.py $(top_floorplan_def) --check $(power_sources)
+
+# A list with one feed point moved off its strap's end. The check must fail on it.
+ci-power-sources-bad: $(BUILD)/segment_finder/floorplan/segment_finder.odb
+	mkdir -p $(BUILD)/power_sources_bad
+	python3 scripts/power_sources.py $(top_floorplan_def) --check tests/cases/power_sources_stale.toml \
+	    > $(BUILD)/power_sources_bad/check.txt; test $$? -eq 1
+	grep -qF -- "'[\"met5\", 7.120, 32.640],'" $(BUILD)/power_sources_bad/check.txt
+	@echo "power sources check fails on the stale list as it must"
+
+.PHONY: power-sources top-power-sources-check ci-power-sources-bad
