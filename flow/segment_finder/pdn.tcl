@@ -9,8 +9,12 @@ set_voltage_domain -name CORE -power VPWR -ground VGND
 # CORE GRID
 # The met4 straps stop at the macros' halos. The met5 straps cross the whole
 # strip, engines and SRAMs included, and run on to the die's west and east
-# edges, where the chip's grid joins them.
-set strap_width 3.2
+# edges, where the chip's grid joins them. They keep the pitch and offset at
+# which they cross the engines' met4 pins.
+# At 3.2 um the drop was well within its share, but the via4 array where
+# table A's ground ring meets a strap beside the west feed carried 3.5 mA a
+# cut against the 2.49 mA of its DC limit. At 6.4 um the arrays have four cuts.
+set strap_width 6.4
 define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer met1 -width 0.48 -followpins
 add_pdn_stripe -grid top -layer met4 -width 1.6 -pitch 27.14 -offset 13.57
