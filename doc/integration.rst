@@ -117,9 +117,8 @@ resets sit on the north edge at the west end. Pins are on met2 (north edge)
 and met3 (east and west edges).
 
 The block routes signals on met1 to met4 and owns those layers over its
-whole area. Its supply pins are the met5 straps that cross the strip (VPWR
-and VGND), so the chip's grid joins it from met5 or above. No chip signal
-may cross the block on met1 to met4.
+whole area. No chip signal may cross the block on met1 to met4. Its supply
+pins are the ends of its met5 straps on the west and east edges (see Power).
 
 Clocks and resets
 -----------------
@@ -166,6 +165,201 @@ controls both resets. The SRAMs are not scanned.
 
 Power
 -----
+
+The block is fed on met5 alone, at both ends of each of its met5 straps. The
+straps run across the whole strip from the west edge of the die to the east
+edge, over the engines and SRAMs, and each end, from the die edge to the
+core edge, is a pin of VPWR or VGND. The chip's grid must join every pin on
+both edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Layer
+     - Edges
+     - Pin centres, y (um)
+     - Pins
+   * - VPWR
+     - met5
+     - west and east
+     - 32.64 + 27.2 k, k = 0 to 35 (32.64 to 984.64)
+     - 36 an edge, 72 in all
+   * - VGND
+     - met5
+     - west and east
+     - 19.04 + 27.2 k, k = 0 to 35 (19.04 to 971.04)
+     - 36 an edge, 72 in all
+
+Every pin is 6.4 um wide, the strap's own width, and 5.52 um long: x from 0
+to 5.52 um on the west edge and from 4,989.62 to 4,995.14 um on the east
+edge. The block has no supply pins on its north and south edges. As the met5
+straps are horizontal, a pin there could reach only the outermost strap
+(VPWR at the north edge, VGND at the south edge), and the strap ends alone
+keep the drop well inside its share.
+
+Grid
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Shapes
+     - Width (um)
+     - Pitch a net (um)
+     - Offset (um)
+   * - met1
+     - rails along the cell rows
+     - 0.48
+     - 5.44 (a rail every row, nets alternating)
+     - on the rows
+   * - met4
+     - vertical straps outside the macros, ending at their halos
+     - 1.6
+     - 27.14
+     - 13.57
+   * - met5
+     - horizontal straps from die edge to die edge, VPWR and VGND
+       alternating every 13.6 um
+     - 6.4
+     - 27.2
+     - 13.6
+
+The met5 straps join the engines' met4 pins (1.6 um at 40 um) and the
+SRAMs' met4 rings at every crossing, with 823 via4 arrays on each engine.
+
+At the workload's 158.3 mW each net carries 88 mA, about 2.4 mA on each of
+its 36 straps. A strap is 4,995 um long, which at 0.0285 ohm a square gives
+44.5 ohm at 3.2 um width and 22.2 ohm at 6.4 um. Fed at both ends and loaded
+evenly, its lowest point lies in the middle, I R / 8 below the feeds: 13.6 mV
+(0.75%) at 3.2 um and 6.8 mV (0.38%) at 6.4 um. The drop was already within
+its share at 3.2 um (0.54%). We widened the straps because of the via4 array
+that joins table A's ground ring to the VGND strap at y = 699.04 um, 2.2 um
+inside the west pin. At 3.2 um it carried 7.07 mA on two cuts, 3.54 mA a cut
+against the technology LEF's DC limit of 2.49 mA. At 6.4 um it has four cuts
+and carries 7.71 mA, 1.93 mA a cut, the most of any via4 array. These via
+currents are read from the IR check's segment currents
+(``ir/VGND.current.csv`` of the runs below) with the cut counts of the
+routed DEF, since sign-off does not judge current density. The pitch and
+offset stayed, so every engine keeps its crossings, and the top's setup and
+hold slack at sign-off moved from +1.415 and +0.124 ns to +1.476 and
++0.129 ns (folders ``build/signoff/narrow_slack`` and ``wide_slack``).
+
+Static drop
+~~~~~~~~~~~
+
+The sign-off IR check feeds each net at the centres of its pins
+(``signoff/segment_finder.power.toml``, written by
+``scripts/power_sources.py`` from the floorplan). It runs at the typical
+corner, with each engine at its own run's 23.66 mW and each SRAM at its
+Liberty power and the specification's 6 mW, so the figures are estimates.
+The west-only row comes from a copy of the configuration without the east
+points.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Feed
+     - met5 width (um)
+     - VPWR
+     - VGND
+     - Commit
+     - Run folder
+   * - both edges
+     - 6.4
+     - 5.77 mV (0.32%)
+     - 5.15 mV (0.29%)
+     - 6215358
+     - ``build/signoff/ir_try``
+   * - both edges
+     - 3.2
+     - 9.66 mV (0.54%)
+     - 8.95 mV (0.50%)
+     - 4cf7a8e
+     - ``build/signoff/ir_narrow``
+   * - west edge only
+     - 6.4
+     - 21.8 mV (1.21%)
+     - 18.8 mV (1.04%)
+     - 6215358
+     - ``build/signoff/ir_west``
+
+Of each net's 88 mA the east pins carry about 51 mA and the west pins 37 mA.
+The largest current on one pin is 8.25 mA (VGND, west, y = 699.04 um), far
+below the 65 mA DC limit of a 6.4 um met5 strap. The drop grows in
+proportion to the current, so the top stays under 1.2% up to 3.7 times the
+workload's current and under its 2% share up to 6.2 times. Fed from one edge
+only, the block keeps its share but loses most of the margin.
+
+The worst points, the lowest VPWR and the highest VGND voltages of the run
+in ``build/signoff/ir_try``, lie near the middle of the strip, farthest from
+both edges.
+The engines and SRAMs appear as one node each, since the drop inside an
+engine is the engine's own 1% (0.007% in run R09).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Instance and pin
+     - x (um)
+     - y (um)
+     - Voltage (V)
+   * - VPWR
+     - ``u_engine1`` VPWR
+     - 2,496.76
+     - 244.80
+     - 1.794227
+   * - VPWR
+     - ``u_engine0`` VPWR
+     - 1,530.76
+     - 244.80
+     - 1.794703
+   * - VPWR
+     - ``u_vote1.u_bank.u_sram`` vccd1
+     - 2,494.81
+     - 761.15
+     - 1.794812
+   * - VPWR
+     - ``u_engine2`` VPWR
+     - 3,462.76
+     - 244.80
+     - 1.795120
+   * - VPWR
+     - ``u_vote0.u_bank.u_sram`` vccd1
+     - 1,528.81
+     - 761.15
+     - 1.795336
+   * - VGND
+     - ``u_vote1.u_bank.u_sram`` vssd1
+     - 2,494.81
+     - 761.15
+     - 0.005149
+   * - VGND
+     - ``u_engine1`` VGND
+     - 2,496.76
+     - 244.80
+     - 0.004663
+   * - VGND
+     - ``u_vote2.u_bank.u_sram`` vssd1
+     - 3,460.81
+     - 761.15
+     - 0.004547
+   * - VGND
+     - ``ANTENNA_277`` VGND
+     - 2,746.66
+     - 750.72
+     - 0.004542
+   * - VGND
+     - ``ANTENNA_279`` VGND
+     - 2,747.58
+     - 750.72
+     - 0.004542
+
+On the same layout sign-off's placement, macros, grid, routing, antenna,
+power, IR, DRC and LVS checks pass (folder ``build/signoff/power_layout``).
+The whole sign-off has not been run on it.
 
 The block's static IR drop is held to 2% of the supply at its own level and
 1% inside each engine, with each SRAM taken at 6 mW, so the chip's grid may
