@@ -132,8 +132,13 @@ memory_gds = $(foreach memory,$($(1)_memories),$(MEMORY_KIT)/gds/$(memory).gds)
 # one macro height off, which sign-off's LVS found.
 memory_lef = $(foreach memory,$($(1)_memories),$(MEMORY_KIT)/lef/$(memory).lef)
 
+# The merge runs again only when the content of the DEF, a merged block's GDS or the script changes, so
+# that a block's GDS stays the one its own sign-off judged.
 define gds_rules
-$(BUILD)/$(1)/final/$(1).gds: $(BUILD)/$(1)/final/$(1).odb $(call block_gds,$(1)) scripts/def_to_gds.py
+$(BUILD)/$(1)/final/gds.key: $(BUILD)/$(1)/final/$(1).odb $(call block_gds,$(1)) FORCE
+	@python3 scripts/stamp.py $$@ $(BUILD)/$(1)/final/$(1).def $(call block_gds,$(1)) scripts/def_to_gds.py
+
+$(BUILD)/$(1)/final/$(1).gds: $(BUILD)/$(1)/final/gds.key
 	klayout -zz -r scripts/def_to_gds.py -rd def=$(BUILD)/$(1)/final/$(1).def \
 	    -rd lefs="$(TECH_LEF) $(CELL_LEF) $(call memory_lef,$(1)) $(call block_lef,$(1))" \
 	    -rd gds="$(KIT)/gds/sky130_fd_sc_hd.gds $(call memory_gds,$(1)) $(call block_gds,$(1))" \
