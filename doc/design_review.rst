@@ -158,3 +158,74 @@ Second review
        first data cycle, so the following read's address is sampled a cycle
        later.
      - top bench ``test=ahb`` (write then read without idle cycles)
+
+Review of the clock pin move
+----------------------------
+
+Moving ``clk`` from the west end of the north edge to its middle changes the
+architecture, so the change was reviewed against the requirements and the
+specification alone, by a reviewer who had no part in it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - P1
+     - The block closes met1 to met4 and carries its straps on met5, so the
+       chip can reach a pin at x = 2,497 um only along the north edge. If
+       the chip's clock arrives at the west end with the other north pins,
+       that run is about 1,440 um, 0.9 to 1.5 ns of the chip's buffers,
+       more than the 0.8 ns that the move saves.
+     - high
+     - The integration notes give the pin's place and layer and state that
+       the chip must bring ``clk`` to the middle of the north edge. Where it
+       cannot, the pin goes back to the west end by one floorplan setting
+       and the spine is four stages deep again (R12).
+     - integration notes (Placement and pins, Clocks and resets)
+   * - P2
+     - The spine stays two stages deep on the west side only if the
+       engines' clk pin lies far enough east in the engine; the plan did not
+       give its place.
+     - medium
+     - The specification gives the engine's clk pin at 480 um from its west
+       edge, so engine 1's node merges with the root, and the spine is two
+       stages deep on both sides.
+     - R13 (clock stage report: root, engine 0 and west nodes on the west
+       side, engines 2 and 3 on the east side)
+   * - P3
+     - Each engine may land within 0.21 ns of the mean, so neighbours can
+       differ by 0.42 ns, against a hold tolerance of 0.30 ns on a
+       feedthrough hop that also has to cover 0.14 ns of on-chip variation
+       at ff.
+     - medium
+     - New target: clk pins of neighbouring engines within 0.15 ns of each
+       other at ff.
+     - R13 clock arrivals at ff; per-engine port budget table, hold column
+   * - P4
+     - After the move the hops between engines 0, 1 and 2 part at the root,
+       so the variation of their unshared clock paths is 0.36 to 0.51 ns,
+       not the 0.3 ns the plan gave, and the setup margin is 1.15 ns, not
+       1.5 ns.
+     - low
+     - The specification restates both figures.
+     - specification (Port budgets)
+   * - P5
+     - The specification pointed to measured insertion figures that the
+       integration notes did not give.
+     - low
+     - The integration notes give insertion and spread at every corner for
+       both clocks.
+     - integration notes (Clocks and resets), R13
+   * - P6
+     - The first hit after ``rst_n`` is counted in edges at the pins, but
+       the registers see each edge about 4.2 ns later at ss, so a release
+       early in a cycle is taken one edge sooner.
+     - low
+     - The interface notes count edges at the registers and say when the
+       count holds at the pins.
+     - interface notes (Resets)

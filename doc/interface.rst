@@ -316,3 +316,9 @@ arrived. Table contents are kept through both resets.
 
 In ``test_mode`` the core reset synchronizer is bypassed and ``rst_n`` resets
 the core directly.
+
+Edges of ``clk`` are counted as the block's registers see them, up to about
+4.5 ns after the pin at ss (Clocks and resets, in the integration notes). At
+the pins the count above holds for a release of ``rst_n`` between a falling
+edge of ``clk`` and the next rising edge. A release in the first half of a
+cycle can be taken one edge earlier.

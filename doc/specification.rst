@@ -68,7 +68,9 @@ stay at the west end. The tree of ``clk`` is built in three parts:
   and a node within 100 um of the root is the root itself.
 - For each engine, a feed buffer (``clkbuf_16``) beside the west side of its
   bank. It is driven from the engine's spine node and drives the engine's
-  clk pin, so that neither wire crosses the SRAM.
+  clk pin, so that neither wire crosses the SRAM. The engine's clk pin is on
+  its north edge, 480 um from its west edge, so engine 1's node falls within
+  100 um of the root and merges with it.
 - For each region, a tap buffer (``clkbuf_16``) on its spine node, below
   which the tree builder makes the region's tree for the top's registers,
   clock gates and SRAM clock pins, with at most 0.2 ns of skew and an aim
@@ -111,6 +113,9 @@ The targets are:
      - within 500 ps of their mean
    * - engine clk pin arrival plus the engine's insertion, at every corner
      - within 0.21 ns (one pad) of the mean at the top's registers
+   * - clk pins of neighbouring engines, at ff
+     - within 0.15 ns of each other, so that the 0.30 ns hold tolerance of a
+       feedthrough hop also covers 0.14 ns of on-chip variation
    * - slew at register clock pins, at tt
      - at most 150 ps
 
@@ -607,10 +612,12 @@ the pins, the receiver's part and the uncertainty add up to the 12.5 ns period.
      - 0.375
 
 The 2.125 ns between two engines hold the 20 um channel wire (under 0.05 ns),
-the skew between the two engines' ``clk`` pins and the on-chip variation of
-the clock paths that the two engines do not share, which is 10% of the
-engine's own 2.1 ns tree and of the top's branches to both pins, about
-0.3 ns. That leaves about 1.5 ns of margin. Engine 0's result inputs are tied
+the skew between the two engines' ``clk`` pins (at most 0.42 ns by the clock
+targets) and the on-chip variation of the clock paths that the two engines
+do not share. Those are both engines' own trees and the top's branches from
+the spine node where they part, up to about 2 x (2.05 + 1.5) ns at ss, so
+the variation is 0.36 ns at 5% and 0.51 ns counted at 10% of the whole
+unshared path. That leaves at least 1.15 ns of margin. Engine 0's result inputs are tied
 off and engine 3's window outputs are left open, so neither forms a hop. The
 inside budgets leave at least 2 ns over what the engine uses in R11 (1.8 ns on
 ``win_in``, 2.9 ns on ``win_out``, 3.7 ns on ``best_*`` and 3.2 ns on
