@@ -80,20 +80,17 @@ set_output_delay {*}$fabric -max $ahb_budget $ahb_outputs
 set_output_delay {*}$fabric -min 0.0 $ahb_outputs
 
 # SCAN AND TEST
-# Chain 7 holds the flops of fabric_clk, the other chains those of clk; the stitching gives the smaller
-# clock the last chain.
+# Chain 7 starts with the flops of fabric_clk and goes on through the lockup latch into flops of clk, so
+# its input counts from fabric_clk and every scan output from clk.
 set scan_budget [expr {0.4 * $core_period}]
 set fabric_scan_budget [expr {0.4 * $fabric_period}]
 set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set_input_delay {*}$core -max $scan_budget $core_scan_inputs
 set_input_delay {*}$core -min 0.0 $core_scan_inputs
-set_output_delay {*}$core -max $scan_budget $core_scan_outputs
-set_output_delay {*}$core -min 0.0 $core_scan_outputs
+set_output_delay {*}$core -max $scan_budget [get_ports {scan_out[*]}]
+set_output_delay {*}$core -min 0.0 [get_ports {scan_out[*]}]
 set_input_delay {*}$fabric -max $fabric_scan_budget [get_ports {scan_in[7]}]
 set_input_delay {*}$fabric -min 0.0 [get_ports {scan_in[7]}]
-set_output_delay {*}$fabric -max $fabric_scan_budget [get_ports {scan_out[7]}]
-set_output_delay {*}$fabric -min 0.0 [get_ports {scan_out[7]}]
 
 # The test inputs change only with the clocks stopped or at the shift rate, so in the layout their
 # trees, which reach the flops of both clocks, get the whole period.
@@ -114,12 +111,29 @@ set_max_delay -ignore_clock_latency $bound -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # CROSSINGS
-# Every crossing between the two clocks passes a synchronizer or the stop handshake. Each direction is
-# bounded by the functional core period, the shorter of the two source periods.
-set_max_delay -ignore_clock_latency $bound -from [get_clocks clk] -to [get_clocks fabric_clk]
-# The synchronizer absorbs any early arrival into fabric_clk.
-set_false_path -hold -from [get_clocks clk] -to [get_clocks fabric_clk]
-# Crossings into clk are bounded like those out of it.
-set_max_delay -ignore_clock_latency $bound -from [get_clocks fabric_clk] -to [get_clocks clk]
-# The synchronizer absorbs any early arrival into clk.
-set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks clk]
+# Every functional crossing between the two clocks passes a synchronizer or the stop handshake. Each
+# direction is bounded by the functional core period, the shorter of the two source periods. Outside
+# shift mode the bounds also cover the chain's step through the lockup latch, whose clocking gives it
+# half a shift cycle of hold margin.
+if {$mode ne "shift"} {
+    set_max_delay -ignore_clock_latency $bound -from [get_clocks clk] -to [get_clocks fabric_clk]
+    # The synchronizer absorbs any early arrival into fabric_clk.
+    set_false_path -hold -from [get_clocks clk] -to [get_clocks fabric_clk]
+    # Crossings into clk are bounded like those out of it.
+    set_max_delay -ignore_clock_latency $bound -from [get_clocks fabric_clk] -to [get_clocks clk]
+    # The synchronizer absorbs any early arrival into clk.
+    set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks clk]
+} else {
+    # In shift mode one tester clock drives both clock pins at the same frequency and phase, so the two
+    # clocks are related. Every path between them is timed in full, the chain's step from the last
+    # fabric_clk flop through the lockup latch into clk included. Only the synchronizers' first stages
+    # keep the bound of func mode, because their D inputs still see the other clock's registers.
+    set first_stages [get_pins {*first_stage*/D}]
+    set_max_delay -ignore_clock_latency $bound -from [get_clocks clk] -to $first_stages
+    # The synchronizer absorbs any early arrival into fabric_clk.
+    set_false_path -hold -from [get_clocks clk] -to $first_stages
+    # The stop bit into clk is bounded like the crossings out of clk.
+    set_max_delay -ignore_clock_latency $bound -from [get_clocks fabric_clk] -to $first_stages
+    # The synchronizer absorbs any early arrival into clk.
+    set_false_path -hold -from [get_clocks fabric_clk] -to $first_stages
+}

@@ -276,10 +276,12 @@ class Graph:
 SCAN_FLOP = re.compile(r"^sky130_fd_sc_hd__sdf")
 BUFFER = re.compile(r"^sky130_fd_sc_hd__(buf|clkbuf|clkdlybuf|dlygate|dlymetal|dlybuf)\w*_\d+$")
 INVERTER = re.compile(r"^sky130_fd_sc_hd__(inv|clkinv)\w*_\d+$")
+LOCKUP = re.compile(r"^sky130_fd_sc_hd__dlxtn_\d+$")
 
 
 def scan_sinks(graph, net, block):
-    """Scan loads reachable from a net through buffers, inverters and assigns: (kind, instance, pin, inverted)."""
+    """Scan loads reachable from a net through buffers, inverters and assigns: (kind, instance, pin, inverted).
+    A lockup latch is a load of its own: it adds no cycle, and the trace notes where it stands."""
     found = []
     pending = [(net, False)]
     seen = set()
@@ -301,6 +303,8 @@ def scan_sinks(graph, net, block):
                 found.append(("flop", instance, pin, inverted))
             elif cell == block and pin.startswith("scan_in["):
                 found.append(("block", instance, pin, inverted))
+            elif LOCKUP.match(cell) and pin == "D":
+                found.append(("latch", instance, pin, inverted))
             elif BUFFER.match(cell) and pin == "A":
                 pending.append((graph.cell_pin(instance, "X"), inverted))
             elif INVERTER.match(cell) and pin == "A":
@@ -321,6 +325,7 @@ def trace_chains(graph, block=None, block_chains=None):
         inverted = False
         length = 0
         elements = []
+        latches = []
         while True:
             sinks = scan_sinks(graph, net, block)
             if len(sinks) != 1:
@@ -341,6 +346,11 @@ def trace_chains(graph, block=None, block_chains=None):
                 if output is None:
                     raise NetlistError(f"chain {index}: {instance} has no Q connection")
                 net = output
+            elif kind == "latch":
+                latches.append((instance, length))
+                net = graph.cell_pin(instance, "Q")
+                if net is None:
+                    raise NetlistError(f"chain {index}: latch {instance} has no Q connection")
             else:
                 chain = int(re.search(r"\[(\d+)\]", pin).group(1))
                 inner_length, inner_inverted = block_chains[chain]
@@ -350,7 +360,7 @@ def trace_chains(graph, block=None, block_chains=None):
                 net = graph.cell_pin(instance, f"scan_out[{chain}]")
             if len(elements) > 200000:
                 raise NetlistError(f"chain {index} does not end")
-        chains[index] = (length, inverted, elements)
+        chains[index] = (length, inverted, elements, latches)
     return chains
 
 
@@ -368,6 +378,16 @@ def stitch_report(path):
     return report
 
 
+def stitch_latches(path):
+    """Lockup latches from the stitch log: the chain and the number of flops ahead of its latch."""
+    latches = {}
+    for line in Path(path).read_text().splitlines():
+        match = re.match(r"scan: chain (\d+) has a lockup latch behind (\d+) ", line)
+        if match:
+            latches[int(match.group(1))] = int(match.group(2))
+    return latches
+
+
 # SIMULATION
 def run(arguments):
     kit = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "sky130A/libs.ref/sky130_fd_sc_hd"
@@ -379,8 +399,8 @@ def run(arguments):
         raise NetlistError(f"{arguments.engine} holds no module fit_engine")
     engine_graph = Graph(engine_modules["fit_engine"], {}, directions)
     engine_chains = trace_chains(engine_graph)
-    lengths = {index: (length, inverted) for index, (length, inverted, _) in engine_chains.items()}
-    for index, (length, inverted, _) in sorted(engine_chains.items()):
+    lengths = {index: (length, inverted) for index, (length, inverted, _, _) in engine_chains.items()}
+    for index, (length, inverted, _, _) in sorted(engine_chains.items()):
         print(f"engine chain {index}: {length} flops{', inverted' if inverted else ''}")
 
     if arguments.engine_log:
@@ -400,17 +420,26 @@ def run(arguments):
         top_chains = trace_chains(top_graph, "fit_engine", lengths)
         if arguments.top_log:
             for index, (flops, blocks) in stitch_report(arguments.top_log).items():
-                elements = top_chains.get(index, (0, False, []))[2]
+                elements = top_chains.get(index, (0, False, [], []))[2]
                 counted = (sum(1 for element in elements if ":" not in element),
                            sum(1 for element in elements if ":" in element))
                 if counted != (flops, blocks):
                     raise NetlistError(f"top chain {index}: the stitch log gives {flops} flops and {blocks} "
                                        f"engine chains, the netlist {counted[0]} and {counted[1]}")
-        lengths = {index: (length, inverted) for index, (length, inverted, _) in top_chains.items()}
-        for index, (length, inverted, elements) in sorted(top_chains.items()):
+            logged = stitch_latches(arguments.top_log)
+            for index, (_, _, _, latches) in sorted(top_chains.items()):
+                found = [after for _, after in latches]
+                expected = [logged[index]] if index in logged else []
+                if found != expected:
+                    raise NetlistError(f"top chain {index}: the stitch log gives lockup latches after {expected or 'no'} "
+                                       f"flops, the netlist after {found or 'no'} flops")
+        lengths = {index: (length, inverted) for index, (length, inverted, _, _) in top_chains.items()}
+        for index, (length, inverted, elements, latches) in sorted(top_chains.items()):
             blocks = [element for element in elements if ":" in element]
+            locks = [f"{instance} after {after} flops" for instance, after in latches]
             print(f"top chain {index}: {length} flops{', inverted' if inverted else ''}"
-                  f"{' through ' + ' '.join(blocks) if blocks else ''}")
+                  f"{' through ' + ' '.join(blocks) if blocks else ''}"
+                  f"{', lockup latch ' + ', '.join(locks) if locks else ''}")
         files = [arguments.top, arguments.engine]
 
     work = Path(arguments.work)

@@ -34,9 +34,12 @@ set utilization_min 50
 set utilization_max 75
 
 # SCAN
-# The engine's own stitch gives each of its chains this many flops, and the
-# top balances its chains with that length.
+# The engine's own stitch gives its chains these lengths (run R09), and the
+# top balances its chains with them. The flops of the lockup clock lead one
+# chain, behind a lockup latch.
 set top_scan_chains 8
 set engine_scan_chains 2
 set engine_clock clk
-set engine_chain_length 2176
+set engine_chain_lengths {2152 2151}
+set lockup_clock fabric_clk
+set lockup_latch sky130_fd_sc_hd__dlxtn_1
