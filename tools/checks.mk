@@ -17,6 +17,7 @@ CHECK_ENGINE_LAYOUT ?= $(BUILD)/fit_engine/final
 CHECK_TOP_LAYOUT ?= $(BUILD)/segment_finder/final
 CHECK_ENGINE_VIEW ?= $(BUILD)/fit_engine/abstract/fit_engine
 CHECK_ENGINE_STITCH_LOG ?= $(BUILD)/fit_engine/scan_stitch/scan_stitch.log
+CHECK_TOP_STITCH_LOG ?= $(BUILD)/segment_finder/scan_stitch/scan_stitch.log
 
 # Routed parasitics and a built clock tree switch the timing and layout checks from estimates.
 CHECK_TOP_SPEF ?= $(CHECK_TOP_LAYOUT)/segment_finder.ss_100C_1v60.spef
@@ -37,7 +38,7 @@ check-scan-engine:
 check-scan-top:
 	python3 scripts/scan_shift_sim.py --engine $(CHECK_ENGINE_DIR)/fit_engine.v \
 	    --top $(CHECK_TOP_DIR)/segment_finder.v \
-	    $(if $(wildcard $(CHECK_TOP_DIR)/scan_stitch.log),--top-log $(CHECK_TOP_DIR)/scan_stitch.log) \
+	    --top-log $(CHECK_TOP_STITCH_LOG) \
 	    $(foreach lef,$(memory_lefs),--lef $(lef)) $(foreach model,$(memory_models),--model $(model)) \
 	    --simulator "$(SIMULATE)" --work $(CHECKS)/scan_top
 
