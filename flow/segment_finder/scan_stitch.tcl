@@ -80,6 +80,22 @@ for {set chain 0} {$chain < $lockup_chain} {incr chain} {
     lappend order $chain
 }
 
+# A run is shifted out and back, taking every other element of the walk on
+# the way east and the rest on the way west, so that it starts and ends next
+# to the scan pins. The first and last hops carry the port budgets, and the
+# first routed top missed the slew limit on a 2.4 mm return from engine 2.
+proc out_and_back {run} {
+    set out {}
+    set back {}
+    foreach {east west} $run {
+        lappend out $east
+        if {$west ne ""} {
+            set back [linsert $back 0 $west]
+        }
+    }
+    return [concat $out $back]
+}
+
 set first 0
 set runs {}
 foreach chain $order engine $engine_chains {
@@ -91,8 +107,8 @@ foreach chain $order engine $engine_chains {
     if {$share < 0} {
         error "scan: chain $chain cannot be $length flops long"
     }
-    set run [lrange $core_flops $first [expr {$first + $share - 1}]]
-    dict set runs $chain [walk [concat $run [list $engine]] $column]
+    set run [walk [concat [lrange $core_flops $first [expr {$first + $share - 1}]] [list $engine]] $column]
+    dict set runs $chain [out_and_back $run]
     incr first $share
 }
 if {$first != [llength $core_flops]} {
