@@ -274,8 +274,9 @@ class Graph:
 
 # CHAIN TRACE
 SCAN_FLOP = re.compile(r"^sky130_fd_sc_hd__sdf")
-BUFFER = re.compile(r"^sky130_fd_sc_hd__(buf|clkbuf|clkdlybuf|dlygate|dlymetal|dlybuf)\w*_\d+$")
-INVERTER = re.compile(r"^sky130_fd_sc_hd__(inv|clkinv)\w*_\d+$")
+# bufinv is an inverter, whatever its name says.
+BUFFER = re.compile(r"^sky130_fd_sc_hd__(?!bufinv)(buf|clkbuf|clkdlybuf|dlygate|dlymetal|dlybuf)\w*_\d+$")
+INVERTER = re.compile(r"^sky130_fd_sc_hd__(inv|clkinv|bufinv)\w*_\d+$")
 LOCKUP = re.compile(r"^sky130_fd_sc_hd__dlxtn_\d+$")
 
 
