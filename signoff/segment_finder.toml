@@ -70,6 +70,11 @@ names = ["ahb_hrdata[16]", "ahb_hrdata[19]", "ahb_hrdata[20]", "ahb_hrdata[21]",
 reason = "only the ID register drives the upper half of the read data, and these bits are zero in it and in every other register"
 
 [[allow]]
+what = "latch"
+names = ["scan_lockup_latch"]
+reason = "the lockup latch of scan chain 7, on fabric_clk between the chain's fabric_clk flops and its clk flops; it drives only a scan input"
+
+[[allow]]
 what = "unread_input"
 names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_hsize", "ahb_htrans[0]", "ahb_hwdata[8]", "ahb_hwdata[9]", "ahb_hwdata[10]", "ahb_hwdata[11]", "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
 reason = "the slave decodes word addresses only, does not decode HSIZE, serves SEQ as NONSEQ, and every writable field lies in bits 7 to 0"
