@@ -81,9 +81,10 @@ for {set chain 0} {$chain < $lockup_chain} {incr chain} {
 }
 
 # A run is shifted out and back, taking every other element of the walk on
-# the way east and the rest on the way west, so that it starts and ends next
-# to the scan pins. The first and last hops carry the port budgets, and the
-# first routed top missed the slew limit on a 2.4 mm return from engine 2.
+# the way east and the rest on the way west, so that it starts and ends at
+# the end of its run nearest the scan pins. The first and last hops carry the
+# port budgets, and a chain that ended on engine 2 missed the slew limit on
+# its 2.4 mm return.
 proc out_and_back {run} {
     set out {}
     set back {}
