@@ -42,13 +42,20 @@ check-scan-top:
 	    $(foreach lef,$(memory_lefs),--lef $(lef)) $(foreach model,$(memory_models),--model $(model)) \
 	    --simulator "$(SIMULATE)" --work $(CHECKS)/scan_top
 
-# One flop of the engine loses its scan enable. The check must fail on it.
+# One flop of the engine loses its scan enable, and the top's lockup latch never opens. The check must
+# fail on each.
 check-scan-bad:
-	mkdir -p $(CHECKS)/scan_bad
+	mkdir -p $(CHECKS)/scan_bad $(CHECKS)/scan_bad_top
 	sed -f tests/cases/scan/break_chain.sed $(CHECK_ENGINE_DIR)/fit_engine.v > $(CHECKS)/scan_bad/fit_engine.v
 	! python3 scripts/scan_shift_sim.py --engine $(CHECKS)/scan_bad/fit_engine.v \
 	    --simulator "$(SIMULATE)" --work $(CHECKS)/scan_bad
-	@echo "scan shift fails on the broken chain as it must"
+	sed -f tests/cases/scan/closed_latch.sed $(CHECK_TOP_DIR)/segment_finder.v > $(CHECKS)/scan_bad_top/segment_finder.v
+	grep -q "GATE_N(1'b1)" $(CHECKS)/scan_bad_top/segment_finder.v
+	! python3 scripts/scan_shift_sim.py --engine $(CHECK_ENGINE_DIR)/fit_engine.v \
+	    --top $(CHECKS)/scan_bad_top/segment_finder.v \
+	    $(foreach lef,$(memory_lefs),--lef $(lef)) $(foreach model,$(memory_models),--model $(model)) \
+	    --simulator "$(SIMULATE)" --work $(CHECKS)/scan_bad_top
+	@echo "scan shift fails on the broken chain and on the closed lockup latch as it must"
 
 # RESET X-CHECK
 check-xcheck-rtl:
