@@ -139,7 +139,8 @@ Clocks and resets
      - 40 ns
      - 600 ps / 50 ps
 
-The two clocks are asynchronous to each other. ``ahb_hresetn`` must be
+The two clocks are asynchronous to each other in functional mode, and come
+from one tester clock in shift mode (Scan). ``ahb_hresetn`` must be
 released synchronously to ``fabric_clk`` by the AHB system, as the block
 has no synchronizer on it. ``rst_n`` may be released at any time; the block
 synchronizes it. Both resets must be held for at least two cycles of their
@@ -154,14 +155,70 @@ the core period, AHB-Lite 11 ns of the fabric period, scan 40% of its clock's
 period. Inputs are assumed to be driven by a ``sky130_fd_sc_hd__buf_4`` and
 outputs to see 20 fF. Every port has a buffer of its own inside the block.
 
-Test
+Scan
 ----
 
-Scan has eight chains, ``scan_in[k]`` to ``scan_out[k]``. Chain 7 holds the
-``fabric_clk`` flops, the others the ``clk`` flops and the engines' chains.
-In shift mode both clocks run at 25 MHz with ``test_mode`` and ``scan_en``
-at 1. ``test_mode`` bypasses the core reset synchronizer so that the tester
-controls both resets. The SRAMs are not scanned.
+Every flop of the block is on one of eight chains, from ``scan_in[k]`` to
+``scan_out[k]``. Each chain holds one of the engines' eight chains and a share
+of the top's flops, ordered by place. Chain 7 starts with the 73
+``fabric_clk`` flops of the AHB slave and passes a lockup latch on
+``fabric_clk`` into its ``clk`` flops. No chain inverts its data, and the
+SRAMs are not scanned.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Top flops
+     - Engine chain
+     - Length (flops)
+   * - 0
+     - 429
+     - ``u_engine0`` chain 1
+     - 2,580
+   * - 1
+     - 428
+     - ``u_engine1`` chain 0
+     - 2,580
+   * - 2
+     - 429
+     - ``u_engine1`` chain 1
+     - 2,580
+   * - 3
+     - 428
+     - ``u_engine2`` chain 0
+     - 2,580
+   * - 4
+     - 429
+     - ``u_engine2`` chain 1
+     - 2,580
+   * - 5
+     - 428
+     - ``u_engine3`` chain 0
+     - 2,580
+   * - 6
+     - 429
+     - ``u_engine3`` chain 1
+     - 2,580
+   * - 7
+     - 73 on ``fabric_clk``, then 354 on ``clk``
+     - ``u_engine0`` chain 0
+     - 2,579
+
+In shift mode ``test_mode`` and ``scan_en`` are held at 1, and both clock
+pins must be driven from one tester clock, with the same frequency (25 MHz)
+and the same phase at the pins. The block's shift constraints time the two
+clocks as one source, so the chip must not add skew between the two pins
+beyond the clocks' uncertainty. ``test_mode`` bypasses the core reset
+synchronizer so that the tester controls both resets. ``scan_in[7]`` is
+timed against ``fabric_clk``, every other scan port against ``clk``.
+
+One pattern needs 2,580 shift cycles, the length of the longest chain, which
+is 103.2 us at 25 MHz. The chains of run R10 needed 4,303 cycles (172.1 us).
+
+The lengths were traced and every chain was shifted in the scan shift
+simulation (``make check-scan-top``) of the routed top of commit 1e6d279,
+built in ``/var/cache/segment_finder/wt_scan``.
 
 Power
 -----

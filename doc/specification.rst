@@ -523,11 +523,31 @@ estimates, and their timing carries a 10% derate.
 Test
 ----
 
-Every flop is a scan flop. The top has eight chains and each engine two; the
-engine chains are stitched into the top's. A chain changes clock domain only
-through a lockup latch and never ends on a synchronizer's first stage. Clock
-gates are sky130_fd_sc_hd__sdlclkp cells behind the ``clock_gate`` wrapper,
-with their test enable on ``scan_en``. The SRAMs are not scanned.
+Every flop is a scan flop. The top has eight chains and each engine two. Each
+top chain holds exactly one engine chain, and the top's own ``clk`` flops make
+up the rest, so that no two top chains differ by more than one flop. Each
+chain is ordered by place, and none ends on a synchronizer's first stage.
+Clock gates are sky130_fd_sc_hd__sdlclkp cells behind the ``clock_gate``
+wrapper, with their test enable on ``scan_en``. The SRAMs are not scanned.
+
+The 73 ``fabric_clk`` flops lead chain 7. A lockup latch
+(sky130_fd_sc_hd__dlxtn_1) follows them, and the chain goes on into ``clk``
+flops. The latch is clocked by ``fabric_clk`` and is open while that clock is
+low, so it holds the last ``fabric_clk`` flop's bit for the first half of
+every shift cycle. The first ``clk`` flop after it therefore has half a shift
+cycle of hold margin against the later arrival of the ``clk`` tree. This is
+the only place where a chain changes clock domain.
+
+In mode ``shift`` both clock pins are driven from one tester clock, with the
+same frequency and phase at the pins. The two clocks are then related, and
+the step through the lockup latch is timed for setup and hold like any path
+within one clock. The functional crossings keep their bound, since their
+synchronizers' D inputs still see the other clock.
+
+One pattern takes as many shift cycles as the longest chain. The engines'
+chains hold 17,212 flops (four engines with chains of 2,152 and 2,151 flops)
+and the top 3,427 (3,354 on ``clk`` and 73 on ``fabric_clk``), so the 20,639
+flops over eight chains give at most 2,580 flops a chain.
 
 Floorplan
 ---------
