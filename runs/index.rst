@@ -163,3 +163,14 @@ record beside this table.
      - not run
      - 4,986,349 (die)
      - R12_top_clock_spine
+   * - R13
+     - f4214ab with the scan changes
+     - segment_finder
+     - sign-off PASS
+     - +1.697
+     - 0
+     - +0.147
+     - 0
+     - 0
+     - 4,986,349 (die)
+     - R13_scan_chains
