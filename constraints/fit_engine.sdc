@@ -30,6 +30,12 @@ set_timing_derate -late 1.05 -cell_delay -net_delay
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
+# A feedthrough output drives the channel and the next engine's input, whose view takes up to 17 fF.
+# The top holds its nets to 0.75 ns with a fifth in reserve for its extraction, and the channels are
+# closed to its buffers, so the engine's own drivers keep every output under 0.5 ns.
+set_load 0.025 [get_ports {win_out_* res_out_*}]
+set_max_transition 0.5 [all_outputs]
+
 # PORTS
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
