@@ -179,6 +179,14 @@ foreach iterm $engines {
     set feed [clock_buffer clock_engine_${name}_feed $spine_buffer $drop_x $drop_y [dict get $nodes $name]]
     move_sinks [list $iterm] $feed
     dict set engine_heads $name [$block findInst clock_engine_${name}_feed]
+
+    # The wire from the feed runs about 250 um on met3 into the engine's clock root, over the side-area
+    # ratio that sign-off reads from the engine's view, and the router's own check credits the feed's
+    # driver, which only met4 joins. A diode beside the pin protects the gate.
+    set diode [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__diode_2] clock_engine_${name}_diode]
+    [$diode findITerm DIODE] connect $feed
+    $diode setLocation [$pin xCenter] [expr {[$pin yMax] + $halo + [dbu 3]}]
+    $diode setPlacementStatus PLACED
 }
 
 # REGISTER BRANCHES
