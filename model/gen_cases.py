@@ -251,6 +251,9 @@ def edge_windows(generator):
     # seeds on the edge of a side decision
     edge_generator = random.Random(202)
     windows += [seed_edge_window(edge_generator, 40 + index) for index in range(12)]
+
+    # conjugate tangents of hits four tubes apart with a large remainder late in the division
+    windows += division_windows(random.Random(203), 8)
     return windows
 
 
@@ -283,6 +286,64 @@ def seed_edge_window(generator, bx):
         window = model.Window(0xF, bx, tubes, radii)
         if seed_on_edge(window):
             return window
+
+
+# A restoring division of the slope, one quotient bit a step, as in the tangent unit. The step
+# given as lost clears bit 21 of that step's remainder, so the vote shows whether the bit is used.
+def slope_division(numerator, denominator, lost_step=None):
+    remainder = numerator
+    quotient = 0
+    for step in range(10):
+        difference = 2 * remainder - denominator
+        fits = difference >= 0
+        remainder = difference if fits else 2 * remainder
+        if step == lost_step and fits:
+            remainder &= ~(1 << 21)
+        quotient = quotient << 1 | fits
+    return quotient
+
+
+def late_remainder_vote(window, slot):
+    layer_a, layer_b = model.PAIRS[slot >> 2]
+    base = window.base_tube()
+    x_a = model.local_x(layer_a, window.tubes[layer_a], base)
+    x_b = model.local_x(layer_b, window.tubes[layer_b], base)
+    radius_a = window.radii[layer_a]
+    radius_b = window.radii[layer_b]
+    root_sign = 1 if slot % 2 == 0 else -1
+    d = x_b - x_a
+    h = model.layer_z(layer_b) - model.layer_z(layer_a)
+    r = radius_b - radius_a if slot & 3 < 2 else radius_b + radius_a
+    discriminant = d * d + h * h - r * r
+    if discriminant < 0 or root_sign * d * r >= 0:
+        return False
+    root = math.isqrt(discriminant)
+    numerator = abs(d * d - r * r)
+    denominator = abs(d * h - root_sign * r * root)
+    if numerator >= denominator or denominator < 1 << 21:
+        return False
+    return slope_division(numerator, denominator) != slope_division(numerator, denominator, lost_step=7)
+
+
+# Layers 0 and 3 four tubes apart, with the anchor tube on layer 1 or 2 between them. Only windows
+# in which the lost remainder bit changes a vote on the ports are kept.
+def division_windows(generator, count):
+    windows = []
+    while len(windows) < count:
+        tube = generator.randrange(6, 250)
+        step = generator.choice((-1, 1))
+        middle = generator.choice((1, 2))
+        tubes = [tube, tube, tube, tube + 4 * step]
+        tubes[middle] = tube + 2 * step
+        tubes[3 - middle] = tube + generator.randint(0, 4) * step
+        radii = [generator.randrange(256) for _ in range(4)]
+        window = model.Window(0xF, 300 + len(windows), tubes, radii)
+        result = model.run_engine(window)
+        changed = [slot for slot in range(8, 12) if result.votes[slot] is not None
+                   and late_remainder_vote(window, slot)]
+        if changed:
+            windows.append(window)
+    return windows
 
 
 # TOP CASES
