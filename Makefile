@@ -263,6 +263,7 @@ check-handoff-bad:
 # A level's own make rules stand in flow/LEVEL/*.mk.
 include $(wildcard $(foreach level,$(LEVELS),flow/$(level)/*.mk))
 include tools/checks.mk
+include tools/bench.mk
 
 # CI
 # The engine through global placement and scan stitching, then its stitched netlist against the RTL.
@@ -288,6 +289,20 @@ ci-early: engine-place top-place
 ci-floorplan: top-floorplan-check ci-floorplan-bad engine-floorplan-check ci-engine-floorplan-bad \
     top-power-sources-check ci-power-sources-bad
 
+# The engine bench drives a passing segment into the cycle in which the engine inserts its own.
+# The run is kept out of the sign-off set and must fail on the result station's collision
+# assertion, with every other check of the bench met.
+collision_bad := $(BUILD)/collision_bad
+
+ci-collision-bad:
+	mkdir -p $(collision_bad)
+	$(ENGINE_BENCH) +test=collision +period_ns=12.5 > $(collision_bad)/run.log 2>&1; test $$? -ne 0
+	grep -F "$(ASSERTION_REPORT)" $(collision_bad)/run.log | grep -qF "rtl/result_station.sv:" \
+	    || { echo "the collision assertion did not fire"; exit 1; }
+	grep -qF "u_result_station.collision" $(collision_bad)/run.log || { echo "no collision reported"; exit 1; }
+	grep -qx "BENCH PASS" $(collision_bad)/run.log || { echo "the bench found more than the collision"; exit 1; }
+	@echo "the engine bench fails on the collision assertion as it must"
+
 # Every level from RTL to GDS, the timing ECO included, the whole sign-off of each level and the
 # project's own checks. It runs outside CI.
 signoff: engine-gds engine-abstract top-gds
@@ -297,6 +312,7 @@ signoff: engine-gds engine-abstract top-gds
 
 ci: tools-check
 	$(MAKE) ci-source
+	$(MAKE) ci-collision-bad
 	$(MAKE) ci-flow
 	$(MAKE) ABSTRACT_SOURCE=place ci-early ci-floorplan
 	$(MAKE) check-handoff-bad
@@ -306,5 +322,5 @@ clean-%:
 	rm -rf $(BUILD)/$*
 
 FORCE:
-.PHONY: signoff ci ci-source ci-flow ci-early ci-floorplan FORCE
+.PHONY: signoff ci ci-source ci-flow ci-early ci-floorplan ci-collision-bad FORCE
 .DELETE_ON_ERROR:
