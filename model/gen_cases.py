@@ -457,6 +457,33 @@ def overflow_case(generator):
     return schedule
 
 
+# A window whose votes all fall in bins of their own, so that its best count is 1 and it gives
+# no segment. The restart case plays it as the first window of engine 0 before and after a
+# core reset, where a count left in its bins from the first time would give it a segment.
+def scattered_hits(generator, votes):
+    while True:
+        anchor = generator.randrange(4, 252)
+        tubes = [anchor] + [anchor + generator.randint(-model.ROAD, model.ROAD) for _ in range(3)]
+        hits = [(layer, tubes[layer], generator.randrange(1024), 0) for layer in range(4)]
+        result = model.run_engine(window_from_hits(hits))
+        if result.best[0] == 1 and sum(vote is not None for vote in result.votes) >= votes:
+            return hits
+
+
+def restart_case(generator, scattered, windows, first_bx):
+    schedule = Schedule()
+    for index in range(windows):
+        cycle = index * 6
+        bx = first_bx + index
+        if index == 0:
+            hits = [(layer, tube, drift, bx) for layer, tube, drift, _ in scattered]
+        else:
+            hits = road_track(generator, 0.5, bx)
+        for slot, hit in enumerate(hits):
+            schedule.put(cycle + slot // 2, slot % 2, hit)
+    return schedule
+
+
 # R-T TABLE
 def write_rt_table(directory):
     write_hex(os.path.join(directory, "rt_table.hex"),
@@ -486,8 +513,17 @@ def main():
     write_top_case(directory, "samebin", samebin_case(random.Random(303), 48))
     overflow = write_top_case(directory, "overflow", overflow_case(random.Random(304)))
 
+    # Engine 0 takes exactly one window before the reset, so every bin of the scattered
+    # window still holds its count with the first epoch's tag.
+    scattered = scattered_hits(random.Random(306), 20)
+    before = write_top_case(directory, "restart_a", restart_case(random.Random(307), scattered, 4, 100))
+    after = write_top_case(directory, "restart_b", restart_case(random.Random(308), scattered, 8, 200))
+
     assert workload.drops > 0 and overflow.drops > 0, "the full-rate cases must drop windows"
     assert rate.drops == 0 and rate.emitted == 200 + RATE_EDGE_WINDOWS, "the rate case must keep every window"
+    assert before.dispatches[0].result.segment is None and after.dispatches[0].result.segment is None, \
+        "the scattered window must give no segment"
+    assert [d.engine for d in before.dispatches] == [0, 1, 2, 3], "engine 0 must take one window before the reset"
     return 0
 
 
