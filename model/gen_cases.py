@@ -253,7 +253,8 @@ def edge_windows(generator):
     windows += [seed_edge_window(edge_generator, 40 + index) for index in range(12)]
 
     # conjugate tangents of hits four tubes apart with a large remainder late in the division
-    windows += division_windows(random.Random(203), 8)
+    windows += division_windows(random.Random(203), 8, True)
+    windows += division_windows(random.Random(204), 8, False)
     return windows
 
 
@@ -289,21 +290,23 @@ def seed_edge_window(generator, bx):
 
 
 # A restoring division of the slope, one quotient bit a step, as in the tangent unit. The step
-# given as lost clears bit 21 of that step's remainder, so the vote shows whether the bit is used.
-def slope_division(numerator, denominator, lost_step=None):
+# given as lost clears bit 21 of the remainder that it keeps, the difference when the
+# denominator fits and the doubled remainder when it does not, so the vote shows whether
+# that bit is used.
+def slope_division(numerator, denominator, lost_step=None, fitting=True):
     remainder = numerator
     quotient = 0
     for step in range(10):
         difference = 2 * remainder - denominator
         fits = difference >= 0
         remainder = difference if fits else 2 * remainder
-        if step == lost_step and fits:
+        if step == lost_step and fits == fitting:
             remainder &= ~(1 << 21)
         quotient = quotient << 1 | fits
     return quotient
 
 
-def late_remainder_vote(window, slot):
+def late_remainder_vote(window, slot, fitting):
     layer_a, layer_b = model.PAIRS[slot >> 2]
     base = window.base_tube()
     x_a = model.local_x(layer_a, window.tubes[layer_a], base)
@@ -322,12 +325,12 @@ def late_remainder_vote(window, slot):
     denominator = abs(d * h - root_sign * r * root)
     if numerator >= denominator or denominator < 1 << 21:
         return False
-    return slope_division(numerator, denominator) != slope_division(numerator, denominator, lost_step=7)
+    return slope_division(numerator, denominator) != slope_division(numerator, denominator, 7, fitting)
 
 
 # Layers 0 and 3 four tubes apart, with the anchor tube on layer 1 or 2 between them. Only windows
 # in which the lost remainder bit changes a vote on the ports are kept.
-def division_windows(generator, count):
+def division_windows(generator, count, fitting):
     windows = []
     while len(windows) < count:
         tube = generator.randrange(6, 250)
@@ -337,10 +340,10 @@ def division_windows(generator, count):
         tubes[middle] = tube + 2 * step
         tubes[3 - middle] = tube + generator.randint(0, 4) * step
         radii = [generator.randrange(256) for _ in range(4)]
-        window = model.Window(0xF, 300 + len(windows), tubes, radii)
+        window = model.Window(0xF, (300 if fitting else 400) + len(windows), tubes, radii)
         result = model.run_engine(window)
         changed = [slot for slot in range(8, 12) if result.votes[slot] is not None
-                   and late_remainder_vote(window, slot)]
+                   and late_remainder_vote(window, slot, fitting)]
         if changed:
             windows.append(window)
     return windows
