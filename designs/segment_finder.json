@@ -74,8 +74,8 @@
       "+test=stream +case=overflow +seed=7",
       "+test=ahb +case=random_2 +seed=8",
       "+test=resets +seed=9",
-      "+test=drops +seed=10",
-      "+test=restart +case=restart +seed=11"
+      "+test=restart +case=restart +seed=11",
+      "+test=drops +seed=10"
     ],
     "timescale": "1ns/1ps"
   },
