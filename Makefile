@@ -303,6 +303,23 @@ ci-collision-bad:
 	grep -qx "BENCH PASS" $(collision_bad)/run.log || { echo "the bench found more than the collision"; exit 1; }
 	@echo "the engine bench fails on the collision assertion as it must"
 
+# A copy of the RTL whose AHB slave decodes transfers without ahb_hready. The top bench's
+# assertion that the block takes an address phase only with HREADY must fail on it.
+hready_bad := $(BUILD)/hready_bad
+
+ci-hready-bad:
+	rm -rf $(hready_bad)
+	mkdir -p $(hready_bad)
+	cp -r rtl $(hready_bad)/rtl
+	sed -i -f tests/cases/hready/ignore_hready.sed $(hready_bad)/rtl/ahb_slave.sv
+	! cmp -s rtl/ahb_slave.sv $(hready_bad)/rtl/ahb_slave.sv
+	sed 's#^-y rtl#-y $(hready_bad)/rtl#' tb/segment_finder.f > $(hready_bad)/segment_finder.f
+	$(TOP_BENCH) $(hready_bad)/segment_finder.f +test=ahb +case=random_2 +seed=8 +period_ns=12.5 \
+	    > $(hready_bad)/run.log 2>&1; test $$? -ne 0
+	grep -A1 -F "$(ASSERTION_REPORT)" $(hready_bad)/run.log | grep -qF "block_waits_for_hready" \
+	    || { echo "the HREADY assertion did not fire"; exit 1; }
+	@echo "the top bench fails on the slave that ignores HREADY as it must"
+
 # Every level from RTL to GDS, the timing ECO included, the whole sign-off of each level and the
 # project's own checks. It runs outside CI.
 signoff: engine-gds engine-abstract top-gds
@@ -312,7 +329,7 @@ signoff: engine-gds engine-abstract top-gds
 
 ci: tools-check
 	$(MAKE) ci-source
-	$(MAKE) ci-collision-bad
+	$(MAKE) ci-collision-bad ci-hready-bad
 	$(MAKE) ci-flow
 	$(MAKE) ABSTRACT_SOURCE=place ci-early ci-floorplan
 	$(MAKE) check-handoff-bad
@@ -322,5 +339,5 @@ clean-%:
 	rm -rf $(BUILD)/$*
 
 FORCE:
-.PHONY: signoff ci ci-source ci-flow ci-early ci-floorplan ci-collision-bad FORCE
+.PHONY: signoff ci ci-source ci-flow ci-early ci-floorplan ci-collision-bad ci-hready-bad FORCE
 .DELETE_ON_ERROR:
