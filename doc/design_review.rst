@@ -30,7 +30,8 @@ First review
        current.
      - top bench ``test=stream,case=wrap`` (two laps per engine, old bins in
        slots 0, 1 and 23) and the vote unit's assertion that no count exceeds
-       the votes of the window so far
+       the votes of the window so far; top bench ``test=restart`` (the first
+       epoch-0 window after a core reset over counts of tag 0)
    * - 2
      - At R = H (D = 255, H = 442, r1 = r2 = 221) the minus root is 0/0 for a
        real slope of -0.578.
@@ -126,7 +127,7 @@ Second review
        adds to last lap's count.
      - high
      - In the cycle that clears the vector every written bit reads as clear.
-     - top bench ``test=stream,case=wrap``
+     - top bench ``test=stream,case=wrap`` and ``test=restart``
    * - S2
      - Stop, run and stop written back to back leave a stale acknowledge at
        1, so a table write is accepted while the core reads the tables.

@@ -47,6 +47,17 @@ which must come out one cycle later. No segment is driven in the cycle before
 the engine inserts its own, because that collision never happens in the top.
 When the window gives no segment the incoming bus is passed in that cycle.
 
+The collision run (``test=collision``) drives exactly that case. For each of
+the first eight windows that give a segment, a passing segment stands on
+``res_in_*`` in the cycle in which the engine inserts its own. The own segment
+must win, so every check of the bench is met, and the result station's
+collision assertion must fail. The run is kept out of the sign-off set.
+``make ci-collision-bad`` runs it in the simulator and passes only when the
+run exits non-zero, the simulator reports the failed assertion in the result
+station and the bench's last line is ``BENCH PASS``. CI runs it after the
+source checks. On the frozen RTL the assertion fails seven times, once for
+each of the seven windows among the first eight that give a segment.
+
 Top bench
 ---------
 
@@ -59,9 +70,50 @@ junk stands on the hit lanes and on the AHB address lines whenever they are not
 valid.
 
 The AHB master issues transfers back to back, NONSEQ or SEQ, and fills idle
-cycles with IDLE, BUSY and unselected transfers. It checks the wait state of
+cycles with IDLE, BUSY and unselected transfers. An address phase stays on
+the bus unchanged until HREADY takes it. The master checks the wait state of
 every transfer (``hreadyout`` and ``hresp`` low in D1), the OKAY and the
 two-cycle ERROR responses, and a zero-wait OKAY in every other cycle.
+
+A second slave sits on the same AHB-Lite bus. It has its own select, draws 0
+to 3 wait states for each transfer, holds 16 words of its own read data and
+gives the two-cycle ERROR for a write to its last word. HREADY, HRESP and
+HRDATA come from the slave of the data phase, or from a default slave with a
+zero-wait OKAY when no slave was selected, and ``ahb_hready`` is that
+multiplexed HREADY. The block therefore sees HREADY low while the other
+slave waits, with its own next address phase pending on the bus. The master
+checks the other slave's responses and read data as well. Transfers to the
+other slave are interleaved with the block's as follows:
+
+- before 20% of the block's transfers in the table load and the table checks
+  of every run;
+- before every transfer of the block in one section of the ahb run, 12 rounds
+  of table reads and writes, register reads, a refused write and CTRL;
+- before 30% of the table reads that the ahb run makes while the core runs.
+
+Three assertions of the bench hold at every edge of ``fabric_clk`` outside
+the AHB reset:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Assertion
+     - Rule
+   * - ``block_takes_address_phase``
+     - ``ahb_hsel``, ``ahb_htrans[1]`` and ``ahb_hready`` high are followed by
+       D1 (``ahb_hreadyout`` and ``ahb_hresp`` low)
+   * - ``block_waits_for_hready``
+     - D1 follows only such an address phase, so the block never takes an
+       address phase with HREADY low
+   * - ``block_idle_in_other_data_phase``
+     - during a data phase of the other slave the block gives
+       ``ahb_hreadyout`` high, ``ahb_hresp`` low and ``ahb_hrdata`` zero
+
+The frozen RTL meets all three in every run. ``make ci-hready-bad`` copies
+the RTL, removes ``ahb_hready`` from the slave's transfer decode with the
+script in ``tests/cases/hready``, and runs the ahb run on the copy in the
+simulator. It passes only when ``block_waits_for_hready`` fails, which it
+does in the first table load. CI runs it after the source checks.
 
 The bench rebuilds the stop acknowledge from the interface's description:
 the stop bit from the accepted CTRL writes, the core's reset and stop
@@ -70,6 +122,17 @@ fabric's synchronizer. Every STATUS read in every run must return the
 rebuilt acknowledge of D1 or of the address phase. Because both clocks are
 simulated without metastability, the rebuilt bit changes in exactly the
 cycle in which the design's does.
+
+The ahb run also places transfers at both edges of the synchronized
+acknowledge. The bench follows the rebuilt synchronizers and the core edges
+up to the next fabric edge, and issues the transfer whose D1 is the first to
+see the new value, or the last to see the old one. At the falling edge this
+transfer is a CTRL write of stop = 1, at the rising edge a table write, and
+the first must be accepted while the last must be refused. A core edge within
+0.5 ns of the fabric edge is passed over, because the order of the two is then
+not certain. Of the 16 rounds of ``test=ahb,case=random_2,seed=8`` each edge
+gives 8 first transfers, and the falling edge 4 last ones and the rising edge
+8, as the run prints.
 
 A stream run loads ``rt_table.hex`` over AHB, reads back a sample of both
 tables, clears the stop bit, waits for STATUS to read 0 and plays the hits
@@ -101,7 +164,9 @@ Runs
      - engine: edge windows (D = 0, R near H, nearly touching circles,
        residual rejection, slopes out of range, saturation), every best count
        from 2 to 24 but 23, every layer state of the fit with one to four
-       hits, seeds on the edge of a side decision
+       hits, seeds on the edge of a side decision, conjugate tangents of hits
+       four tubes apart whose slope division keeps a remainder of 2^21 or more
+       in stage 7
      - 2, S3, S4
    * - ``test=passthrough,seed=2``
      - engine: a window for another engine in every free cycle, a passing
@@ -138,12 +203,26 @@ Runs
    * - ``test=ahb,case=random_2,seed=8``
      - top: full read-back of both tables, ERROR for unmapped addresses and
        read-only registers with nothing changed, table write then read back
-       without idle cycles, stop, run, stop and table writes back to back at
-       varied phases, table reads while the core runs the random_2 hits
+       without idle cycles, transfers to both slaves back to back, the stop
+       bit and table writes at both edges of the acknowledge, stop, run, stop
+       and table writes back to back at varied phases, table reads while the
+       core runs the random_2 hits
      - 2, 5 (S5), 6, 11, S2
    * - ``test=resets,seed=9``
      - top: see below
      - 5
+   * - ``test=restart,case=restart,seed=11``
+     - top: clk started after a test-mode reset, then the scattered window as
+       engine 0's first window before and after a core reset, see below
+     - 1, S1
+   * - ``test=drops,seed=10``
+     - top: floods of three-hit windows, DROPS read at 1,041, 2,681, 6,873
+       and 65,535, see below
+     -
+   * - ``test=collision``
+     - engine, outside the sign-off set: a passing segment in every insertion
+       cycle; must fail on the collision assertion
+     -
 
 The resets run does the following, each reset at its minimum length of two
 cycles of its clock:
@@ -169,6 +248,32 @@ cycles of its clock:
   must be idle after the release, the first transfer is served, table writes
   are refused until the acknowledge has arrived, and a reference track ends
   the run.
+
+The restart run starts in test mode with ``clk`` held low. ``rst_n`` is
+asserted and released, the tables are loaded, and only then does ``clk``
+start, so the core's reset acts without a clock edge and a register that lacks
+its reset keeps its start value into the first cycles. No segment may leave
+in the 160 cycles that follow without hits. Test mode is then left, and the
+restart case is played twice with a core reset of two cycles between the
+halves. Each half starts with the same scattered window, whose 20 votes fall
+in 20 bins of their own, as the first window of engine 0. It must give no
+segment either time. The reset clears neither the bank nor the written
+vector, so after it every bin of that window holds a count of 1 with the
+first epoch's tag and is marked as written. Only the clear of the written
+vector when slot 0 of the epoch-0 window is in stage C keeps these counts
+out. Engine 0 takes no other window before the reset, so no later epoch
+overwrites the tags.
+
+The drops run floods the queue with three-hit windows of one perpendicular
+track, a new bunch crossing every one and a half cycles, so that the builder
+emits two windows every three cycles and the engines take one every six.
+Four floods are played with idle time between them, and DROPS is read after
+each. The bench takes the expected count from its replay of the builder,
+queue and dispatcher, and sizes each flood so that the count is odd at every
+read before it saturates. The reads fall at 1,041 (Gray bit 11 low), 2,681
+(high, past 2,048), 6,873 (low again) and 65,535 after about 66,900 drops in
+all. Every dispatched window must give the same segment but for its bunch
+crossing, 90 cycles after it left the dispatcher.
 
 Running the benches
 -------------------
@@ -199,46 +304,109 @@ Not covered
   outcome of a stop bit change whose acknowledge is in flight is checked only
   for the transfer right after the change, where the old acknowledge is
   certain.
-- ``hready`` low from another slave. The bench returns ``ahb_hreadyout`` as
-  ``ahb_hready``, so a pending address is only held during the slave's own
-  wait states.
-- The collision assertion of the result station, which the engine bench
-  never provokes.
+- Transfers of the other slave that end in ERROR while the block's next
+  address phase waits on the bus are followed by that address phase; the
+  master never cancels it.
+- A reset without a clock edge, other than at the start of the restart run.
 - A best count of 23. A window of points on one line gives 24 votes, and
   every search of small radii lost its votes in pairs, so the table entry
   for 23 is not reached. The entries for 25 to 31 are excluded from
   coverage, because a window has only 24 slots.
 
-Mutants left
-------------
+Mutants
+-------
 
-Some mutants survive the runs for reasons that no test at the ports can
-change, and some need more traffic than the runs allow:
+The sign-off command draws 30 mutants over all modules and 20 in control
+logic at each level. The figures below come from the runs ``signoff run
+signoff/LEVEL.toml --only bench,coverage,mutants -j 2`` with ``--out
+build/signoff/bench_top`` and ``--out build/signoff/bench_engine``, on the
+benches, vectors and run lists described above.
 
-- The valid bits of engine 0's window and result stations without their
-  reset, in the top. The reset reaches every register that they feed in the
-  same instant, and after one edge the stations take 0 from their own reset
-  inputs. Only the engine bench can see the difference, and its reset run
-  does.
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - All modules
+     - Control logic
+     - Run folder
+     - Before (run)
+   * - ``segment_finder``
+     - 29 of 30
+     - 20 of 20, one more set aside by rule and redrawn
+     - ``bench_top``
+     - 26 of 30, 17 of 20 (R10)
+   * - ``fit_engine``
+     - 30 of 30
+     - 19 of 20, three more proved equivalent
+     - ``bench_engine``
+     - 29 of 30, 19 of 20 (R09)
+
+The same runs give line and branch coverage of 94.8% and 91.9% at the top
+and 99.9% and 99.8% in the engine.
+
+Mutants that survived the earlier runs are caught as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Caught by
+     - How
+   * - written-vector clear inverted in vote unit 0
+     - ``test=restart``
+     - the scattered window after the core reset reads its own counts of
+       before the reset and gives a segment; this does not depend on the
+       start state
+   * - Gray bit 11 of the drop count stuck at 1 in the conversion to binary
+     - ``test=drops``
+     - DROPS reads 32 too many at an odd count while Gray bit 11 is low
+       (1,041)
+   * - saturation flag of the drop count stuck at 0
+     - ``test=drops``
+     - the count wraps past 65,535
+   * - ``stop_sync & stop_history[0]`` stuck at 1 in the stop acknowledge
+     - ``test=ahb,case=random_2,seed=8``
+     - the acknowledge falls two core cycles late, so the first CTRL write of
+       stop = 1 that must be accepted at the falling edge gets ERROR
+   * - a vote unit's ``best_valid`` without its reset (vote unit 2 drawn)
+     - ``test=restart``
+     - held through the reset without a clock edge, the start value 1 starts
+       a fit and a segment leaves without hits
+   * - engine 0's result station valid without its reset
+     - ``test=restart``
+     - held in the same way, the start value passes a segment down the bus
+   * - bit 20 of the divider's remainder after stage 6 stuck at 0 where stage
+       7 keeps the doubled remainder
+     - ``case=edges``
+     - the division windows change a vote
+
+The two mutants without reset that ``test=restart`` catches show only
+because its reset has no clock edge, and only from a start state in which
+the register is 1. The sign-off command starts its mutant runs from all ones.
+From a start of zeros, or with a reset that meets the rules below, they
+cannot be seen at the ports.
+
+Survivors
+~~~~~~~~~
+
+- The valid bit of engine 0's window station without its reset, in the top
+  (``bench_top``, mutant 13). A reset of ``rst_n`` lasts at least two cycles
+  of ``clk`` (Segment finder interface, section Resets), and the core reset is
+  released through the reset synchronizer, or in test mode directly
+  (Segment finder specification, section Clocks, modes and resets). The
+  register that feeds the station is reset in the same instant, so after one
+  edge of the reset the station takes 0. Even from the restart run's start
+  without a clock edge the mutant stays hidden, because the station's target
+  register keeps its reset: a valid bit left over carries target 0, which no
+  engine takes, and engine 3's window output is left open. The engine bench
+  sees ``win_out_valid`` directly, and its reset run checks it.
 - The fit's sum registers loaded in every cycle rather than in their two
-  steps. Their inputs change only in steps that no product reads between a
-  load and its use, as long as windows come at least 24 cycles apart.
-- Bit 20 of the divider's remainder after stage 6, where it feeds stage 7's
-  difference. That bit of the difference can be set only for a denominator of
-  2^21 or more, which only conjugate tangents of hits four tubes apart
-  reach.
-- Bit 11 of the Gray drop count stuck in the conversion to binary, and the
-  saturation flag stuck at 0. The overflow runs give at most 92 drops, and
-  neither this bit nor the saturation of DROPS at 65,535 is reached.
-- The stop acknowledge rising one cycle early. The STATUS check accepts the
-  value of either of two fabric cycles, which does not resolve two core
-  cycles, and no table lookup is in flight in that cycle in any run.
-- A vote unit's ``best_valid`` without its reset, and the written-vector
-  clear inverted in vote unit 0. The first depends on the random start of
-  the register, the second on the random start of the written vector, which
-  has no reset; a first window that votes many bins would catch it reliably.
+  steps (``bench_engine``, mutant 96). Their inputs change only in steps that
+  no product reads between a load and its use, as long as an engine takes a
+  window at least 24 cycles after its previous one (Segment finder
+  specification, sections Dispatcher and Data flow of the engine). Every bench
+  run keeps to that rule, so no run can show the difference.
 
-The last sign-off run (R10) gives 26 of 30 mutants caught over all modules
-and 17 of 20 in control logic, both at or over the bars; the engine's own
-run (R09) gives 29 of 30 and 19 of 20. These survivors are the project's
-listed weaknesses until better tests catch them.
+These two survivors are the project's listed weaknesses. The result station's
+valid is argued in the same way as the window station's for resets that meet
+the rules.
