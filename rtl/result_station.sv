@@ -24,7 +24,8 @@ module result_station (
     out_segment <= own_valid ? own_segment : in_segment;
   end
 
-  // The dispatcher never issues two windows in one cycle, so segments never meet
-  collision: assert property (@(posedge clk) own_valid |-> !in_valid);
+  // The dispatcher never issues two windows in one cycle, so segments never meet. The check waits for
+  // the reset, because the valids power up at random.
+  collision: assert property (@(posedge clk) disable iff (!rst_n) own_valid |-> !in_valid);
 
 endmodule
