@@ -5,120 +5,56 @@ Integration notes
 path. These notes give what the chip needs around it. Ports, registers and
 reset behaviour are in the interface notes (Segment finder interface).
 
-Hand-off set
-------------
+Outline and pins
+----------------
 
-``make handoff`` writes the set into ``build/handoff/``. It stands alone:
-with the PDK's cell and SRAM views it needs nothing of the project.
+The block is a strip of 4,995.14 by 998.24 um (4,986,349 um2, 5.0:1), meant
+to sit between the chip's two L1 readout buffers. Hits enter on the west
+edge and segments leave on the east edge. AHB-Lite, scan, ``test_mode``,
+``fabric_clk`` and both resets sit on the north edge at the west end, and
+``clk`` over the middle of the north edge (Clock distribution, in the
+specification). Signal pins are on met2 on the north edge and on met3 on the
+east and west edges. The table gives them by edge, with positions measured
+from the south-west corner of the die along the edge, as
+``scripts/pin_table.py`` writes them from the final DEF of run R14.
 
-.. list-table::
-   :header-rows: 1
+=====  =============  =====  =====  ============================
+Edge   Pins           Count  Layer  Position along the edge (um)
+=====  =============  =====  =====  ============================
+west   hit_data[*]    64     met3   329.46 to 477.70
+west   hit_valid[*]   2      met3   449.14 to 450.50
+north  scan_in[*]     8      met2   5.75 to 13.11
+north  ahb_hwdata[*]  32     met2   14.03 to 1019.59
+north  ahb_htrans[*]  2      met2   462.99 to 1020.51
+north  ahb_hready     1      met2   463.91
+north  ahb_hsel       1      met2   464.83
+north  ahb_haddr[*]   16     met2   465.75 to 1025.11
+north  ahb_hwrite     1      met2   484.15
+north  ahb_hreadyout  1      met2   486.91
+north  ahb_hresp      1      met2   487.83
+north  ahb_hrdata[*]  32     met2   499.79 to 1048.11
+north  fabric_clk     1      met2   509.91
+north  ahb_hresetn    1      met2   522.79
+north  ahb_hsize[*]   3      met2   1021.43 to 1023.27
+north  rst_n          1      met2   1036.15
+north  test_mode      1      met2   1037.99
+north  scan_en        1      met2   1039.83
+north  scan_out[*]    8      met2   1049.03 to 1055.47
+north  clk            1      met2   2487.91
+east   seg_data[*]    48     met3   72.42 to 192.10
+east   seg_valid      1      met3   209.78
+=====  =============  =====  =====  ============================
 
-   * - File
-     - Content
-     - Corner or mode
-     - Made from
-   * - ``segment_finder.gds``
-     - layout with the engines' and SRAMs' layouts merged in
-     - all
-     - the top's final DEF, merged by KLayout with the cells' and SRAMs' GDS
-       of the PDK and the engine's final GDS
-   * - ``segment_finder.lef``
-     - abstract: every pin, li1 to met4 obstructed over the whole outline,
-       the supply pins ``VPWR`` and ``VGND`` on met5 left open
-     - all
-     - the top's final database, pins as the database holds them
-   * - ``segment_finder_ss_100C_1v60.lib``, ``_tt_025C_1v80.lib``,
-       ``_ff_n40C_1v95.lib``
-     - timing model of the top
-     - one corner a file
-     - the top's final database with that corner's parasitics, each in a
-       session with only its own corner loaded
-   * - ``segment_finder.v``
-     - the top's routed netlist, flat but for the four ``fit_engine``
-       instances
-     - all
-     - the top's final stage
-   * - ``fit_engine.v``
-     - the engine's routed netlist, which defines ``fit_engine``
-     - all
-     - the engine's final stage
-   * - ``segment_finder.CORNER.spef``
-     - the top's parasitics
-     - ss_100C_1v60, tt_025C_1v80, ff_n40C_1v95
-     - the top's final stage, extracted with the corner's own rules (max,
-       nom, min)
-   * - ``fit_engine.CORNER.spef``
-     - one engine's parasitics, to be read once for each instance
-       (``read_spef -path u_engineK``)
-     - ss_100C_1v60, tt_025C_1v80, ff_n40C_1v95
-     - the engine's final stage, extracted the same way
-   * - ``segment_finder_func.sdc``, ``segment_finder_shift.sdc``
-     - constraints with the port budgets written as numbers and the input
-       driver left to each corner's library
-     - func, shift
-     - the project's constraints, written from the top's final database in
-       that mode
-   * - ``SHA256SUMS``
-     - checksums of the files above
-     - all
-     - ``make handoff``
-
-The SRAMs have typical Liberty only, and every timing figure through them is
-an estimate. The SRAM views are not part of the set, because the chip takes
-them from the PDK (``sky130_sram_macros``).
-
-The target checks the set as it writes it. The merged GDS must hold
-``fit_engine`` and both SRAMs with layouts of their own (cells, not only
-abstract shapes), each placed as often as the top's DEF places it, and no
-empty cell. The LEF is read back against the top's final DEF: its size must
-equal the outline, met1 to met4 must each be covered by obstructions, every
-pin of the DEF must be in it with the same shapes, direction and use, every
-signal pin must touch the outline on its side of the pin plan on that side's
-layer (met2 north, met3 east and west), and both supply pins must be present
-with no obstruction over them. ``make check-handoff-bad`` shows both checks
-failing on a LEF and a GDS with a fault of each kind.
-
-``make check-handoff-timing`` times the set in fresh timer sessions: the two
-netlists, each corner's SPEF of both levels (the engine's once for each
-instance) and the written SDC of each mode. On the final databases of runs
-R09 and R10 (commit 4c1b00d, set written at commit ef64b79 in the build
-folder ``wt_handoff``) it gave:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Mode
-     - Setup at ss (ns)
-     - Hold at ff (ns)
-     - Hold at ss (ns)
-   * - func
-     - +0.270
-     - +0.153
-     - +0.506
-   * - shift
-     - +2.790
-     - +0.153
-     - +0.506
-
-Setup at ss and hold at ff equal the project's own flat timing of the same
-layouts. Hold at ss is 3 ps longer, because the written SDC names the
-reference register for the port budgets that the top's own session chose,
-whose clock arrives 3 ps later in the flat design than the one the
-project's constraints choose there.
-
-Placement and pins
-------------------
-
-The block is a strip of about 4,907 by 987 um, meant to sit between the
-chip's two L1 readout buffers. Hits enter on the west edge and segments
-leave on the east edge. AHB-Lite, scan, ``test_mode``, both clocks and both
-resets sit on the north edge at the west end. Pins are on met2 (north edge)
-and met3 (east and west edges).
+The chip must bring ``clk`` to x = 2,487.9 um on the north edge. A chip
+clock that arrives at the west end with the other north pins would need
+about 1,440 um of the chip's own buffered wire along the north edge, 0.9 to
+1.5 ns at ss, which is more than the 0.8 ns that the centred pin saves
+inside the block. In that case the pin goes back to the west end with one
+floorplan setting, at an insertion of about 5.0 ns at ss (run R12).
 
 The block routes signals on met1 to met4 and owns those layers over its
 whole area. No chip signal may cross the block on met1 to met4. Its supply
-pins are the ends of its met5 straps on the west and east edges (see Power).
+pins are the ends of its met5 straps on the west and east edges (Power).
 
 Clocks and resets
 -----------------
@@ -140,11 +76,69 @@ Clocks and resets
      - 600 ps / 50 ps
 
 The two clocks are asynchronous to each other in functional mode, and come
-from one tester clock in shift mode (Scan). ``ahb_hresetn`` must be
-released synchronously to ``fabric_clk`` by the AHB system, as the block
-has no synchronizer on it. ``rst_n`` may be released at any time; the block
-synchronizes it. Both resets must be held for at least two cycles of their
-clock.
+from one tester clock in shift mode (Scan).
+
+The chip has to balance its own clock tree against the block's insertion,
+which ``make check-clock-arrivals`` measures from the clock pins on the
+routed layout of run R14, one corner a session with that corner's
+parasitics. Figures are the late arrivals with the 5% late derate, in ns.
+The port registers are those on the paths of ``hit_*``, ``seg_*``, ``ahb_*``
+and ``scan_*``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk``, port registers
+     - ``clk``, all registers
+     - ``clk``, engine pins
+     - ``clk``, SRAM pins
+     - ``fabric_clk``, port registers
+   * - ss_100C_1v60
+     - 4.02 to 4.31 (mean 4.25)
+     - 4.01 to 4.33
+     - 2.00 to 2.16
+     - 4.02 to 4.32
+     - 1.26 to 1.28
+   * - tt_025C_1v80
+     - 2.19 to 2.36 (mean 2.33)
+     - 2.18 to 2.38
+     - 1.10 to 1.20
+     - 2.21 to 2.37
+     - 0.70 to 0.71
+   * - ff_n40C_1v95
+     - 1.45 to 1.55 (mean 1.54)
+     - 1.44 to 1.58
+     - 0.72 to 0.79
+     - 1.46 to 1.56
+     - 0.47 to 0.48
+
+The engines' own trees add about 2.05 ns at ss to their pins' arrival, so
+their registers land with the top's. Neighbouring engines' pins lie within
+0.07 ns of each other at ff (target 0.15 ns). Clock slew is at most 0.11 ns
+at register clock pins and 0.18 ns at clock gates at tt.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Assertion
+     - Release
+   * - ``rst_n``
+     - 2 cycles of ``clk``
+     - asynchronous, at any time
+     - at any time, through the block's two-flop synchronizer on ``clk``;
+       in ``test_mode`` it reaches the core directly and must then be
+       released like a synchronous input, bounded by 12.5 ns from the pin
+   * - ``ahb_hresetn``
+     - 2 cycles of ``fabric_clk``
+     - asynchronous, at any time
+     - synchronously to ``fabric_clk`` by the AHB system, timed as an input
+       with the AHB-Lite budget of 11 ns; the block has no synchronizer on it
+
+What each reset clears and the first cycle that a port accepts after it are
+given in the interface notes (Resets).
 
 Port budgets
 ------------
@@ -154,6 +148,67 @@ registers, as the constraints give them: hits 5.0 ns and segments 5.0 ns of
 the core period, AHB-Lite 11 ns of the fabric period, scan 40% of its clock's
 period. Inputs are assumed to be driven by a ``sky130_fd_sc_hd__buf_4`` and
 outputs to see 20 fF. Every port has a buffer of its own inside the block.
+
+Per-engine port budgets
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each engine is signed off against the outside delays that its port budgets
+leave (Port budgets, in the specification). The table holds, for each engine
+position and port group, the outside delay that the engine allows and the
+one measured in the flat top of run R14 at ss for setup and at ff for hold,
+counted from that engine's own mean register clock. Engine 0's ``win_in_*``
+come from the dispatcher and its ``res_in_*`` are tied off; engine 3's
+``win_out_*`` are left open and its ``res_out_*`` feed the collector. Data
+groups are measured in mode ``func``, scan groups in mode ``shift``. The
+table is written by ``make check-port-budgets`` (``scripts/port_budgets.tcl``),
+which fails when a slack is negative. All figures are in ns.
+
+======  ========  ========  ========  ========  ========  ========  ========
+Engine  Group        Setup     At ss     Slack      Hold     At ff     Slack
+======  ========  ========  ========  ========  ========  ========  ========
+0       best         6.125     1.648     4.477     0.000     0.114     0.114
+0       res_in       7.125      tied        ..     0.000      tied        ..
+0       res_out      7.125     2.146     4.979    -0.300     0.289     0.589
+0       rst_n        6.625     3.618     3.007     0.000     0.838     0.838
+0       scan_in     34.625     2.320    32.305     0.000     0.363     0.363
+0       scan_out    34.625     0.879    33.746     0.000     0.209     0.209
+0       vote         8.125     1.214     6.911     0.000     0.019     0.019
+0       win_in       7.125     1.852     5.273     0.000     0.202     0.202
+0       win_out      7.125     1.808     5.317    -0.300     0.262     0.562
+1       best         6.125     1.803     4.322     0.000     0.146     0.146
+1       res_in       7.125     2.733     4.392     0.000     0.477     0.477
+1       res_out      7.125     1.961     5.164    -0.300     0.196     0.496
+1       rst_n        6.625     4.512     2.113     0.000     1.196     1.196
+1       scan_in     34.625     1.857    32.768     0.000     0.307     0.307
+1       scan_out    34.625     1.149    33.476     0.000     0.211     0.211
+1       vote         8.125     1.844     6.281     0.000     0.002     0.002
+1       win_in       7.125     3.217     3.908     0.000     0.497     0.497
+1       win_out      7.125     1.624     5.501    -0.300     0.169     0.469
+2       best         6.125     1.958     4.167     0.000     0.123     0.123
+2       res_in       7.125     2.539     4.586     0.000     0.389     0.389
+2       res_out      7.125     2.144     4.981    -0.300     0.308     0.608
+2       rst_n        6.625     5.155     1.470     0.000     1.425     1.425
+2       scan_in     34.625     1.618    33.007     0.000     0.199     0.199
+2       scan_out    34.625     1.000    33.625     0.000     0.098     0.098
+2       vote         8.125     1.165     6.960     0.000     0.012     0.012
+2       win_in       7.125     3.023     4.102     0.000     0.409     0.409
+2       win_out      7.125     1.807     5.318    -0.300     0.281     0.581
+3       best         6.125     1.417     4.708     0.000     0.140     0.140
+3       res_in       7.125     2.795     4.330     0.000     0.475     0.475
+3       res_out      7.125     1.768     5.357    -0.300     0.009     0.309
+3       rst_n        6.625     5.666     0.959     0.000     1.606     1.606
+3       scan_in     34.625     1.417    33.208     0.000     0.242     0.242
+3       scan_out    34.625     0.531    34.094     0.000     0.103     0.103
+3       vote         8.125     1.604     6.521     0.000     0.014     0.014
+3       win_in       7.125     3.280     3.845     0.000     0.495     0.495
+3       win_out      7.125      open        ..    -0.300      open        ..
+======  ========  ========  ========  ========  ========  ========  ========
+
+The least setup slack is on ``rst_n`` of engine 3 (0.96 ns), whose reset runs
+from the synchronizer in the west section across four engines. The least
+hold slack is on ``vote_*`` (0.002 ns at engine 1), where the top's vote
+units take the votes next to the engine with no outside delay, as their
+budget allows.
 
 Scan
 ----
@@ -217,8 +272,7 @@ One pattern needs 2,580 shift cycles, the length of the longest chain, which
 is 103.2 us at 25 MHz. The chains of run R10 needed 4,303 cycles (172.1 us).
 
 The lengths were traced and every chain was shifted in the scan shift
-simulation (``make check-scan-top``) of the routed top of commit 1e6d279,
-built in ``/var/cache/segment_finder/wt_scan``.
+simulation (``make check-scan-top``) on the routed netlists of run R14.
 
 Power
 -----
@@ -421,3 +475,115 @@ The whole sign-off has not been run on it.
 The block's static IR drop is held to 2% of the supply at its own level and
 1% inside each engine, with each SRAM taken at 6 mW, so the chip's grid may
 add at most its own share of the 3% per rail.
+
+Hand-off set
+------------
+
+``make handoff`` writes the set into ``build/handoff/``. It stands alone:
+with the PDK's cell and SRAM views it needs nothing of the project.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+     - Corner or mode
+     - Made from
+   * - ``segment_finder.gds``
+     - layout with the engines' and SRAMs' layouts merged in
+     - all
+     - the top's final DEF, merged by KLayout with the cells' and SRAMs' GDS
+       of the PDK and the engine's final GDS
+   * - ``segment_finder.lef``
+     - abstract: every pin, li1 to met4 obstructed over the whole outline,
+       the supply pins ``VPWR`` and ``VGND`` on met5 left open
+     - all
+     - the top's final database, pins as the database holds them
+   * - ``segment_finder_ss_100C_1v60.lib``, ``_tt_025C_1v80.lib``,
+       ``_ff_n40C_1v95.lib``
+     - timing model of the top
+     - one corner a file
+     - the top's final database with that corner's parasitics, each in a
+       session with only its own corner loaded
+   * - ``segment_finder.v``
+     - the top's routed netlist, flat but for the four ``fit_engine``
+       instances
+     - all
+     - the top's final stage
+   * - ``fit_engine.v``
+     - the engine's routed netlist, which defines ``fit_engine``
+     - all
+     - the engine's final stage
+   * - ``segment_finder.CORNER.spef``
+     - the top's parasitics
+     - ss_100C_1v60, tt_025C_1v80, ff_n40C_1v95
+     - the top's final stage, extracted with the corner's own rules (max,
+       nom, min)
+   * - ``fit_engine.CORNER.spef``
+     - one engine's parasitics, to be read once for each instance
+       (``read_spef -path u_engineK``)
+     - ss_100C_1v60, tt_025C_1v80, ff_n40C_1v95
+     - the engine's final stage, extracted the same way
+   * - ``segment_finder_func.sdc``, ``segment_finder_shift.sdc``
+     - constraints with the port budgets written as numbers and the input
+       driver left to each corner's library
+     - func, shift
+     - the project's constraints, written from the top's final database in
+       that mode
+   * - ``SHA256SUMS``
+     - checksums of the files above
+     - all
+     - ``make handoff``
+
+The SRAMs have typical Liberty only, and every timing figure through them is
+an estimate. The SRAM views are not part of the set, because the chip takes
+them from the PDK (``sky130_sram_macros``).
+
+The target checks the set as it writes it. The merged GDS must hold
+``fit_engine`` and both SRAMs with layouts of their own (cells, not only
+abstract shapes), each placed as often as the top's DEF places it, and no
+empty cell. The LEF is read back against the top's final DEF: its size must
+equal the outline, met1 to met4 must each be covered by obstructions, every
+pin of the DEF must be in it with the same shapes, direction and use, every
+signal pin must touch the outline on its side of the pin plan on that side's
+layer (met2 north, met3 east and west), and both supply pins must be present
+with no obstruction over them. ``make check-handoff-bad`` shows both checks
+failing on a LEF and a GDS with a fault of each kind.
+
+``make check-handoff-timing`` times the set in fresh timer sessions: the two
+netlists, each corner's SPEF of both levels (the engine's once for each
+instance) and the written SDC of each mode. On the final databases of runs
+R09 and R10 (commit 4c1b00d, set written at commit ef64b79 in the build
+folder ``wt_handoff``) it gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup at ss (ns)
+     - Hold at ff (ns)
+     - Hold at ss (ns)
+   * - func
+     - +0.270
+     - +0.153
+     - +0.506
+   * - shift
+     - +2.790
+     - +0.153
+     - +0.506
+
+Setup at ss and hold at ff equal the project's own flat timing of the same
+layouts. Hold at ss is 3 ps longer, because the written SDC names the
+reference register for the port budgets that the top's own session chose,
+whose clock arrives 3 ps later in the flat design than the one the
+project's constraints choose there.
+
+Estimates
+---------
+
+The SRAMs have typical Liberty only. Every timing figure on a path that
+starts or ends at an SRAM pin carries a 10% derate each way in place of
+slow and fast views, and is an estimate, as are the SRAMs' share of the
+power and the static drop (each SRAM taken at the specification's 6 mW).
+The top's sign-off times the engines by their Liberty views; the flat timing
+(Flat timing) times them by their netlists and parasitics.

@@ -655,9 +655,12 @@ engine position are in the integration notes (Per-engine port budgets).
 RTL freeze and outlines
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The RTL is frozen at commit a9a40e0, the last commit that changed rtl/.
-From freeze on, every RTL change needs a reason from a report, a review
-finding or a failing test, and CI runs coverage with the other source checks.
+The RTL is frozen at commit a9a40e0. From freeze on, every RTL change needs
+a reason from a report, a review finding or a failing test, and CI runs
+coverage with the other source checks. Two assertions changed since, each
+to wait for the reset after a gate-level simulation from a random start had
+failed on it: the tangent unit's range check (run R08) and the result
+station's collision check (run R14). No logic changed.
 
 At freeze the engine's core was sized from its synthesized cell area so that
 cells and taps filled 50% of it once scan flops, port buffers, the clock tree

@@ -1,29 +1,29 @@
 name,figure,value
-fit_engine,cell_area_um2,215513
+fit_engine,cell_area_um2,218054
 fit_engine,core_area_um2,437945
 fit_engine,die_area_um2,452534
 fit_engine,excepted_endpoints,0
 fit_engine,exceptions,2
-fit_engine,hold_slack_ns,0.149918
+fit_engine,hold_slack_ns,0.14887
 fit_engine,period_ns,12.5
-fit_engine,power_mw,23.6634
-fit_engine,setup_slack_ns,0.396497
-fit_engine,synth_cells,16172
+fit_engine,power_mw,23.8977
+fit_engine,setup_slack_ns,0.731762
+fit_engine,synth_cells,16135
 fit_engine,timed_endpoints,17850
-fit_engine,wire_length_um,634720
+fit_engine,wire_length_um,634539
 segment_finder,bench_cycles_per_window,5.92
 segment_finder,bench_traffic_end_ns,52688.8
 segment_finder,bench_traffic_start_ns,43145
-segment_finder,cell_area_um2,159189
+segment_finder,cell_area_um2,164371
 segment_finder,core_area_um2,4.9211e+06
 segment_finder,die_area_um2,4.98635e+06
-segment_finder,excepted_endpoints,492
-segment_finder,exceptions,10
-segment_finder,hold_slack_ns,0.152493
+segment_finder,excepted_endpoints,490
+segment_finder,exceptions,14
+segment_finder,hold_slack_ns,0.13889
 segment_finder,max_delays_ns,12.5
 segment_finder,period_ns,12.5
-segment_finder,power_mw,158.142
-segment_finder,setup_slack_ns,1.78075
-segment_finder,synth_cells,8388
+segment_finder,power_mw,158.266
+segment_finder,setup_slack_ns,2.46289
+segment_finder,synth_cells,8329
 segment_finder,timed_endpoints,16358
-segment_finder,wire_length_um,758710
+segment_finder,wire_length_um,803126
