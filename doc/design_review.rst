@@ -230,3 +230,97 @@ specification alone, by a reviewer who had no part in it.
      - The interface notes count edges at the registers and say when the
        count holds at the pins.
      - interface notes (Resets)
+
+Closure review
+--------------
+
+After both levels had first passed sign-off (R09, R10), the hand-off was
+read as chip integration would read it. Each row below is a fault found
+then, with its fix and the run or test that shows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - C1
+     - Every engine port had 4.0 ns outside on each side, so each side could
+       use 8.5 ns inside, and a hop from engine k to engine k+1 could take
+       17 ns of the 12.5 ns period while both engines passed their own
+       sign-off.
+     - high
+     - Each port group has an inside budget at ss, and the budgets of every
+       hop add up to the period with the channel and the uncertainty
+       (specification, Port budgets). The feedthrough outputs also hold
+       0.35 ns after the mean clock at ff for the skew between engines.
+     - engine signed off against the budgets (R11, R14); per-engine table
+       measured in the flat top of R14 (``make check-port-budgets``, which
+       fails on a tightened window budget)
+   * - C2
+     - The stock tree builder clocked the top from a root at the north-west
+       corner, 5 mm from engine 3, for an insertion of 6.63 to 7.49 ns at
+       the port registers at ss.
+     - high
+     - A spine along the north channel with a feed buffer for each engine
+       and a tap for each region, early branches padded to the latest, and
+       the clk pin over the middle of the north edge (specification, Clock
+       distribution; reviewed in P1 to P6).
+     - R12 (spine, pin at the west end, 4.82 to 5.06 ns); R14 (pin in the
+       middle, 4.02 to 4.31 ns at the port registers at ss)
+   * - C3
+     - The met5 straps were the top's supply pins over their whole length,
+       so the IR check fed every point and gave 0.034%, which the chip
+       cannot do.
+     - high
+     - The pins are the met5 strap ends on the west and east edges, and the
+       IR check is fed there. The straps were widened from 3.2 to 6.4 um to
+       keep the via4 arrays beside the feeds within the technology LEF's
+       current limit.
+     - R14 (0.32% on VPWR, 0.29% on VGND, against the top's 2%)
+   * - C4
+     - The eight chains held 73 to 4,303 flops, so one pattern took 4,303
+       shift cycles.
+     - medium
+     - One engine chain in each top chain, the top's flops spread to even
+       the lengths, the ``fabric_clk`` flops at the head of chain 7 behind a
+       lockup latch, both shift clocks from one tester clock.
+     - R13, R14: chains of 2,580 and 2,579 flops, every chain shifted in the
+       scan shift simulation
+   * - C5
+     - Mutants that more traffic or a better start would catch survived:
+       the written-vector clear, the drop count's Gray bit 11 and
+       saturation, the stop acknowledge, ``best_valid`` without reset, the
+       divider's remainder.
+     - medium
+     - New runs ``test=restart`` and ``test=drops``, acknowledge edges in
+       ``test=ahb``, division windows in the engine's ``case=edges``.
+     - R14 (top 29 of 30 and 20 of 20, engine 30 of 30 and 19 of 20)
+   * - C6
+     - The bench drove ``ahb_hready`` from the block's own
+       ``ahb_hreadyout``, so no address phase was ever held while another
+       slave waited.
+     - medium
+     - A second slave with 0 to 3 wait states on the bus, back-to-back
+       transfers to both, and assertions that the block takes an address
+       phase only with HREADY high.
+     - every top bench run; ``make ci-hready-bad`` fails on a slave that
+       ignores HREADY
+   * - C7
+     - The result station's collision assertion was never seen to fire, and
+       the engine's placed layout was not held to its floorplan.
+     - low
+     - An engine bench run that drives a segment into the insertion cycle,
+       and the floorplan check for the engine (outline, utilization, pins,
+       chains, layers).
+     - ``make ci-collision-bad``; ``make engine-floorplan-check`` and its bad
+       layout ``ci-engine-floorplan-bad``
+   * - C8
+     - The run records gave no worst paths.
+     - low
+     - Each sign-off record and the flat timing notes give the five worst
+       setup paths at ss and hold paths at ff of each mode.
+     - R11, R14; flat timing notes
