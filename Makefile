@@ -1,6 +1,6 @@
 SHELL := /bin/bash
 BUILD ?= build
-THREADS ?= 4
+THREADS ?= 8
 PDK_ROOT ?= /opt/pdk
 
 export PDK_ROOT THREADS TECH_LEF CELL_LEF
