@@ -72,16 +72,12 @@ east, and the stations are the registers that drive ``win_out_valid``,
 ``res_out_valid`` and ``seg_valid`` and the one that feeds engine 0's
 ``win_in_valid``.
 
-The tables below are the script's output at commit 5bdfd0e on the final
-databases of runs R09 and R10 (commit 4c1b00d), copied into the build folder
-``wt_handoff`` under ``/var/cache/segment_finder``.
-
-Stations
-~~~~~~~~
-
-Each register is placed at the centre of its cell, taken from the final DEF
-and, for the engines' stations, moved into the top's coordinates by each
-engine's placement.
+The tables below are the script's output on the final databases of run R14
+(commit 9bd6b94), as ``make check-bus-plan`` writes them into
+``build/checks/bus_plan/bus_plan.rst``: the stations' registers and places,
+then each hop's wire, repeaters, layers and channel track, then its timing.
+Registers are placed at the centre of their cells, and the engines'
+stations are moved into the top's coordinates by each engine's placement.
 
 .. list-table::
    :header-rows: 1
@@ -91,26 +87,16 @@ engine's placement.
      - Placed at x, y (um)
    * - dispatcher
      - ``u_dispatcher.win_valid$_DFF_PP0_``
-     - 1024.7, 398.5
+     - 1026.0, 322.3
    * - window station
      - ``u_window_station.out_valid$_DFF_PN0_``
-     - u_engine0 1522.4, 414.8; u_engine1 2488.4, 414.8; u_engine2 3454.4, 414.8; u_engine3 4420.4, 414.8
+     - u_engine0 1465.8, 412.1; u_engine1 2431.8, 412.1; u_engine2 3397.8, 412.1; u_engine3 4363.8, 412.1
    * - result station
      - ``u_result_station.out_valid$_DFF_PN0_``
-     - u_engine0 1461.2, 161.8; u_engine1 2427.2, 161.8; u_engine2 3393.2, 161.8; u_engine3 4359.2, 161.8
+     - u_engine0 1450.6, 164.6; u_engine1 2416.6, 164.6; u_engine2 3382.6, 164.6; u_engine3 4348.6, 164.6
    * - collector
      - ``u_collector.seg_valid$_DFF_PP0_``
-     - 4923.1, 194.5
-
-Hops
-~~~~
-
-The wire at the top is the routed length of the nets between the source and
-sink pins. The wire in all adds, bit by bit, the run inside the engine that
-launches the hop (station register to east pin) and inside the engine that
-captures it (west pin to the station register). The track is the y of the
-sink pins. Repeaters are buffers, inverters and delay cells on the traced
-nets.
+     - 4915.3, 205.4
 
 .. list-table::
    :header-rows: 1
@@ -126,94 +112,85 @@ nets.
      - Track y (um)
    * - dispatcher to u_engine0
      - 85
-     - 23.5 to 252.5
-     - 870.1
-     - 16 (0 to 2 a bit): 9 buf_2, 4 inv_1, 2 clkbuf_1, 1 other kind; spacing 84 um on average
-     - 143 (1 to 3 a bit): 83 buf_2, 53 clkbuf_1, 3 buf_1, 2 other kinds; spacing 161 um on average
+     - 22.2 to 237.7
+     - 786.8
+     - 19 (0 to 1 a bit): 8 buf_2, 7 buf_1, 4 clkbuf_1; spacing 65 um on average
+     - 157 (1 to 3 a bit): 77 buf_2, 74 clkbuf_1, 3 buf_4, 2 other kinds; spacing 149 um on average
      - li1, met1, met2, met3, met4
      - li1, met1, met2, met3, met4
      - 196.2 to 424.7
    * - window, u_engine0 to u_engine1
      - 85
-     - 21.2 to 22.2
-     - 1376.9
+     - 21.2
+     - 1291.7
      - none
-     - 398 (1 to 5 a bit): 127 buf_2, 91 buf_1, 53 clkbuf_1, 6 other kinds; spacing 153 um on average
+     - 548 (1 to 5 a bit): 192 buf_2, 169 clkbuf_1, 112 inv_1, 6 other kinds; spacing 124 um on average
      - met3
      - li1, met1, met2, met3, met4
      - 196.2 to 424.7
    * - window, u_engine1 to u_engine2
      - 85
-     - 21.2 to 22.2
-     - 1376.9
+     - 21.2
+     - 1291.7
      - none
-     - 398 (1 to 5 a bit): 127 buf_2, 91 buf_1, 53 clkbuf_1, 6 other kinds; spacing 153 um on average
+     - 548 (1 to 5 a bit): 192 buf_2, 169 clkbuf_1, 112 inv_1, 6 other kinds; spacing 124 um on average
      - met3
      - li1, met1, met2, met3, met4
      - 196.2 to 424.7
    * - window, u_engine2 to u_engine3
      - 85
-     - 21.2 to 22.2
-     - 1376.9
+     - 21.2
+     - 1291.7
      - none
-     - 398 (1 to 5 a bit): 127 buf_2, 91 buf_1, 53 clkbuf_1, 6 other kinds; spacing 153 um on average
+     - 548 (1 to 5 a bit): 192 buf_2, 169 clkbuf_1, 112 inv_1, 6 other kinds; spacing 124 um on average
      - met3
      - li1, met1, met2, met3, met4
      - 196.2 to 424.7
    * - result, u_engine0 to u_engine1
      - 49
-     - 21.6 to 22.2
-     - 1084.6
+     - 21.2
+     - 1072.3
      - none
-     - 205 (1 to 4 a bit): 64 buf_1, 48 buf_2, 46 inv_1, 3 other kinds; spacing 152 um on average
+     - 252 (1 to 5 a bit): 81 buf_2, 56 clkbuf_1, 51 inv_1, 5 other kinds; spacing 140 um on average
      - met3
      - li1, met1, met2, met3, met4
      - 62.9 to 193.5
    * - result, u_engine1 to u_engine2
      - 49
-     - 21.6 to 22.2
-     - 1084.6
+     - 21.2
+     - 1072.3
      - none
-     - 205 (1 to 4 a bit): 64 buf_1, 48 buf_2, 46 inv_1, 3 other kinds; spacing 152 um on average
+     - 252 (1 to 5 a bit): 81 buf_2, 56 clkbuf_1, 51 inv_1, 5 other kinds; spacing 140 um on average
      - met3
      - li1, met1, met2, met3, met4
      - 62.9 to 193.5
    * - result, u_engine2 to u_engine3
      - 49
-     - 21.6 to 22.2
-     - 1084.6
+     - 21.2
+     - 1072.3
      - none
-     - 205 (1 to 4 a bit): 64 buf_1, 48 buf_2, 46 inv_1, 3 other kinds; spacing 152 um on average
+     - 252 (1 to 5 a bit): 81 buf_2, 56 clkbuf_1, 51 inv_1, 5 other kinds; spacing 140 um on average
      - met3
      - li1, met1, met2, met3, met4
      - 62.9 to 193.5
    * - u_engine3 to the collector
      - 49
-     - 12.1 to 31.8
-     - 867.1
+     - 12.3 to 64.1
+     - 848.9
      - none
-     - 156 (3 to 4 a bit): 50 buf_1, 46 inv_1, 41 inv_2, 3 other kinds; spacing 150 um on average
+     - 203 (4 to 5 a bit): 56 clkbuf_1, 51 inv_1, 48 buf_2, 4 other kinds; spacing 120 um on average
      - li1, met1, met2, met3, met4
      - li1, met1, met2, met3, met4
-     - 75.0 to 191.8
+     - 69.5 to 191.6
    * - collector to the seg_* pins
      - 49
-     - 46.3 to 90.8
-     - 90.8
-     - 57 (1 to 4 a bit): 41 dlygate4sd3_1, 6 buf_1, 4 clkbuf_1, 4 other kinds; spacing 27 um on average
+     - 56.9 to 503.6
+     - 503.6
+     - 97 (1 to 2 a bit): 49 buf_1, 22 clkbuf_1, 20 clkbuf_2, 2 other kinds; spacing 19 um on average
      - -
      - li1, met1, met2, met3
      - -
-     - 75.1 to 203.0
-
-Timing
-~~~~~~
-
-The path delay counts from the clock pin of the launching register or
-engine to the sink pin, so an engine's clock-to-output, which holds its
-east-bound run, is in it, while the run inside the capturing engine is in
-that engine's setup and hold times. The column between the pins gives the
-part of the delay on the top's own nets and repeaters.
+     - 72.4 to 209.8
 
 .. list-table::
    :header-rows: 1
@@ -225,67 +202,66 @@ part of the delay on the top's own nets and repeaters.
      - Hold at ff, path delay (ns)
      - Hold slack (ns)
    * - dispatcher to u_engine0
-     - 1.381
-     - 0.515
-     - 8.539
+     - 1.431
+     - 0.499
+     - 8.804
      - 0.204
-     - 0.310
+     - 0.430
    * - window, u_engine0 to u_engine1
-     - 4.921
+     - 4.947
      - 0.000
-     - 7.035
-     - 1.118
-     - 0.570
+     - 7.358
+     - 1.180
+     - 0.724
    * - window, u_engine1 to u_engine2
-     - 4.922
+     - 4.946
      - 0.000
-     - 7.342
-     - 1.118
-     - 0.577
+     - 7.545
+     - 1.179
+     - 0.633
    * - window, u_engine2 to u_engine3
-     - 4.921
+     - 4.949
      - 0.000
-     - 7.049
-     - 1.118
-     - 0.612
+     - 7.354
+     - 1.180
+     - 0.741
    * - result, u_engine0 to u_engine1
-     - 5.016
+     - 4.461
      - 0.000
-     - 6.762
-     - 1.127
-     - 0.605
+     - 7.608
+     - 1.160
+     - 0.706
    * - result, u_engine1 to u_engine2
-     - 5.017
+     - 4.461
      - 0.000
-     - 7.070
-     - 1.127
-     - 0.611
+     - 7.794
+     - 1.160
+     - 0.614
    * - result, u_engine2 to u_engine3
-     - 5.016
+     - 4.463
      - 0.000
-     - 6.777
-     - 1.127
-     - 0.647
+     - 7.604
+     - 1.160
+     - 0.723
    * - u_engine3 to the collector
-     - 4.763
-     - 0.000
-     - 7.534
-     - 1.102
-     - 0.418
+     - 4.320
+     - 0.001
+     - 7.802
+     - 1.151
+     - 0.422
    * - collector to the seg_* pins
-     - 2.242
-     - 1.475
-     - 4.283
-     - 0.398
-     - 0.258
+     - 1.464
+     - 0.774
+     - 5.324
+     - 0.338
+     - 0.204
 
-Every channel hop is a straight met3 wire of 21.2 to 22.2 um with no
+Every channel hop between engines is a straight met3 wire of 21.2 um with no
 repeater, and it adds less than 1 ps. What a hop costs lies inside the
-engines, up to 1,377 um of wire and five repeaters a bit on the window bus.
-Setup slack at ss is at least 6.76 ns on the hops between engines and
-4.28 ns on the output hop, so the buses do not limit the clock. The
-shortest hold slack at ff is 0.258 ns, on the output hop, where 41 of the 49
-port buffers are delay cells.
+engines, up to five repeaters a bit. Setup slack at ss is at least 7.35 ns
+on the hops between engines and 5.32 ns on the output hop, so the buses do
+not limit the clock. The shortest hold slack at ff is 0.204 ns, on the
+output hop.
 
 Layers and repeaters
 ~~~~~~~~~~~~~~~~~~~~
@@ -304,10 +280,10 @@ The repeaters are left to the repair steps. Each port gets its own buffer
 ``repair_design`` mends slew, load and fan-out at placement, ``repair_timing``
 mends setup and hold before routing, and the timing ECO mends hold, slew and
 load on the routed parasitics. Nothing more is planned, because the port
-budgets leave every hop several nanoseconds of slack. The delay cells on the
-output hop are hold repair's work: at ff the collector's registers take the
-clock about 0.25 ns before the registers' mean arrival, from which the
-output delays count, and the minimum output delay is zero.
+budgets leave every hop several nanoseconds of slack. The engine drives its
+own ports under 0.5 ns with the next engine's load, so the top's repair
+leaves the channel hops alone, since it could only place a buffer outside
+the closed channels.
 
 Weaknesses of the measurement:
 
@@ -341,7 +317,7 @@ Latency
      - equal for all engines (L + 5)
 
 The figures come from the bus latency simulation (``make check-latency``) on
-the routed netlists of run R05: the top's netlist with the engines' netlists,
+the routed netlists of the release run R15: the top's netlist with the engines' netlists,
 with the cells' functional models and no delays. It loads the r-t table over
 AHB, clears the stop bit, sends one window to each engine, counts the
 register stages between the dispatcher's output register and each station by

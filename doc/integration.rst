@@ -340,137 +340,64 @@ Grid
 The met5 straps join the engines' met4 pins (1.6 um at 40 um) and the
 SRAMs' met4 rings at every crossing, with 823 via4 arrays on each engine.
 
-At the workload's 158.3 mW each net carries 88 mA, about 2.4 mA on each of
-its 36 straps. A strap is 4,995 um long, which at 0.0285 ohm a square gives
-44.5 ohm at 3.2 um width and 22.2 ohm at 6.4 um. Fed at both ends and loaded
-evenly, its lowest point lies in the middle, I R / 8 below the feeds: 13.6 mV
-(0.75%) at 3.2 um and 6.8 mV (0.38%) at 6.4 um. The drop was already within
-its share at 3.2 um (0.54%). We widened the straps because of the via4 array
-that joins table A's ground ring to the VGND strap at y = 699.04 um, 2.2 um
-inside the west pin. At 3.2 um it carried 7.07 mA on two cuts, 3.54 mA a cut
-against the technology LEF's DC limit of 2.49 mA. At 6.4 um it has four cuts
-and carries 7.71 mA, 1.93 mA a cut, the most of any via4 array. These via
-currents are read from the IR check's segment currents
-(``ir/VGND.current.csv`` of the runs below) with the cut counts of the
-routed DEF, since sign-off does not judge current density. The pitch and
-offset stayed, so every engine keeps its crossings, and the top's setup and
-hold slack at sign-off moved from +1.415 and +0.124 ns to +1.476 and
-+0.129 ns (folders ``build/signoff/narrow_slack`` and ``wide_slack``).
+At the workload's 159.6 mW each net carries about 88 mA, about 2.4 mA on
+each of its 36 straps. A strap is 4,995 um long, which at 0.0285 ohm a square
+gives 44.5 ohm at 3.2 um width and 22.2 ohm at 6.4 um. Fed at both ends and
+loaded evenly, its lowest point lies in the middle, I R / 8 below the feeds:
+13.6 mV (0.75%) at 3.2 um and 6.8 mV (0.38%) at 6.4 um. Both are within the
+top's 2% share. We widened the straps because of current density at the
+feeds. In the grid trials recorded with R14, the via4 array that joins
+table A's ground ring to the VGND strap at y = 699.04 um, 2.2 um inside the
+west pin, carried 7.07 mA on two cuts at 3.2 um, 3.54 mA a cut against the
+technology LEF's DC limit of 2.49 mA. At 6.4 um it has four cuts and carries
+1.93 mA a cut, the most of any via4 array. These currents are read from the
+IR check's segment currents (``ir/VGND.current.csv``) with the cut counts of
+the routed DEF, since sign-off does not judge current density. The pitch and
+offset stayed, so every engine keeps its crossings.
 
-Static drop
-~~~~~~~~~~~
+Static drop and power
+~~~~~~~~~~~~~~~~~~~~~
 
 The sign-off IR check feeds each net at the centres of its pins
 (``signoff/segment_finder.power.toml``, written by
-``scripts/power_sources.py`` from the floorplan). It runs at the typical
-corner, with each engine at its own run's 23.66 mW and each SRAM at its
+``scripts/power_sources.py`` from the floorplan). It runs on the workload's
+activity, with each engine at its own run's power and each SRAM at its
 Liberty power and the specification's 6 mW, so the figures are estimates.
-The west-only row comes from a copy of the configuration without the east
-points.
+The typical row is the sign-off of run R14. The slow and fast rows come from
+the same checks at those corners (``signoff/corners/``), each engine taken
+at its own power at that corner.
 
 .. list-table::
    :header-rows: 1
 
-   * - Feed
-     - met5 width (um)
-     - VPWR
-     - VGND
-     - Commit
-     - Run folder
-   * - both edges
-     - 6.4
-     - 5.77 mV (0.32%)
-     - 5.15 mV (0.29%)
-     - 6215358
-     - ``build/signoff/ir_try``
-   * - both edges
-     - 3.2
-     - 9.66 mV (0.54%)
-     - 8.95 mV (0.50%)
-     - 4cf7a8e
-     - ``build/signoff/ir_narrow``
-   * - west edge only
-     - 6.4
-     - 21.8 mV (1.21%)
-     - 18.8 mV (1.04%)
-     - 6215358
-     - ``build/signoff/ir_west``
+   * - Corner
+     - Power (mW)
+     - One engine (mW)
+     - Worst drop
+   * - ss_100C_1v60
+     - 137.6
+     - 18.9
+     - 5.64 mV (0.35%)
+   * - tt_025C_1v80
+     - 159.6
+     - 23.9
+     - 5.83 mV (0.32%) on VPWR, 5.18 mV (0.29%) on VGND
+   * - ff_n40C_1v95
+     - 175.5
+     - 27.5
+     - 6.16 mV (0.32%)
 
-Of each net's 88 mA the east pins carry about 51 mA and the west pins 37 mA.
-The largest current on one pin is 8.25 mA (VGND, west, y = 699.04 um), far
-below the 65 mA DC limit of a 6.4 um met5 strap. The drop grows in
-proportion to the current, so the top stays under 1.2% up to 3.7 times the
-workload's current and under its 2% share up to 6.2 times. Fed from one edge
-only, the block keeps its share but loses most of the margin.
+Of each net's current the east pins carry somewhat more than the west pins,
+and the largest current on one pin is about 8 mA, far below the 65 mA DC
+limit of a 6.4 um met5 strap. The drop grows in proportion to the current,
+so the top stays within its 2% share up to about six times the workload's
+current. Fed from one edge only, the drop of the grid trials rose to 1.21%,
+so the chip's grid must join both edges.
 
-The worst points, the lowest VPWR and the highest VGND voltages of the run
-in ``build/signoff/ir_try``, lie near the middle of the strip, farthest from
-both edges.
-The engines and SRAMs appear as one node each, since the drop inside an
-engine is the engine's own 1% (0.007% in run R09).
-
-.. list-table::
-   :header-rows: 1
-
-   * - Net
-     - Instance and pin
-     - x (um)
-     - y (um)
-     - Voltage (V)
-   * - VPWR
-     - ``u_engine1`` VPWR
-     - 2,496.76
-     - 244.80
-     - 1.794227
-   * - VPWR
-     - ``u_engine0`` VPWR
-     - 1,530.76
-     - 244.80
-     - 1.794703
-   * - VPWR
-     - ``u_vote1.u_bank.u_sram`` vccd1
-     - 2,494.81
-     - 761.15
-     - 1.794812
-   * - VPWR
-     - ``u_engine2`` VPWR
-     - 3,462.76
-     - 244.80
-     - 1.795120
-   * - VPWR
-     - ``u_vote0.u_bank.u_sram`` vccd1
-     - 1,528.81
-     - 761.15
-     - 1.795336
-   * - VGND
-     - ``u_vote1.u_bank.u_sram`` vssd1
-     - 2,494.81
-     - 761.15
-     - 0.005149
-   * - VGND
-     - ``u_engine1`` VGND
-     - 2,496.76
-     - 244.80
-     - 0.004663
-   * - VGND
-     - ``u_vote2.u_bank.u_sram`` vssd1
-     - 3,460.81
-     - 761.15
-     - 0.004547
-   * - VGND
-     - ``ANTENNA_277`` VGND
-     - 2,746.66
-     - 750.72
-     - 0.004542
-   * - VGND
-     - ``ANTENNA_279`` VGND
-     - 2,747.58
-     - 750.72
-     - 0.004542
-
-On the same layout sign-off's placement, macros, grid, routing, antenna,
-power, IR, DRC and LVS checks pass (folder ``build/signoff/power_layout``).
-The whole sign-off has not been run on it.
+The worst points, the lowest VPWR and the highest VGND voltages, lie near the
+middle of the strip, farthest from both edges (run R14, listed in its
+record). The engines and SRAMs appear as one node each, since the drop inside
+an engine is the engine's own share (0.008% in R14).
 
 The block's static IR drop is held to 2% of the supply at its own level and
 1% inside each engine, with each SRAM taken at 6 mW, so the chip's grid may

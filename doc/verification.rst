@@ -317,10 +317,8 @@ Mutants
 -------
 
 The sign-off command draws 30 mutants over all modules and 20 in control
-logic at each level. The figures below come from the runs ``signoff run
-signoff/LEVEL.toml --only bench,coverage,mutants -j 2`` with ``--out
-build/signoff/bench_top`` and ``--out build/signoff/bench_engine``, on the
-benches, vectors and run lists described above.
+logic at each level. The figures below come from the whole sign-off of run
+R14 on the benches, vectors and run lists described above.
 
 .. list-table::
    :header-rows: 1
@@ -328,17 +326,17 @@ benches, vectors and run lists described above.
    * - Level
      - All modules
      - Control logic
-     - Run folder
+     - Run
      - Before (run)
    * - ``segment_finder``
      - 29 of 30
      - 20 of 20, one more set aside by rule and redrawn
-     - ``bench_top``
+     - R14
      - 26 of 30, 17 of 20 (R10)
    * - ``fit_engine``
      - 30 of 30
      - 19 of 20, three more proved equivalent
-     - ``bench_engine``
+     - R14
      - 29 of 30, 19 of 20 (R09)
 
 The same runs give line and branch coverage of 94.8% and 91.9% at the top
@@ -390,7 +388,7 @@ Survivors
 ~~~~~~~~~
 
 - The valid bit of engine 0's window station without its reset, in the top
-  (``bench_top``, mutant 13). A reset of ``rst_n`` lasts at least two cycles
+  (R14, mutant 13). A reset of ``rst_n`` lasts at least two cycles
   of ``clk`` (Segment finder interface, section Resets), and the core reset is
   released through the reset synchronizer, or in test mode directly
   (Segment finder specification, section Clocks, modes and resets). The
@@ -401,7 +399,7 @@ Survivors
   engine takes, and engine 3's window output is left open. The engine bench
   sees ``win_out_valid`` directly, and its reset run checks it.
 - The fit's sum registers loaded in every cycle rather than in their two
-  steps (``bench_engine``, mutant 96). Their inputs change only in steps that
+  steps (R14, mutant 96). Their inputs change only in steps that
   no product reads between a load and its use, as long as an engine takes a
   window at least 24 cycles after its previous one (Segment finder
   specification, sections Dispatcher and Data flow of the engine). Every bench

@@ -174,3 +174,14 @@ record beside this table.
      - 0
      - 4,986,349 (die)
      - R13_scan_chains
+   * - R14
+     - 9bd6b94
+     - both
+     - sign-off PASS
+     - +0.732 (engine), +2.059 (top)
+     - 0
+     - +0.149 (engine), +0.132 (top)
+     - 0
+     - 0
+     - 4,986,349 (die)
+     - R14_closure_signoff
