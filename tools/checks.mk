@@ -208,6 +208,6 @@ check-bad: check-scan-bad check-xcheck-bad check-latency-bad check-bus-plan-bad 
 # ALL OWN CHECKS
 # The project's own scripts on the routed netlists, and each on its bad input.
 checks: check-scan-engine check-scan-top check-xcheck-rtl check-xcheck-netlist check-latency check-flat-timing \
-    check-port-budgets check-layout check-bus-plan check-bad
+    check-port-budgets check-clock-arrivals check-layout check-bus-plan check-bad
 
 .PHONY: checks
