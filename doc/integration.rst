@@ -16,7 +16,7 @@ edge and segments leave on the east edge. AHB-Lite, scan, ``test_mode``,
 specification). Signal pins are on met2 on the north edge and on met3 on the
 east and west edges. The table gives them by edge, with positions measured
 from the south-west corner of the die along the edge, as
-``scripts/pin_table.py`` writes them from the final DEF of run R14.
+``scripts/pin_table.py`` writes them from the final DEF of the release run R15.
 
 =====  =============  =====  =====  ============================
 Edge   Pins           Count  Layer  Position along the edge (um)
@@ -80,7 +80,7 @@ from one tester clock in shift mode (Scan).
 
 The chip has to balance its own clock tree against the block's insertion,
 which ``make check-clock-arrivals`` measures from the clock pins on the
-routed layout of run R14, one corner a session with that corner's
+routed layout of the release run R15, one corner a session with that corner's
 parasitics. Figures are the late arrivals with the 5% late derate, in ns.
 The port registers are those on the paths of ``hit_*``, ``seg_*``, ``ahb_*``
 and ``scan_*``.
@@ -155,7 +155,7 @@ Per-engine port budgets
 Each engine is signed off against the outside delays that its port budgets
 leave (Port budgets, in the specification). The table holds, for each engine
 position and port group, the outside delay that the engine allows and the
-one measured in the flat top of run R14 at ss for setup and at ff for hold,
+one measured in the flat top of the release run R15 at ss for setup and at ff for hold,
 counted from that engine's own mean register clock. Engine 0's ``win_in_*``
 come from the dispatcher and its ``res_in_*`` are tied off; engine 3's
 ``win_out_*`` are left open and its ``res_out_*`` feed the collector. Data
@@ -272,7 +272,8 @@ One pattern needs 2,580 shift cycles, the length of the longest chain, which
 is 103.2 us at 25 MHz. The chains of run R10 needed 4,303 cycles (172.1 us).
 
 The lengths were traced and every chain was shifted in the scan shift
-simulation (``make check-scan-top``) on the routed netlists of run R14.
+simulation (``make check-scan-top``) on the routed netlists of the release
+run R15.
 
 Power
 -----
@@ -363,9 +364,10 @@ The sign-off IR check feeds each net at the centres of its pins
 ``scripts/power_sources.py`` from the floorplan). It runs on the workload's
 activity, with each engine at its own run's power and each SRAM at its
 Liberty power and the specification's 6 mW, so the figures are estimates.
-The typical row is the sign-off of run R14. The slow and fast rows come from
-the same checks at those corners (``signoff/corners/``), each engine taken
-at its own power at that corner.
+The typical row is the sign-off of the release run R15. The slow and fast
+rows come from the same checks at those corners (``signoff/corners/``),
+run on the build of R14, whose DEF R15 rebuilt byte for byte, with each
+engine taken at its own power at that corner.
 
 .. list-table::
    :header-rows: 1
@@ -395,9 +397,9 @@ current. Fed from one edge only, the drop of the grid trials rose to 1.21%,
 so the chip's grid must join both edges.
 
 The worst points, the lowest VPWR and the highest VGND voltages, lie near the
-middle of the strip, farthest from both edges (run R14, listed in its
-record). The engines and SRAMs appear as one node each, since the drop inside
-an engine is the engine's own share (0.008% in R14).
+middle of the strip, farthest from both edges (runs R14 and R15, listed in
+the record of R14). The engines and SRAMs appear as one node each, since the drop inside
+an engine is the engine's own share (0.008% in R15).
 
 The block's static IR drop is held to 2% of the supply at its own level and
 1% inside each engine, with each SRAM taken at 6 mW, so the chip's grid may
@@ -479,31 +481,38 @@ failing on a LEF and a GDS with a fault of each kind.
 
 ``make check-handoff-timing`` times the set in fresh timer sessions: the two
 netlists, each corner's SPEF of both levels (the engine's once for each
-instance) and the written SDC of each mode. On the final databases of runs
-R09 and R10 (commit 4c1b00d, set written at commit ef64b79 in the build
-folder ``wt_handoff``) it gave:
+instance) and the written SDC of each mode, beside the engine's Liberty
+views and the engine alone. On the set written from the release run R15 it
+gave, in ns:
 
 .. list-table::
    :header-rows: 1
 
    * - Mode
-     - Setup at ss (ns)
-     - Hold at ff (ns)
-     - Hold at ss (ns)
+     - Setup at ss
+     - Setup at tt
+     - Hold at ff
+     - Hold at tt
    * - func
-     - +0.270
-     - +0.153
-     - +0.506
+     - +0.546
+     - +4.655
+     - +0.143
+     - +0.280
    * - shift
-     - +2.790
-     - +0.153
-     - +0.506
+     - +4.594
+     - +8.169
+     - +0.143
+     - +0.280
 
-Setup at ss and hold at ff equal the project's own flat timing of the same
-layouts. Hold at ss is 3 ps longer, because the written SDC names the
-reference register for the port budgets that the top's own session chose,
-whose clock arrives 3 ps later in the flat design than the one the
-project's constraints choose there.
+Setup at ss and hold at ff match the project's own flat timing of the same
+layout (Flat timing) within 3 ps. The written SDC names the reference
+register for the port budgets that the top's own session chose, whose clock
+arrives a few ps later in the flat design than the one that the project's
+constraints choose there, so hold reads 3 ps longer and setup at tt 50 ps
+longer from the set. The LEF and GDS checks passed on the same set: 229 pins
+with both supplies on met5, obstructions on li1 to met5 outside the supply
+pins, and the merged GDS with 4 ``fit_engine``, 2 table SRAMs and 4 bank
+SRAMs.
 
 Estimates
 ---------
