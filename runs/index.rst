@@ -185,3 +185,14 @@ record beside this table.
      - 0
      - 4,986,349 (die)
      - R14_closure_signoff
+   * - R15
+     - bfc244b
+     - both
+     - release 1.0, sign-off PASS and release bars
+     - +0.732 (engine), +2.059 (top)
+     - 0
+     - +0.149 (engine), +0.132 (top)
+     - 0
+     - 0
+     - 4,986,349 (die)
+     - R15_release
