@@ -215,6 +215,14 @@ Registers
      - RO
      - 0x53460001
      - block identifier
+   * - 0x0010
+     - QMIN
+     - RW
+     - 0x0
+     - segment quality threshold (release 1.1): [2:0] minimum hits used,
+       [3] drop rejected segments; [31:4] read 0 and are ignored on write. A
+       write is accepted only while the stop bit and the synchronized
+       acknowledge are 1
    * - 0x1000 to 0x1FFC
      - TABLE_A
      - RW
@@ -229,6 +237,15 @@ Registers
 A write to either table range writes the entry of both tables. ``haddr[1:0]``
 is ignored. Any other address, and a write to a read-only register, gets
 ERROR and changes nothing.
+
+With QMIN at reset (0x0) the block behaves as release 1.0, bit for bit, apart
+from a read or write of 0x0010, which release 1.0 answered with ERROR. A
+segment leaves only if its hits used (``seg_data[14:12]``) is at least
+QMIN[2:0] and, with QMIN[3] set, its rejected bit (``seg_data[15]``) is 0; a
+segment that fails leaves ``seg_valid`` low and ``seg_data`` zero in its
+cycle, and one that passes leaves in the same cycle as in release 1.0. The
+core judges segments by its own copy of QMIN, which it takes when it starts
+(Stop bit and table writes).
 
 Stop bit and table writes
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -249,6 +266,25 @@ value is 0.
   always accepted.
 - An AHB read of a table while the core runs is allowed; both ports then
   read.
+- A write to QMIN is accepted under the same rule as a table write: only
+  while the stop bit is 1 and the synchronized acknowledge is 1. Otherwise
+  it gets ERROR and QMIN keeps its value. A read of QMIN is always served.
+- The core does not read QMIN. A hold register on the fabric side follows
+  QMIN only while the stop bit is 1, the synchronized acknowledge is 1 and
+  ``ahb_hresetn`` is high, and the core's copy takes the hold register only
+  in the first cycle of a run, the cycle in which the core's synchronized
+  stop bit falls. A QMIN write therefore takes effect at the next start:
+  write QMIN while stopped and acknowledged, then clear the stop bit.
+- A write in the cycle in which the synchronized acknowledge rises is
+  decided by the acknowledge as the write's first data cycle sees it, as for
+  a table write: ERROR if it is still 0 there.
+- A segment is judged by the copy in force in the cycle in which it reaches
+  the collector. The stop bit halts only the lookups and the hit intake, and
+  windows already taken drain for up to about 150 cycles of ``clk``. If the
+  core is started again within that time, the stopped run's last segments
+  are judged by the new QMIN. To judge every segment of a run by its own
+  QMIN, wait 150 cycles of ``clk`` after the acknowledge before the next
+  start.
 
 So a stop, run, stop sequence followed by a table write is served in the
 order in which each step's acknowledge arrives, and a stale acknowledge can
@@ -282,6 +318,17 @@ Requests that meet
      - the second closes the window and opens a new one
    * - two lanes in one cycle
      - lane 0 is taken first
+   * - QMIN write while the core runs, or before the acknowledge
+     - ERROR, QMIN unchanged
+   * - QMIN write in the cycle in which the synchronized acknowledge rises
+     - decided by the acknowledge in the write's first data cycle, as for a
+       table write
+   * - start while the stopped run's segments still drain
+     - those segments are judged by the new QMIN
+   * - ``ahb_hresetn`` asserted in any cycle of a start
+     - QMIN clears, but the hold register keeps the value it had at the
+       start write; if the core's synchronizer has taken the start, the copy
+       takes that value, and never a cleared or mixed one
 
 Resets
 ------
@@ -296,15 +343,16 @@ Resets
    * - ``rst_n``
      - 2 cycles of ``clk``
      - core logic and the four engines: open window, queue, dispatcher,
-       windows and segments in flight, vote units, drop count; the core's
-       stop synchronizer returns to stopped
+       windows and segments in flight, vote units, drop count, the core's
+       copy of QMIN (to 0); the core's stop synchronizer returns to stopped
      - with the stop bit at 0, the hit at the fifth rising edge of ``clk``
        after ``rst_n`` rises (two for the reset synchronizer, two for the
        stop synchronizer)
    * - ``ahb_hresetn``
      - 2 cycles of ``fabric_clk``
-     - AHB slave: CTRL (stop = 1), a transfer in progress, the fabric's
-       acknowledge and drop count synchronizers
+     - AHB slave: CTRL (stop = 1), QMIN (0), a transfer in progress, the
+       fabric's acknowledge and drop count synchronizers; not the QMIN hold
+       register
      - the address phase in the first cycle after the release
 
 A reset of one domain alone leaves the other running. After ``rst_n`` alone
@@ -313,6 +361,14 @@ and the acknowledge reads 1 while the core is in reset. After
 ``ahb_hresetn`` alone the stop bit is 1, so the core stops within a few
 cycles, and table writes are refused until the core's acknowledge has
 arrived. Table contents are kept through both resets.
+
+The QMIN threshold under each reset: after ``ahb_hresetn`` alone QMIN reads
+0, but the core's copy keeps the value it took at the last start until the
+next start loads the new one. After ``rst_n`` alone QMIN and the hold
+register keep their values; the copy is 0 while the core is in reset, and
+with the stop bit at 0 the core starts as it leaves reset and the copy takes
+the hold register. After both, QMIN and the copy are 0. The specification
+tables every case (Segment quality threshold).
 
 In ``test_mode`` the core reset synchronizer is bypassed and ``rst_n`` resets
 the core directly.

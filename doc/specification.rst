@@ -54,6 +54,12 @@ system and resets the AHB slave directly, without a synchronizer, so the
 first transfer after its release is served. In ``test_mode`` the core
 synchronizer is bypassed and ``rst_n`` drives the core reset directly.
 
+The segment quality threshold (Collector) adds one crossing from
+``fabric_clk`` to ``clk``: the hold register into the core's copy, qualified
+by the stop synchronizer and bounded like every crossing. Each reset alone,
+both together, a refused write, a start and a stop are tabled there, with the
+case of a segment still in flight across a restart.
+
 Clock distribution
 ~~~~~~~~~~~~~~~~~~
 
@@ -285,6 +291,91 @@ Collector
 
 The collector registers the result bus from engine 3 and drives ``seg_valid``
 and ``seg_data``. ``seg_data`` is zero while ``seg_valid`` is low.
+
+Segment quality threshold
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+From release 1.1 the collector sends a segment only if its quality passes the
+threshold in register QMIN (interface notes, Registers): its hits used
+(segment bits [14:12]) is at least QMIN[2:0], and, when QMIN[3] is 1, its
+rejected bit (segment bit 15) is 0. A segment that fails leaves ``seg_valid``
+low and ``seg_data`` zero in the cycle in which it would have left; a segment
+that passes leaves in the same cycle as in release 1.0, 90 cycles after its
+window left the dispatcher. With QMIN = 0 every segment passes, and the block
+behaves as release 1.0, bit for bit.
+
+The threshold crosses from the fabric to the core in three registers:
+
+- QMIN (four ``fabric_clk`` flops in the AHB slave, reset by ``ahb_hresetn``
+  to 0). A write is accepted only while the stop bit is 1 and the
+  synchronized acknowledge is 1, as for a table write; any other write gets
+  ERROR and QMIN keeps its value. A read is always served.
+- The hold register (four ``fabric_clk`` flops beside QMIN, without reset).
+  It takes QMIN in every cycle in which the stop bit is 1, the synchronized
+  acknowledge is 1 and ``ahb_hresetn`` is high, and holds otherwise. The
+  reset itself is a term of the enable, so an assertion of ``ahb_hresetn``,
+  however it falls against ``fabric_clk``, closes the enable rather than
+  clearing the register. The hold register is therefore still from the CTRL
+  write that clears the stop bit until the core has acknowledged the next
+  stop, with a fabric reset in between included.
+- The copy (four ``clk`` flops beside the collector, reset by the core reset
+  to 0). It takes the hold register only in the cycle in which the core's
+  synchronized stop bit falls, that is the first cycle of a run, and holds
+  otherwise. That pulse comes from the stop control at the west end and runs
+  with the four hold bits a strip's length to the collector at the east end.
+
+The hold register is still for at least two ``clk`` cycles (two
+synchronizer stages) before the pulse, so the crossing is qualified by the
+stop synchronizer, and its paths are bounded by the 12.5 ns crossing bound,
+as every other crossing is. None of them is a false path.
+
+A segment is judged by the copy in force in the cycle in which it reaches the
+collector. The stop bit halts only the lookups and the hit intake, so windows
+already taken drain for up to about 150 cycles after a stop (the lookup, the
+window builder and queue, and the 90-cycle path from the dispatcher). A start
+inside that time loads the new QMIN, and the stopped run's last segments are
+judged by it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - QMIN
+     - Hold register
+     - Copy
+   * - ``ahb_hresetn`` alone
+     - 0
+     - keeps its value while the reset is low; follows QMIN again once the
+       stop bit (set by the reset) and the synchronized acknowledge are 1
+     - keeps its value; the next start loads the new QMIN
+   * - ``rst_n`` alone
+     - keeps its value
+     - keeps its value
+     - 0 while the core is in reset; with the stop bit at 0 the core starts
+       as it leaves reset (the stop synchronizer resets to 1), and the copy
+       takes the hold register then; with the stop bit at 1 it stays 0 until
+       the next start
+   * - both resets
+     - 0
+     - follows QMIN (0) from the first cycle in which the synchronized
+       acknowledge is 1 after ``ahb_hresetn`` rises
+     - 0; the stop bit is 1, so the copy stays 0 until the first start
+   * - refused QMIN write (stop bit 0, or acknowledge not yet 1)
+     - unchanged, ERROR
+     - unchanged
+     - unchanged
+   * - accepted QMIN write (stopped and acknowledged)
+     - new value
+     - new value from the next cycle
+     - unchanged until the next start
+   * - start (CTRL write of 0)
+     - unchanged
+     - still from the write on
+     - takes the hold register in the first cycle of the run
+   * - stop (CTRL write of 1)
+     - unchanged
+     - still until the synchronized acknowledge is 1, then follows QMIN
+     - unchanged; segments still draining are judged by it
 
 Data flow of the engine
 -----------------------
