@@ -28,6 +28,8 @@ module segment_finder (
   logic        run;
   logic        acknowledge;
   logic        stop;
+  logic        start;
+  logic [3:0]  qmin_hold;
 
   logic [1:0]  fabric_table_csb;
   logic        fabric_table_web;
@@ -90,7 +92,8 @@ module segment_finder (
     .rst_n       (core_rst_n),
     .stop        (stop),
     .run         (run),
-    .acknowledge (acknowledge)
+    .acknowledge (acknowledge),
+    .start       (start)
   );
 
   // AHB SLAVE
@@ -113,7 +116,8 @@ module segment_finder (
     .table_web       (fabric_table_web),
     .table_addr      (fabric_table_addr),
     .table_din       (fabric_table_din),
-    .table_dout      (fabric_table_dout)
+    .table_dout      (fabric_table_dout),
+    .qmin_hold       (qmin_hold)
   );
 
   // R-T TABLES
@@ -396,6 +400,8 @@ module segment_finder (
     .scan_en     (scan_en),
     .res_valid   (engine_res_valid[4]),
     .res_segment (engine_res_segment[4]),
+    .qmin_load   (start),
+    .qmin_hold   (qmin_hold),
     .seg_valid   (seg_valid),
     .seg_data    (seg_data)
   );

@@ -4,7 +4,8 @@ module stop_control (
   input  logic rst_n,
   input  logic stop,          // fabric domain
   output logic run,
-  output logic acknowledge
+  output logic acknowledge,
+  output logic start          // first cycle of a run
 );
 
   logic       stop_sync;
@@ -20,6 +21,7 @@ module stop_control (
   );
 
   assign run = !stop_sync;
+  assign start = !stop_sync & stop_history[0];
 
   // ACKNOWLEDGE
   // The acknowledge rises only after three stopped cycles, by which time the
