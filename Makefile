@@ -29,7 +29,23 @@ LEVELS := fit_engine segment_finder
 STAGES := synth floorplan scan_swap global_place scan_stitch place cts route eco final
 
 # Stages behind the clock tree read the SDC with clock_tree_built set.
-TREE_STAGES := route eco final
+TREE_STAGES := route eco final spares change
+
+# RELEASE 1.1
+# Release 1.1 is an ECO on release 1.0's routed layouts, which flow/release_base.mk rebuilds from the
+# release commit into $(BASE). The engine's fill reads its spare-cell ECO, and the top's timing ECO
+# reads its functional ECO. LAYOUT=full runs every stage from synthesis instead.
+LAYOUT ?= eco
+RELEASE_BASE_COMMIT := bfc244b
+BASE := $(BUILD)/release_1.0
+base_final = $(BASE)/build/$(1)/final/$(1)
+
+ifeq ($(LAYOUT),eco)
+fit_engine_final_input := spares
+segment_finder_eco_input := change
+endif
+
+stage_input = $(BUILD)/$(1)/$(or $($(1)_$(2)_input),$(3))/$(1).odb
 
 design_files = $(shell python3 -c 'import json, sys; print(*json.load(open(sys.argv[1]))["files"])' designs/$(1).json)
 
@@ -118,10 +134,12 @@ endef
 define level_rules
 $(eval $(call synth_rules,$(1)))
 $(eval $(call layout_rules,$(1),floorplan,NETLIST=$(BUILD)/$(1)/synth/$(1).v,$(BUILD)/$(1)/synth/$(1).v))
-$(foreach index,2 3 4 5 6 7 8 9,$(eval $(call layout_rules,$(1),$(word $(index),$(wordlist 2,99,$(STAGES))),INPUT_DB=$(BUILD)/$(1)/$(word $(index),$(STAGES))/$(1).odb,$(BUILD)/$(1)/$(word $(index),$(STAGES))/$(1).odb)))
+$(foreach index,2 3 4 5 6 7 8 9,$(eval $(call layout_rules,$(1),$(word $(index),$(wordlist 2,99,$(STAGES))),INPUT_DB=$(call stage_input,$(1),$(word $(index),$(wordlist 2,99,$(STAGES))),$(word $(index),$(STAGES))),$(call stage_input,$(1),$(word $(index),$(wordlist 2,99,$(STAGES))),$(word $(index),$(STAGES))))))
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+include flow/release_base.mk
 
 # GDS
 # The routed DEF with the cells' and macros' own layouts, by the kit's LEF and DEF layer map.

@@ -19,3 +19,7 @@ ci-engine-floorplan-bad:
 	@echo "engine floorplan check fails on the bad layout as it must"
 
 .PHONY: engine-floorplan-check ci-engine-floorplan-bad
+
+# SPARE CELLS
+# Release 1.1's engine: release 1.0's routed engine with spare cells added, read by the fill stage.
+$(eval $(call layout_rules,fit_engine,spares,INPUT_DB=$(call base_final,fit_engine).odb,$(call base_final,fit_engine).odb))
