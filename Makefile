@@ -34,13 +34,13 @@ TREE_STAGES := route eco final spares change
 # RELEASE 1.1
 # Release 1.1 is an ECO on release 1.0's routed layouts, which flow/release_base.mk rebuilds from the
 # release commit into $(BASE). The engine's fill reads its spare-cell ECO, and the top's timing ECO
-# reads its functional ECO. LAYOUT=full runs every stage from synthesis instead.
-LAYOUT ?= eco
+# reads its functional ECO. LAYOUT_FROM=rtl runs every stage from synthesis instead.
+LAYOUT_FROM ?= release
 RELEASE_BASE_COMMIT := bfc244b
 BASE := $(BUILD)/release_1.0
 base_final = $(BASE)/build/$(1)/final/$(1)
 
-ifeq ($(LAYOUT),eco)
+ifeq ($(LAYOUT_FROM),release)
 fit_engine_final_input := spares
 segment_finder_eco_input := change
 endif
@@ -98,12 +98,12 @@ include tools/flow.mk
 # file exists, else flow/common/STAGE.tcl, so a level's own floorplan and placement go into flow/LEVEL/.
 stage_script = $(firstword $(wildcard flow/$(1)/$(2).tcl) flow/common/$(2).tcl)
 
-stage_values = $(1) $(2) chains=$($(1)_scan_chains) density=$($(1)_density) dont_use=$(DONT_USE)
+stage_values = $(1) $(2) chains=$($(1)_scan_chains) density=$($(1)_density) dont_use=$(DONT_USE) from=$(LAYOUT_FROM)
 
 stage_environment = DESIGN=$(1) STAGE_DIR=$(BUILD)/$(1)/$(2) SDC_FILE=$($(1)_sdc) \
     MACRO_LEFS="$(call views_lef,$(1))" MACRO_LIBS="$(call views_lib,$(1))" BLOCK_VIEWS="$(call block_views,$(1))" \
     SCAN_CHAINS=$($(1)_scan_chains) PLACE_DENSITY=$($(1)_density) \
-    CLOCK_TREE_BUILT=$(if $(filter $(2),$(TREE_STAGES)),1,0)
+    CLOCK_TREE_BUILT=$(if $(filter $(2),$(TREE_STAGES)),1,0) LAYOUT_FROM=$(LAYOUT_FROM)
 
 define synth_rules
 $(BUILD)/$(1)/synth/key: $(call views_lib,$(1)) $(call views_lef,$(1)) FORCE

@@ -64,3 +64,40 @@ ci-power-sources-bad: $(BUILD)/segment_finder/floorplan/segment_finder.odb
 	@echo "power sources check fails on the stale list as it must"
 
 .PHONY: power-sources top-power-sources-check ci-power-sources-bad
+
+# FUNCTIONAL ECO
+# Release 1.1's change is written as a patch on release 1.0's netlist, synthesized alone and put into
+# release 1.0's routed top by flow/segment_finder/change.tcl, which finds its anchors by query.
+qmin_patch_rtl := flow/segment_finder/qmin_patch.v
+qmin_patch_sdc := flow/segment_finder/qmin_patch.sdc
+qmin_patch_resets := ahb_rst_n core_rst_n
+patch_netlist := $(BUILD)/qmin_patch/synth/qmin_patch.v
+patch_cells := $(BUILD)/qmin_patch/patch.tcl
+
+$(BUILD)/qmin_patch/synth/key: FORCE
+	@python3 scripts/stamp.py $@ $(qmin_patch_rtl) $(qmin_patch_sdc) tools/synth.tcl --value "resets=$(qmin_patch_resets) dont_use=$(DONT_USE_SYNTH)"
+
+$(patch_netlist): $(BUILD)/qmin_patch/synth/key
+	$(call synthesize,qmin_patch)
+
+$(patch_cells): $(patch_netlist) $(BUILD)/segment_finder/synth/segment_finder.v scripts/eco_patch.py
+	python3 scripts/eco_patch.py $< --module qmin_patch --registers $(BUILD)/segment_finder/synth/segment_finder.v --out $@
+
+top-patch: $(patch_cells)
+.PHONY: top-patch
+
+change_scripts := flow/segment_finder/change.tcl flow/segment_finder/eco_stitch.tcl flow/segment_finder/settings.tcl \
+    $(wildcard flow/common/spares.tcl)
+
+$(BUILD)/segment_finder/change/key: $(call base_final,segment_finder).odb $(patch_cells) $(call views_lib,segment_finder) \
+    $(call views_lef,segment_finder) FORCE
+	@python3 scripts/stamp.py $@ $(call base_final,segment_finder).odb $(patch_cells) $(change_scripts) $(segment_finder_sdc) \
+	    $(call views_lib,segment_finder) $(call views_lef,segment_finder) $(call block_libs,segment_finder) \
+	    --value "$(call stage_values,segment_finder,change)"
+
+$(BUILD)/segment_finder/change/segment_finder.odb: $(BUILD)/segment_finder/change/key
+	$(call lay_out,segment_finder,change,INPUT_DB=$(call base_final,segment_finder).odb PATCH_CELLS=$(patch_cells) \
+	    $(call stage_environment,segment_finder,change),flow/segment_finder/change.tcl)
+
+top-change: $(BUILD)/segment_finder/change/segment_finder.odb
+.PHONY: top-change
