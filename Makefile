@@ -43,6 +43,10 @@ base_final = $(BASE)/build/$(1)/final/$(1)
 ifeq ($(LAYOUT_FROM),release)
 fit_engine_final_input := spares
 segment_finder_eco_input := change
+
+# The engine's chains are release 1.0's, and the top's functional ECO writes its own stitch log.
+CHECK_ENGINE_STITCH_LOG ?= $(BASE)/build/fit_engine/scan_stitch/scan_stitch.log
+CHECK_TOP_STITCH_LOG ?= $(BUILD)/segment_finder/change/change.log
 endif
 
 stage_input = $(BUILD)/$(1)/$(or $($(1)_$(2)_input),$(3))/$(1).odb
