@@ -50,7 +50,7 @@ proc port_net {name} {
     set net [[[ord::get_db_block] findBTerm $name] getNet]
     set loads {}
     foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
+        if {[$iterm isInputSignal] && ![string match *diode* [[[$iterm getInst] getMaster] getName]]} {
             lappend loads $iterm
         }
     }
@@ -166,18 +166,37 @@ foreach cell $patch_cells {
 puts "change: [llength $new_cells] cells, [llength $new_flops] of them flops, into [llength $touched] nets"
 
 # PLACE
-# Each new cell starts at the middle of the cells it connects to, counting the
-# other new cells once they have a place, and is then legalized into free
-# sites with every other cell locked.
+# A new flop starts beside a register of its module, a gate that drives a
+# flop's D input beside that flop, and any other gate at the middle of the
+# cells it connects to. Clock and reset nets do not count. Cells are then
+# legalized into free sites with every other cell locked.
+set anchors [dict create u_ahb_slave $access_write u_collector $seg_valid]
+set placed {}
+foreach inst $new_flops {
+    regexp {^([^.]+)\.} [$inst getName] -> module
+    $inst setLocation {*}[[dict get $anchors $module] getLocation]
+    $inst setPlacementStatus PLACED
+    dict set placed [$inst getName] 1
+}
+
+proc signal_net {net} {
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getITermCount] > 40} {
+        return 0
+    }
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] in {CLK RESET_B SET_B GATE_N}} {
+            return 0
+        }
+    }
+    return 1
+}
+
 proc neighbours_middle {inst placed} {
     set xs {}
     set ys {}
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] ni {SIGNAL}} {
-            continue
-        }
-        if {[$net getITermCount] > 40} {
+        if {![signal_net $net]} {
             continue
         }
         foreach other [$net getITerms] {
@@ -196,17 +215,35 @@ proc neighbours_middle {inst placed} {
     return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
 }
 
-set placed {}
+set gates {}
 foreach inst $new_cells {
+    if {$inst in $new_flops} {
+        continue
+    }
+    lappend gates $inst
     dict set placed [$inst getName] 0
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            foreach load [[$iterm getNet] getITerms] {
+                if {[[$load getMTerm] getName] eq "D" && [$load getInst] in $new_flops} {
+                    $inst setLocation {*}[[$load getInst] getLocation]
+                    $inst setPlacementStatus PLACED
+                    dict set placed [$inst getName] 1
+                }
+            }
+        }
+    }
 }
 for {set round 0} {$round < 4} {incr round} {
-    foreach inst $new_cells {
+    foreach inst $gates {
+        if {[dict get $placed [$inst getName]] == 1} {
+            continue
+        }
         set middle [neighbours_middle $inst $placed]
         if {[llength $middle]} {
             $inst setLocation {*}$middle
             $inst setPlacementStatus PLACED
-            dict set placed [$inst getName] 1
+            dict set placed [$inst getName] 2
         }
     }
 }

@@ -17,17 +17,36 @@ proc output_net {inst pin} {
 }
 
 # Where a net leads through buffers and inverters only: a scan pin, or the
-# chain's output port. The hop is the load on the net itself that the way
-# goes through.
+# chain's output port. The hop is the load through which the way can be
+# moved: the first one on the way behind which every net feeds the way alone,
+# so that no functional load moves with it.
+proc exclusive_hop {path} {
+    set hop [lindex $path end]
+    for {set index [expr {[llength $path] - 1}]} {$index > 0} {incr index -1} {
+        set net [[lindex $path $index] getNet]
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                incr loads
+            }
+        }
+        if {$loads != 1 || ([$net getBTermCount] > 0 && $index < [llength $path] - 1)} {
+            break
+        }
+        set hop [lindex $path [expr {$index - 1}]]
+    }
+    return $hop
+}
+
 proc scan_successor {net} {
     set queue [list [list $net {}]]
     set found {}
     while {[llength $queue]} {
         set queue [lassign $queue item]
-        lassign $item net hop
+        lassign $item net path
         foreach bterm [$net getBTerms] {
             if {[string match scan_out* [$bterm getName]]} {
-                lappend found [list end [$bterm getName] {} $hop]
+                lappend found [list end [$bterm getName] {} $path]
             }
         }
         foreach iterm [$net getITerms] {
@@ -37,7 +56,7 @@ proc scan_successor {net} {
             set inst [$iterm getInst]
             set pin [[$iterm getMTerm] getName]
             set master [[$inst getMaster] getName]
-            set way [expr {$hop eq {} ? $iterm : $hop}]
+            set way [concat $path [list $iterm]]
             if {$pin eq "SCD" || ($master eq "fit_engine" && [string match scan_in* $pin])
                 || ([$inst getName] eq "scan_lockup_latch" && $pin eq "D")} {
                 lappend found [list element $inst $pin $way]
@@ -53,7 +72,8 @@ proc scan_successor {net} {
     if {[llength $found] != 1} {
         error "scan: [$net getName] reaches [llength $found] scan pins"
     }
-    return [lindex $found 0]
+    lassign [lindex $found 0] kind inst pin path
+    return [list $kind $inst $pin [exclusive_hop $path]]
 }
 
 proc element_length {inst pin} {
@@ -130,7 +150,7 @@ foreach inst $new_flops {
 }
 
 set lockup_chain [expr {$top_scan_chains - 1}]
-set port_net [[$block findBTerm "scan_in\[$lockup_chain\]"] getNet]
+set port_net [port_net "scan_in\[$lockup_chain\]"]
 foreach inst [lreverse [location_order $fabric_flops]] {
     insert_after $port_net $inst
     puts "scan: [$inst getName] joins chain $lockup_chain at its head"
