@@ -266,6 +266,45 @@ foreach inst [$block getInsts] {
     }
 }
 
+# CLOCK LEAVES
+# Nine fabric_clk flops on one leaf of the tree broke the clock slew limit at tt (0.159 ns), so each new
+# AHB slave flop takes the leaf of the nearest flop of the slave, with at most two new flops a leaf.
+set added_sinks {}
+foreach inst $new_flops {
+    if {![string match u_ahb_slave.* [$inst getName]]} {
+        continue
+    }
+    lassign [$inst getLocation] x y
+    set best {}
+    foreach other [$block getInsts] {
+        if {![string match u_ahb_slave.* [$other getName]] || ![dict exists $start_status [$other getName]]} {
+            continue
+        }
+        set clock [$other findITerm CLK]
+        if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
+            continue
+        }
+        set leaf [$clock getNet]
+        if {[dict exists $added_sinks [$leaf getName]] && [dict get $added_sinks [$leaf getName]] >= 2} {
+            continue
+        }
+        lassign [$other getLocation] ox oy
+        set reach [expr {abs($ox - $x) + abs($oy - $y)}]
+        if {$best eq {} || $reach < [lindex $best 1]} {
+            set best [list $leaf $reach]
+        }
+    }
+    set leaf [lindex $best 0]
+    [$inst findITerm CLK] connect $leaf
+    dict incr added_sinks [$leaf getName]
+    if {$leaf ni $touched} {
+        lappend touched $leaf
+    }
+}
+dict for {leaf count} $added_sinks {
+    puts "change: $count new flops on the clock leaf $leaf"
+}
+
 # SCAN
 source flow/segment_finder/eco_stitch.tcl
 
