@@ -640,6 +640,15 @@ chains hold 17,212 flops (four engines with chains of 2,152 and 2,151 flops)
 and the top 3,427 (3,354 on ``clk`` and 73 on ``fabric_clk``), so the 20,639
 flops over eight chains give at most 2,580 flops a chain.
 
+Release 1.1 adds 13 flops to the top: nine on ``fabric_clk`` (QMIN, its hold
+register and the slave's QMIN access flag) and four on ``clk`` (the core's
+copy). Its ECO keeps release 1.0's chains and changes only their ends. The
+``fabric_clk`` flops lead chain 7 ahead of the lockup latch, which then
+follows 82 flops, and the ``clk`` flops follow the collector's ``seg_valid``
+flop in its chain. Single flops then move from the end of the longest chain
+to the end of the shortest, eight in all, so that the 20,652 flops make four
+chains of 2,582 and four of 2,581, and a pattern takes 2,582 shift cycles.
+
 Floorplan
 ---------
 
