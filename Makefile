@@ -191,6 +191,21 @@ $(foreach level,$(LEVELS),$(eval $(call picture_rules,$(level))))
 pictures: $(foreach level,$(LEVELS),$(BUILD)/pictures/$(level).png)
 .PHONY: pictures
 
+# The regions that release 1.1's functional ECO changed, with its cells picked out: the AHB slave at the
+# north-west corner and the collector at the east end.
+change_regions := slave:400,880,700,998 collector:4780,0,4995,320
+
+picture-change: $(BUILD)/segment_finder/final/segment_finder.odb scripts/layout_picture.tcl
+	mkdir -p $(BUILD)/pictures
+	$(foreach region,$(change_regions),env QT_QPA_PLATFORM=offscreen \
+	    PICTURE_LEFS="$(TECH_LEF) $(CELL_LEF) $(call views_lef,segment_finder)" \
+	    PICTURE_DEF=$(BUILD)/segment_finder/final/segment_finder.def PICTURE_WIDTH=$(PICTURE_WIDTH) \
+	    PICTURE_AREA="$(subst $(comma), ,$(word 2,$(subst :, ,$(region))))" PICTURE_HIGHLIGHT="eco_* *qmin* spare_*" \
+	    PICTURE_PNG=$(BUILD)/pictures/change_$(word 1,$(subst :, ,$(region))).png \
+	    openroad -exit -no_splash -gui scripts/layout_picture.tcl > $(BUILD)/pictures/change.log 2>&1 \
+	    || { tail -5 $(BUILD)/pictures/change.log; exit 1; };)
+.PHONY: picture-change
+
 # ABSTRACT
 # The engine's LEF and one timing view a corner, each corner in a session of its own, so that no view
 # takes another corner's delays. ABSTRACT_SOURCE=place lets the top start before the engine is routed.
@@ -344,7 +359,7 @@ ci-hready-bad:
 
 # Every level from RTL to GDS, the timing ECO included, the whole sign-off of each level and the
 # project's own checks. It runs outside CI.
-signoff: engine-gds engine-abstract top-gds
+signoff: engine-synth engine-gds engine-abstract top-gds
 	$(SIGNOFF) run signoff/fit_engine.toml -j $(THREADS)
 	$(SIGNOFF) run signoff/segment_finder.toml -j $(THREADS)
 	$(MAKE) checks
