@@ -135,6 +135,12 @@ if {$mode eq "func"} {
     if {$mode eq "layout"} {
         set_max_delay -ignore_clock_latency $bound -from [get_clocks clk] -to [get_clocks fabric_clk]
         set_max_delay -ignore_clock_latency $bound -from [get_clocks fabric_clk] -to [get_clocks clk]
+        # At the functional periods the lockup latch's falling-edge launch meets a rising edge of clk, a
+        # hold that shift mode never has: repair put six delay cells behind the latch. Shift mode's own
+        # timing of the step stands.
+        if {[llength [get_cells -quiet scan_lockup_latch]]} {
+            set_false_path -hold -through [get_pins scan_lockup_latch/Q]
+        }
     } else {
         set_max_delay -ignore_clock_latency $bound -from [get_clocks clk] -to $first_stages
         # The stop bit into clk is bounded like the crossings out of clk.

@@ -324,10 +324,13 @@ The threshold crosses from the fabric to the core in three registers:
   otherwise. That pulse comes from the stop control at the west end and runs
   with the four hold bits a strip's length to the collector at the east end.
 
-The hold register is still for at least two ``clk`` cycles (two
-synchronizer stages) before the pulse, so the crossing is qualified by the
-stop synchronizer, and its paths are bounded by the 12.5 ns crossing bound,
-as every other crossing is. None of them is a false path.
+The hold register changes last at the edge at which the stop bit falls, and
+the copy takes it at least two ``clk`` cycles after the synchronizer's first
+stage has seen that edge. The crossing is therefore qualified by the stop
+synchronizer. Its paths are bounded by the 12.5 ns crossing bound, as every
+other crossing is, and none of them is a false path for setup. Hold across
+the two asynchronous clocks is not timed in func mode, as for every
+crossing, and in shift mode the path is timed in full.
 
 A segment is judged by the copy in force in the cycle in which it reaches the
 collector. The stop bit halts only the lookups and the hit intake, so windows
