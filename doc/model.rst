@@ -28,6 +28,13 @@ which each window leaves the dispatcher, from which ``seg_valid`` follows 90
 cycles later. The AHB slave, the stop handshake, resets, scan and the memories
 are not modelled.
 
+The segment quality threshold of release 1.1 is modelled as the collector's
+rule alone. A segment passes QMIN when its hits used (bits [14:12]) is at
+least QMIN[2:0] and, with QMIN[3] set, its rejected bit (bit 15) is 0. The
+model gives the segments that pass a chosen QMIN, and for each segment of a
+case the set of the 16 QMIN values that pass it. Which copy of QMIN the core
+holds across starts, stops and resets is checked by the RTL testbench.
+
 The r-t table is r(t) = min(255, floor(255 sqrt(t / 1000) + 1/2)) for the
 10-bit drift time t, a smooth and monotonic stand-in for a measured table.
 Radii 1 to 7 cannot occur, because r(1) = 8.
