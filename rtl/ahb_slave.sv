@@ -168,6 +168,12 @@ module ahb_slave (
     end
   end
 
+  // Outside an acknowledged stop the hold register must not move: from the write that clears the
+  // stop bit until the acknowledge of the next stop, a fabric reset between them included. The
+  // check waits for the reset, because the stop bit and the acknowledge power up at random.
+  qmin_hold_still: assert property (@(posedge clk) disable iff (!rst_n)
+      !(stop && acknowledge_sync) |=> $stable(qmin_hold));
+
   // TABLE PORT
   // A read is addressed from the bus in its address phase and a write from
   // the held index in D1. The two never meet, because hready is low in D1.
