@@ -320,6 +320,25 @@ ci-hready-bad:
 	    || { echo "the HREADY assertion did not fire"; exit 1; }
 	@echo "the top bench fails on the slave that ignores HREADY as it must"
 
+# A copy of the RTL whose QMIN hold register follows QMIN before the stop is acknowledged. In the
+# QMIN run a fabric reset clears QMIN while the hold register must stay still, and the hold
+# register's assertion in the AHB slave must fail.
+qmin_hold_bad := $(BUILD)/qmin_hold_bad
+
+ci-qmin-hold-bad:
+	rm -rf $(qmin_hold_bad)
+	mkdir -p $(qmin_hold_bad)
+	cp -r rtl $(qmin_hold_bad)/rtl
+	sed -i -f tests/cases/qmin_hold/drop_acknowledge.sed $(qmin_hold_bad)/rtl/ahb_slave.sv
+	! cmp -s rtl/ahb_slave.sv $(qmin_hold_bad)/rtl/ahb_slave.sv
+	sed 's#^-y rtl#-y $(qmin_hold_bad)/rtl#' tb/segment_finder.f > $(qmin_hold_bad)/segment_finder.f
+	$(TOP_BENCH) $(qmin_hold_bad)/segment_finder.f +test=qmin +case=quality +seed=12 +period_ns=12.5 \
+	    > $(qmin_hold_bad)/run.log 2>&1; test $$? -ne 0
+	grep -F "$(ASSERTION_REPORT)" $(qmin_hold_bad)/run.log | grep -qF "rtl/ahb_slave.sv:" \
+	    || { echo "the hold register's assertion did not fire"; exit 1; }
+	grep -qF "u_ahb_slave.qmin_hold_still" $(qmin_hold_bad)/run.log || { echo "no hold register change reported"; exit 1; }
+	@echo "the top bench fails on the hold register that ignores the acknowledge as it must"
+
 # Every level from RTL to GDS, the timing ECO included, the whole sign-off of each level and the
 # project's own checks. It runs outside CI.
 signoff: engine-gds engine-abstract top-gds
@@ -329,7 +348,7 @@ signoff: engine-gds engine-abstract top-gds
 
 ci: tools-check
 	$(MAKE) ci-source
-	$(MAKE) ci-collision-bad ci-hready-bad
+	$(MAKE) ci-collision-bad ci-hready-bad ci-qmin-hold-bad
 	$(MAKE) ci-flow
 	$(MAKE) ABSTRACT_SOURCE=place ci-early ci-floorplan
 	$(MAKE) check-handoff-bad
@@ -339,5 +358,5 @@ clean-%:
 	rm -rf $(BUILD)/$*
 
 FORCE:
-.PHONY: signoff ci ci-source ci-flow ci-early ci-floorplan ci-collision-bad ci-hready-bad FORCE
+.PHONY: signoff ci ci-source ci-flow ci-early ci-floorplan ci-collision-bad ci-hready-bad ci-qmin-hold-bad FORCE
 .DELETE_ON_ERROR:
