@@ -339,6 +339,25 @@ ci-qmin-hold-bad:
 	grep -qF "u_ahb_slave.qmin_hold_still" $(qmin_hold_bad)/run.log || { echo "no hold register change reported"; exit 1; }
 	@echo "the top bench fails on the hold register that ignores the acknowledge as it must"
 
+# QMIN MUTANTS
+# Each script in tests/cases/qmin_mutants plants one bug in the QMIN logic of a copy of the RTL. The
+# QMIN run, and the ahb run where it passes, must fail on every one, and both must pass on the copy
+# without a bug.
+QMIN_MUTANT_RUNS := --run "+test=qmin +case=quality +seed=12" --run "+test=ahb +case=random_2 +seed=8"
+qmin_mutant_check = python3 scripts/mutant_check.py --simulator "$(TOP_BENCH)" $(QMIN_MUTANT_RUNS) --jobs 4
+
+check-qmin-mutants:
+	$(qmin_mutant_check) --mutants tests/cases/qmin_mutants --work $(BUILD)/qmin_mutants
+
+# A mutant that no run can see, because the acknowledge synchronizer already clears the hold register's
+# enable during the fabric reset. The check must fail on it and name it.
+check-qmin-mutants-bad:
+	mkdir -p $(BUILD)/qmin_mutants_bad
+	! $(qmin_mutant_check) --mutants tests/cases/qmin_mutants_bad --work $(BUILD)/qmin_mutants_bad \
+	    > $(BUILD)/qmin_mutants_bad/check.log 2>&1
+	grep -q "survivors: hold_without_reset" $(BUILD)/qmin_mutants_bad/check.log
+	@echo "the QMIN mutant check fails on the mutant that no run sees as it must"
+
 # Every level from RTL to GDS, the timing ECO included, the whole sign-off of each level and the
 # project's own checks. It runs outside CI.
 signoff: engine-gds engine-abstract top-gds
@@ -358,5 +377,6 @@ clean-%:
 	rm -rf $(BUILD)/$*
 
 FORCE:
-.PHONY: signoff ci ci-source ci-flow ci-early ci-floorplan ci-collision-bad ci-hready-bad ci-qmin-hold-bad FORCE
+.PHONY: signoff ci ci-source ci-flow ci-early ci-floorplan ci-collision-bad ci-hready-bad ci-qmin-hold-bad \
+    check-qmin-mutants check-qmin-mutants-bad FORCE
 .DELETE_ON_ERROR:
