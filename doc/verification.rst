@@ -123,6 +123,17 @@ rebuilt acknowledge of D1 or of the address phase. Because both clocks are
 simulated without metastability, the rebuilt bit changes in exactly the
 cycle in which the design's does.
 
+The bench rebuilds the segment quality threshold in the same way. QMIN takes
+a write whose D1 sees the stop bit and the synchronized acknowledge at 1 and
+clears with ``ahb_hresetn``. The hold register follows QMIN at every fabric
+edge with the stop bit, the acknowledge and ``ahb_hresetn`` high, and the
+core's copy takes the hold register in the first cycle of a run and clears
+with the core reset. Every QMIN read in every run must return the rebuilt
+QMIN of its D1, and every QMIN write must get OKAY exactly when its D1 sees
+the stop bit and the acknowledge at 1. The bench logs the rebuilt copy in
+every core cycle, so that a segment can be judged by the copy in force in
+the cycle in which it reaches the collector.
+
 The ahb run also places transfers at both edges of the synchronized
 acknowledge. The bench follows the rebuilt synchronizers and the core edges
 up to the next fabric edge, and issues the transfer whose D1 is the first to
@@ -131,8 +142,9 @@ transfer is a CTRL write of stop = 1, at the rising edge a table write, and
 the first must be accepted while the last must be refused. A core edge within
 0.5 ns of the fabric edge is passed over, because the order of the two is then
 not certain. Of the 16 rounds of ``test=ahb,case=random_2,seed=8`` each edge
-gives 8 first transfers, and the falling edge 4 last ones and the rising edge
-8, as the run prints.
+gives 8 first transfers, and the falling edge 7 last ones and the rising edge
+3, as the run prints. These counts moved from 4 and 8 in R14 because the QMIN
+transfers before this section shift its phases.
 
 A stream run loads ``rt_table.hex`` over AHB, reads back a sample of both
 tables, clears the stop bit, waits for STATUS to read 0 and plays the hits
@@ -201,12 +213,14 @@ Runs
      - top: bursts past the queue, DROPS
      -
    * - ``test=ahb,case=random_2,seed=8``
-     - top: full read-back of both tables, ERROR for unmapped addresses and
-       read-only registers with nothing changed, table write then read back
-       without idle cycles, transfers to both slaves back to back, the stop
-       bit and table writes at both edges of the acknowledge, stop, run, stop
-       and table writes back to back at varied phases, table reads while the
-       core runs the random_2 hits
+     - top: full read-back of both tables, QMIN read and written at 0x0010
+       and at its byte addresses with bits [31:4] ignored, ERROR for unmapped
+       addresses (0x0014 the first) and read-only registers with nothing
+       changed, table write then read back without idle cycles, transfers to
+       both slaves back to back with QMIN among them, the stop bit and table
+       writes at both edges of the acknowledge, stop, run, stop and table and
+       QMIN writes back to back at varied phases, table reads while the core
+       runs the random_2 hits
      - 2, 5 (S5), 6, 11, S2
    * - ``test=resets,seed=9``
      - top: see below
@@ -215,6 +229,12 @@ Runs
      - top: clk started after a test-mode reset, then the scattered window as
        engine 0's first window before and after a core reset, see below
      - 1, S1
+   * - ``test=qmin,case=quality,seed=12``
+     - top: the segment quality threshold, every QMIN value, refused writes,
+       a write swept across the acknowledge, a restart inside the drain, a
+       fabric reset in every cycle of a start and each reset in traffic, see
+       below
+     - Q1, Q2
    * - ``test=drops,seed=10``
      - top: floods of three-hit windows, DROPS read at 1,041, 2,681, 6,873
        and 65,535, see below
@@ -275,6 +295,78 @@ read before it saturates. The reads fall at 1,041 (Gray bit 11 low), 2,681
 all. Every dispatched window must give the same segment but for its bunch
 crossing, 90 cycles after it left the dispatcher.
 
+The QMIN run plays the quality case. Its windows come in groups of four, one
+for each quality that can reach the collector: four hits, three hits, three
+hits after a rejection and two hits after a rejection. Every window gives a
+segment, and its line in the expect file carries the QMIN values at which the
+model passes it. A segment must leave exactly 90 cycles after its window left
+the dispatcher if the model passes it at the copy in force when it reaches
+the collector, and nothing may leave otherwise. ``seg_data`` must then stay
+zero, as in every cycle without ``seg_valid``. The first group alone, 24
+lines, is the probe. Its four qualities tell apart the copies that the run
+uses (0, 3, 4 and 8), so the bench learns which copy the core holds from the
+segments alone. The run does the following:
+
+- Every QMIN value from 0 to 15 on the whole case, each written while the
+  core is stopped and acknowledged and taken at the next start. All 32
+  segments pass at 0 to 2, 24 at 3, 16 at 8 to 11, 8 at 4 and 12, and none
+  at 5 to 7 and 13 to 15, each in the cycle in which it leaves at QMIN 0.
+- QMIN writes while the core runs, right behind the start write and right
+  behind a stop write, before the acknowledge. Each gets ERROR, QMIN reads
+  back unchanged and the next probe meets the old value.
+- A QMIN write placed 0 to 13 fabric cycles after a stop write, in two
+  passes, so that it falls before, in and after the cycle in which the
+  synchronized acknowledge rises. Each write must either get ERROR and leave
+  QMIN unchanged or get OKAY and change it, as its D1 saw the acknowledge,
+  and the read-back and the next probe must agree with it. Of the 28 writes
+  19 are accepted and 9 refused. The D1 of one accepted write is the first
+  cycle with the acknowledge at 1, and that of two refused writes the last
+  cycle with it at 0.
+- Review finding Q2. Run A with QMIN 0 plays the whole case and is stopped
+  right after its last hit. QMIN 4 is written once the stop is acknowledged
+  and the core is started at once, so 19 segments of run A meet QMIN 0 and 13
+  meet QMIN 4, which suppresses 10 of them. Before that, the same stop
+  without a start leaves every segment of the run to the old copy although
+  QMIN has changed, and the next start takes the new value.
+- Review finding Q1. The copy holds 8 and the hold register 3 or 4, with the
+  probe in flight, when ``ahb_hresetn`` is asserted for two cycles in the
+  address phase of the start write, in its D1 or in one of the 8 fabric
+  cycles after it, 10% into the cycle. QMIN must read 0 in the first cycle
+  after the release, and the probe must meet 8 if the core did not take the
+  start and the held value if it did, never 0 or a mix. The core kept 8 at
+  offsets 0 and 1 and took the held value from offset 2 on. At offset 2 the
+  stop bit was low for 2 ns before the reset set it again, and a core edge
+  fell within them.
+- ``rst_n`` alone while the core runs and while it is stopped, ``ahb_hresetn``
+  alone and both resets, each with the probe in flight, an AHB access to
+  QMIN in the first cycle after the release and a probe after the next
+  start. The core reset clears the segments in flight, and the fabric reset
+  lets them drain under the old copy. The next start takes the held value
+  after ``rst_n`` alone and 0 after either reset of the fabric. With both
+  resets a QMIN write in the first cycle gets ERROR, since the acknowledge
+  has not yet arrived.
+
+We gave QMIN a run of its own rather than extending the resets and restart
+runs. Its sequences share one case and the rebuilt copy, the other runs keep
+their timing and figures, and the bad case and the mutant check below need
+only this run and the ahb run. The bench now has 12 runs, the most that
+sign-off takes, and all 12 take 3.2 s of simulation in the sign-off run
+below.
+
+The AHB slave asserts, in ``qmin_hold_still``, that the hold register does
+not change at a fabric edge unless the stop bit and the synchronized
+acknowledge were both 1. That covers the time from the write that clears the
+stop bit to the acknowledge of the next stop, a fabric reset between them
+included. The assertion waits for the reset, as the collision assertion
+does. ``make ci-qmin-hold-bad`` copies the RTL, takes the acknowledge out of
+the hold register's enable with the script in ``tests/cases/qmin_hold`` and
+runs the QMIN run on the copy in the simulator. It passes only when
+``qmin_hold_still`` fails, which it does after every release of
+``ahb_hresetn`` in the run, since that hold register then takes the
+cleared QMIN before the acknowledge. No port shows this bug, because a start
+needs the acknowledge, by which time the correct hold register has taken the
+cleared QMIN too. CI runs it after the source checks.
+
 Running the benches
 -------------------
 
@@ -308,6 +400,13 @@ Not covered
   address phase waits on the bus are followed by that address phase; the
   master never cancels it.
 - A reset without a clock edge, other than at the start of the restart run.
+- The reset term of the QMIN hold register's enable. The acknowledge
+  synchronizer is cleared by the same reset, so the enable is already closed
+  while ``ahb_hresetn`` is low. The term matters only for a reset that falls
+  close to an edge of ``fabric_clk``, which a simulation without delays does
+  not show.
+- A fabric reset at other points of a cycle than 10% after the edge, and a
+  stop pulse shorter than a core cycle meeting a metastable synchronizer.
 - A best count of 23. A window of points on one line gives 24 votes, and
   every search of small radii lost its votes in pairs, so the table entry
   for 23 is not reached. The entries for 25 to 31 are excluded from
@@ -317,8 +416,10 @@ Mutants
 -------
 
 The sign-off command draws 30 mutants over all modules and 20 in control
-logic at each level. The figures below come from the whole sign-off of run
-R14 on the benches, vectors and run lists described above.
+logic at each level. The engine's figures below come from the whole sign-off
+of run R14, and the top's from the sign-off's design, bench, coverage and
+mutant checks on the RTL, benches, vectors and run lists of release 1.1
+described above (1.1 bench in the table).
 
 .. list-table::
    :header-rows: 1
@@ -329,18 +430,49 @@ R14 on the benches, vectors and run lists described above.
      - Run
      - Before (run)
    * - ``segment_finder``
-     - 29 of 30
+     - 29 of 30, one more proved equivalent
      - 20 of 20, one more set aside by rule and redrawn
-     - R14
-     - 26 of 30, 17 of 20 (R10)
+     - 1.1 bench
+     - 29 of 30, 20 of 20 (R14); 26 of 30, 17 of 20 (R10)
    * - ``fit_engine``
      - 30 of 30
      - 19 of 20, three more proved equivalent
      - R14
      - 29 of 30, 19 of 20 (R09)
 
-The same runs give line and branch coverage of 94.8% and 91.9% at the top
-and 99.9% and 99.8% in the engine.
+The same runs give line and branch coverage of 95.0% and 92.2% at the top
+(94.8% and 91.9% in R14) and 99.9% and 99.8% in the engine. None of the 30
+mutants drawn at the top falls in the QMIN logic, which the check below
+covers. A draw with ``--seed 2`` on the same sources put three there (the
+start pulse's history stuck at 1, bit 2 of the copy stuck at 0 in the
+compare, the hold register's enable inverted), and the QMIN run caught all
+three. That draw scored 27 of 30 and 19 of 20, with its survivors in the
+vote units, the hit input and a clock gate.
+
+QMIN mutants
+~~~~~~~~~~~~
+
+``make check-qmin-mutants`` plants 25 bugs in the QMIN logic, one line each,
+with the scripts in ``tests/cases/qmin_mutants``. They touch the decode, the
+refusal, the register and its reset, the hold register's enable and data,
+the read multiplexer, the start pulse, and the collector's copy, compare,
+rejected bit and send. For each bug the check copies the RTL, applies the
+script, which must change exactly one line, and runs the QMIN run and then
+the ahb run in the simulator. Every bug must fail one of them, both runs
+must pass on the copy without a bug, and the check fails and names every
+survivor. ``make check-qmin-mutants-bad`` gives it a change that no run can
+see, the hold register's enable without its reset term, and passes only
+when the check fails and names it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutants
+     - Caught by
+   * - 25 of 25
+     - 24 by ``test=qmin,case=quality,seed=12``, among them the two in the
+       hold register's enable by ``qmin_hold_still`` alone; QMIN decoded at
+       both 0x0010 and 0x0014 by ``test=ahb,case=random_2,seed=8``
 
 Mutants that survived the earlier runs are caught as follows:
 
