@@ -405,6 +405,13 @@ Not covered
   while ``ahb_hresetn`` is low. The term matters only for a reset that falls
   close to an edge of ``fabric_clk``, which a simulation without delays does
   not show.
+- Two more parts of the QMIN logic that no port shows. The stop bit in the
+  hold register's enable: with it gone the hold register also loads while
+  the stop bit is 0 and the acknowledge still 1, but QMIN equals the hold
+  register then, because every write to QMIN needs both at 1 and a fabric
+  reset sets the stop bit. The copy's reset value: the core takes hits only
+  after a start, and the start loads the copy. A mutant of either would
+  survive every run.
 - A fabric reset at other points of a cycle than 10% after the edge, and a
   stop pulse shorter than a core cycle meeting a metastable synchronizer.
 - A best count of 23. A window of points on one line gives 24 votes, and
