@@ -350,8 +350,8 @@ We gave QMIN a run of its own rather than extending the resets and restart
 runs. Its sequences share one case and the rebuilt copy, the other runs keep
 their timing and figures, and the bad case and the mutant check below need
 only this run and the ahb run. The bench now has 12 runs, the most that
-sign-off takes, and all 12 take 3.2 s of simulation in the sign-off run
-below.
+sign-off takes, and all 12 took 3.2 s of simulation in the sign-off run of
+the 1.1 bench (Mutants).
 
 The AHB slave asserts, in ``qmin_hold_still``, that the hold register does
 not change at a fabric edge unless the stop bit and the synchronized
