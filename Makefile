@@ -357,6 +357,44 @@ ci-hready-bad:
 	    || { echo "the HREADY assertion did not fire"; exit 1; }
 	@echo "the top bench fails on the slave that ignores HREADY as it must"
 
+# A copy of the RTL whose QMIN hold register follows QMIN before the stop is acknowledged. In the
+# QMIN run a fabric reset clears QMIN while the hold register must stay still, and the hold
+# register's assertion in the AHB slave must fail.
+qmin_hold_bad := $(BUILD)/qmin_hold_bad
+
+ci-qmin-hold-bad:
+	rm -rf $(qmin_hold_bad)
+	mkdir -p $(qmin_hold_bad)
+	cp -r rtl $(qmin_hold_bad)/rtl
+	sed -i -f tests/cases/qmin_hold/drop_acknowledge.sed $(qmin_hold_bad)/rtl/ahb_slave.sv
+	! cmp -s rtl/ahb_slave.sv $(qmin_hold_bad)/rtl/ahb_slave.sv
+	sed 's#^-y rtl#-y $(qmin_hold_bad)/rtl#' tb/segment_finder.f > $(qmin_hold_bad)/segment_finder.f
+	$(TOP_BENCH) $(qmin_hold_bad)/segment_finder.f +test=qmin +case=quality +seed=12 +period_ns=12.5 \
+	    > $(qmin_hold_bad)/run.log 2>&1; test $$? -ne 0
+	grep -F "$(ASSERTION_REPORT)" $(qmin_hold_bad)/run.log | grep -qF "rtl/ahb_slave.sv:" \
+	    || { echo "the hold register's assertion did not fire"; exit 1; }
+	grep -qF "u_ahb_slave.qmin_hold_still" $(qmin_hold_bad)/run.log || { echo "no hold register change reported"; exit 1; }
+	@echo "the top bench fails on the hold register that ignores the acknowledge as it must"
+
+# QMIN MUTANTS
+# Each script in tests/cases/qmin_mutants plants one bug in the QMIN logic of a copy of the RTL. The
+# QMIN run, and the ahb run where it passes, must fail on every one, and both must pass on the copy
+# without a bug.
+QMIN_MUTANT_RUNS := --run "+test=qmin +case=quality +seed=12" --run "+test=ahb +case=random_2 +seed=8"
+qmin_mutant_check = python3 scripts/mutant_check.py --simulator "$(TOP_BENCH)" $(QMIN_MUTANT_RUNS) --jobs 4
+
+check-qmin-mutants:
+	$(qmin_mutant_check) --mutants tests/cases/qmin_mutants --work $(BUILD)/qmin_mutants
+
+# A mutant that no run can see, because the acknowledge synchronizer already clears the hold register's
+# enable during the fabric reset. The check must fail on it and name it.
+check-qmin-mutants-bad:
+	mkdir -p $(BUILD)/qmin_mutants_bad
+	! $(qmin_mutant_check) --mutants tests/cases/qmin_mutants_bad --work $(BUILD)/qmin_mutants_bad \
+	    > $(BUILD)/qmin_mutants_bad/check.log 2>&1
+	grep -q "survivors: hold_without_reset" $(BUILD)/qmin_mutants_bad/check.log
+	@echo "the QMIN mutant check fails on the mutant that no run sees as it must"
+
 # Every level from RTL to GDS, the timing ECO included, the whole sign-off of each level and the
 # project's own checks. It runs outside CI.
 signoff: engine-synth engine-gds engine-abstract top-gds
@@ -366,7 +404,7 @@ signoff: engine-synth engine-gds engine-abstract top-gds
 
 ci: tools-check
 	$(MAKE) ci-source
-	$(MAKE) ci-collision-bad ci-hready-bad
+	$(MAKE) ci-collision-bad ci-hready-bad ci-qmin-hold-bad
 	$(MAKE) ci-flow
 	$(MAKE) ABSTRACT_SOURCE=place ci-early ci-floorplan
 	$(MAKE) check-handoff-bad
@@ -376,5 +414,6 @@ clean-%:
 	rm -rf $(BUILD)/$*
 
 FORCE:
-.PHONY: signoff ci ci-source ci-flow ci-early ci-floorplan ci-collision-bad ci-hready-bad FORCE
+.PHONY: signoff ci ci-source ci-flow ci-early ci-floorplan ci-collision-bad ci-hready-bad ci-qmin-hold-bad \
+    check-qmin-mutants check-qmin-mutants-bad FORCE
 .DELETE_ON_ERROR:
