@@ -324,3 +324,119 @@ then, with its fix and the run or test that shows it.
      - Each sign-off record and the flat timing notes give the five worst
        setup paths at ss and hold paths at ff of each mode.
      - R11, R14; flat timing notes
+
+Review of release 1.1
+---------------------
+
+Release 1.1 adds the segment quality threshold (specification, Segment
+quality threshold) by a functional ECO on release 1.0's routed top, and
+spare cells in both levels. The plan's review gave rows Q1 to Q4. A second
+reading by one reviewer who had not written the change, of the
+specification, the interface notes, the RTL, the ECO's patch and stages and
+the constraints, gave rows R1 to R6 against the first ECO layouts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - Q1
+     - With QMIN = 0xB a start write clears the stop bit, the stop
+       synchronizer takes it, and ``ahb_hresetn`` is asserted before the
+       copy loads. A copy loaded from QMIN itself would take 0, a mix such
+       as 0x9, or a metastable value.
+     - medium
+     - The copy loads from a hold register without reset that follows QMIN
+       only while the stop bit and the synchronized acknowledge are 1 and
+       ``ahb_hresetn`` is high, so it is still from the start write until
+       the next acknowledged stop.
+     - ``test=qmin,case=quality,seed=12`` asserts ``ahb_hresetn`` at every
+       fabric cycle from 0 to 9 after the start write: the core keeps its
+       old copy or takes the held value, never a cleared or mixed one; the
+       slave's assertion that the hold register stays still from a start
+       write to the next acknowledged stop, which ``make ci-qmin-hold-bad``
+       sees fire on a hold enable without the acknowledge term
+   * - Q2
+     - Run A with QMIN = 0 is stopped, QMIN = 4 is written once the
+       acknowledge is seen and the core is started at once. The copy loads
+       while run A's windows still drain, so some of its 3-hit segments
+       are suppressed.
+     - low
+     - A segment is judged by the copy in force when it reaches the
+       collector. The interface notes say so, with the drain time of about
+       150 cycles.
+     - ``test=qmin,case=quality,seed=12``: 19 segments meet QMIN 0 and 13
+       meet QMIN 4, 10 of them suppressed, each against the model's rule
+   * - Q3
+     - A plain ``dfrtp`` spare is reported by the project's checks as not a
+       scan flop, and a scan flop off every chain as a flop on no chain.
+     - low
+     - The project's floorplan and scan checks skip ``spare_*`` by name,
+       with the reason, and a spare-cell check of its own holds the spares
+       to their names, mix, ties and reach.
+     - the floorplan checks and the spare-cell check on the 1.1 layouts of
+       both levels; their bad layouts in CI
+   * - Q4
+     - The new ``fabric_clk`` flops join chain 7 ahead of its lockup latch
+       and the ``clk`` flops another chain, so the spread of 2,580 and
+       2,579 reaches 5 against the specification's one.
+     - low
+     - The ECO moves single flops from chain ends and writes its own stitch
+       log (specification, Test).
+     - scan shift simulation on the 1.1 netlists against the ECO's stitch
+       log: four chains of 2,582 flops and four of 2,581
+   * - R1
+     - The top bench's ``test=ahb`` still took 0x0010 as unmapped. Its read
+       now got OKAY and its write set QMIN to 0xE, which dropped every
+       segment of the run.
+     - high
+     - The run takes 0x0014 as unmapped and checks QMIN as a register: read
+       after reset, byte address and upper bits ignored, a write refused
+       while running.
+     - ``test=ahb,case=random_2,seed=8``
+   * - R2
+     - No run set QMIN to anything but 0, so a mutant in the compare, the
+       rejected term or the load pulse passed every run.
+     - high
+     - A run of its own for QMIN: all 16 values against segments of every
+       reachable quality, refused writes, writes across the acknowledge's
+       rise, Q1, Q2, and each reset alone and both together with an access
+       in the first cycle after it.
+     - ``test=qmin,case=quality,seed=12``; ``make check-qmin-mutants`` (25
+       planted bugs in the new logic, all caught)
+   * - R3
+     - All nine new ``fabric_clk`` flops hung on one leaf of the tree, and
+       the clock slew at tt reached 0.159 ns against 0.150 ns.
+     - medium
+     - Each new slave flop takes the leaf of the nearest slave flop, two new
+       flops a leaf at most.
+     - sign-off ``clocks`` on the 1.1 top
+   * - R4
+     - The layout's timing, at the functional periods, saw a hold miss of
+       2.11 ns on the lockup latch's step, which shift mode does not have,
+       and repair put six delay cells behind the latch.
+     - low
+     - The layout's constraints leave that step's hold to shift mode.
+     - the ECO's timing stage adds no cell behind the latch; sign-off hold
+       in shift mode
+   * - R5
+     - The documents still gave release 1.0's chain figures and said every
+       chain is ordered by place.
+     - low
+     - The specification (Test) gives the ECO's chains and how they were
+       made.
+     - ``make check-scan-top`` against the ECO's stitch log
+   * - R6
+     - The specification said the hold register is still for two ``clk``
+       cycles before the load pulse. After a fabric reset the hold register
+       can change at the edge at which the stop bit falls.
+     - low
+     - The text now counts from that edge: the copy loads at least two
+       ``clk`` cycles after the synchronizer's first stage has seen it, and
+       the path is bounded to 12.5 ns.
+     - ``test=qmin,case=quality,seed=12`` (resets in traffic); the
+       crossing's bound in sign-off ``slack``
