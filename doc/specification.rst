@@ -763,7 +763,11 @@ a reason from a report, a review finding or a failing test, and CI runs
 coverage with the other source checks. Two assertions changed since, each
 to wait for the reset after a gate-level simulation from a random start had
 failed on it: the tangent unit's range check (run R08) and the result
-station's collision check (run R14). No logic changed.
+station's collision check (run R14). No logic changed in release 1.0.
+Release 1.1 changes the logic of the AHB slave, the stop control and the
+collector for the segment quality threshold, and adds an assertion on the
+QMIN hold register. Its layout is an ECO on release 1.0's, so the logic
+outside those three units is release 1.0's.
 
 At freeze the engine's core was sized from its synthesized cell area so that
 cells and taps filled 50% of it once scan flops, port buffers, the clock tree
