@@ -1,7 +1,7 @@
 # Commands of the team's tools for the project's own checks, included by the Makefile after tools/flow.mk.
 
 SIMULATE := poppy sim --threads 2 -nospecify
-TIMER := $(LAYOUT) -exit -no_splash
+TIMER := $(LAYOUT_TOOL) -exit -no_splash
 
 CHECKS := $(BUILD)/checks
 CHECK_CORNERS := ss_100C_1v60 ff_n40C_1v95

@@ -1,5 +1,5 @@
 SYNTHESIS := gatesyn
-LAYOUT := laypnr
+LAYOUT_TOOL := laypnr
 EQUIVALENCE := eqcheck
 EQUIVALENCE_BUDGET := 1800
 EQUIVALENCE_STAGE ?= scan_stitch
@@ -16,7 +16,7 @@ synthesize = mkdir -p $(BUILD)/$(1)/synth && \
 
 # LAYOUT
 lay_out = mkdir -p $(BUILD)/$(1)/$(2) && \
-    env $(3) $(LAYOUT) -exit -no_splash $(4) > $(BUILD)/$(1)/$(2)/$(or $(5),$(2)).log 2>&1 \
+    env $(3) $(LAYOUT_TOOL) -exit -no_splash $(4) > $(BUILD)/$(1)/$(2)/$(or $(5),$(2)).log 2>&1 \
     || { tail -20 $(BUILD)/$(1)/$(2)/$(or $(5),$(2)).log; exit 1; }
 
 # EQUIVALENCE
@@ -67,7 +67,7 @@ space := $(subst x,,x x)
 $(foreach level,$(LEVELS),$(eval $(call equivalence_rules,$(level))))
 
 # TOOL CHECK
-TEAM_TOOLS := $(SYNTHESIS) $(LAYOUT) $(EQUIVALENCE) poppy
+TEAM_TOOLS := $(SYNTHESIS) $(LAYOUT_TOOL) $(EQUIVALENCE) poppy
 
 tools-check:
 	@for tool in $(TEAM_TOOLS); do command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; done
