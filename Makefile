@@ -350,7 +350,7 @@ ci: tools-check
 	$(MAKE) ci-collision-bad ci-hready-bad
 	$(MAKE) ci-flow
 	$(MAKE) ABSTRACT_SOURCE=place ci-early ci-floorplan
-	$(MAKE) check-handoff-bad
+	$(MAKE) check-handoff-bad ci-spares-bad
 	@echo "CI PASS"
 
 clean-%:

@@ -23,3 +23,25 @@ ci-engine-floorplan-bad:
 # SPARE CELLS
 # Release 1.1's engine: release 1.0's routed engine with spare cells added, read by the fill stage.
 $(eval $(call layout_rules,fit_engine,spares,INPUT_DB=$(call base_final,fit_engine).odb,$(call base_final,fit_engine).odb))
+
+# SPARE CELL CHECK
+# The spares of a final layout: names, each cluster's mix, tied inputs, open outputs, clocks, scan
+# chains, the reach over the free rows and their share of the logic cells.
+check-spares-engine: $(BUILD)/fit_engine/final/fit_engine.odb
+	python3 scripts/check_spares.py $(BUILD)/fit_engine/final/fit_engine.def \
+	    --settings flow/fit_engine/settings.tcl --lef $(CELL_LEF)
+
+# A hand-made layout with one fault of each kind. The check must fail on it with exit code 1 and
+# name every fault in the list beside it.
+spares_bad := tests/cases/spares_bad
+
+ci-spares-bad:
+	mkdir -p $(BUILD)/spares_bad
+	python3 scripts/check_spares.py $(spares_bad)/spare_case.def --settings $(spares_bad)/settings.tcl \
+	    --lef $(CELL_LEF) > $(BUILD)/spares_bad/check.txt; test $$? -eq 1
+	while read -r fault; do \
+	    grep -qF -- "$$fault" $(BUILD)/spares_bad/check.txt || { echo "not found: $$fault"; exit 1; }; \
+	done < $(spares_bad)/expected.txt
+	@echo "spare cell check fails on the bad layout as it must"
+
+.PHONY: check-spares-engine ci-spares-bad

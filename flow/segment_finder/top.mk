@@ -64,3 +64,10 @@ ci-power-sources-bad: $(BUILD)/segment_finder/floorplan/segment_finder.odb
 	@echo "power sources check fails on the stale list as it must"
 
 .PHONY: power-sources top-power-sources-check ci-power-sources-bad
+
+# SPARE CELL CHECK
+check-spares-top: $(BUILD)/segment_finder/final/segment_finder.odb
+	python3 scripts/check_spares.py $(BUILD)/segment_finder/final/segment_finder.def \
+	    --settings flow/segment_finder/settings.tcl --lef $(CELL_LEF) $(call views_lef,segment_finder)
+
+.PHONY: check-spares-top
