@@ -2,18 +2,16 @@ set block [ord::get_db_block]
 set units [expr {double([$block getDefUnits])}]
 
 # SETTINGS
-# The level's settings give the grid pitch, the cells of one cluster, the inputs that one tie cell
-# holds and the reach; an environment variable of the same name in capitals overrides each.
-foreach setting {spare_pitch_x spare_pitch_y spare_mix spare_tie_loads spare_reach spare_clock} {
+# The level's settings give the grid pitch, the reach, how far a cluster spreads once legalized,
+# the cells of one cluster, the inputs that one tie cell holds and the clock of the spare flops. An
+# environment variable of the same name in capitals overrides each.
+foreach setting {spare_pitch_x spare_pitch_y spare_reach spare_spread spare_mix spare_tie_loads spare_clock} {
     set variable [string toupper $setting]
     if {[info exists ::env($variable)]} {
         set $setting $::env($variable)
     }
 }
 
-# A cluster spreads over some 30 um once it is legalized, so the grid is planned to a reach that
-# much shorter, and the placed clusters are held to the full reach.
-set spare_spread 30.0
 set spare_step 10.0
 
 # FREE AREA
@@ -113,16 +111,88 @@ proc spare_farthest {samples points} {
     return [list $worst $where]
 }
 
-# Free area that the tiles' points leave too far away, as in narrow bands between macros, gets a
-# cluster of its own at its farthest point, until every sample lies within the planned reach.
+# The points are planned to a reach shorter by the spread of a cluster, and the placed clusters are
+# held to the full reach. Free area that the tiles' points leave too far away, as in narrow bands
+# between macros, gets a cluster of its own at its farthest point.
 set planned [expr {$spare_reach - $spare_spread}]
+set distances [lrepeat [expr {[llength $samples] / 2}] 1e12]
+set pending $points
 while {1} {
-    lassign [spare_farthest $samples $points] worst where
+    foreach point $pending {
+        lassign $point px py
+        set index 0
+        foreach {x y} $samples {
+            set distance [expr {hypot($x - $px, $y - $py)}]
+            if {$distance < [lindex $distances $index]} {
+                lset distances $index $distance
+            }
+            incr index
+        }
+    }
+    set worst [tcl::mathfunc::max {*}$distances]
     if {$worst <= $planned} {
         break
     }
-    lappend points $where
+    set index [lsearch -exact -real $distances $worst]
+    set pending [list [lrange $samples [expr {2 * $index}] [expr {2 * $index + 1}]]]
+    lappend points [lindex $pending 0]
 }
+
+# Where the reach of several points overlaps, as along the bands between macros, a point whose free
+# area lies within the planned reach of others is dropped, those that cover least alone first.
+set counts [lrepeat [llength $distances] 0]
+set covered {}
+foreach point $points {
+    lassign $point px py
+    set indices {}
+    set index 0
+    foreach {x y} $samples {
+        if {hypot($x - $px, $y - $py) <= $planned} {
+            lappend indices $index
+            lset counts $index [expr {[lindex $counts $index] + 1}]
+        }
+        incr index
+    }
+    lappend covered $indices
+}
+set order {}
+set position 0
+foreach indices $covered {
+    set alone 0
+    foreach index $indices {
+        if {[lindex $counts $index] == 1} {
+            incr alone
+        }
+    }
+    lappend order [list $alone $position]
+    incr position
+}
+set dropped {}
+foreach entry [lsort -integer -index 0 $order] {
+    set position [lindex $entry 1]
+    set needed 0
+    foreach index [lindex $covered $position] {
+        if {[lindex $counts $index] < 2} {
+            set needed 1
+            break
+        }
+    }
+    if {!$needed} {
+        foreach index [lindex $covered $position] {
+            lset counts $index [expr {[lindex $counts $index] - 1}]
+        }
+        lappend dropped $position
+    }
+}
+set kept {}
+set position 0
+foreach point $points {
+    if {$position ni $dropped} {
+        lappend kept $point
+    }
+    incr position
+}
+set points $kept
 
 # CLOCK LEAVES
 # Sign-off's constrained check wants a clock at every register, so each spare flop takes its clock
@@ -313,6 +383,11 @@ detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
+
+# The check pads the spare ties alone, since release 1.0's top has two cells that its timing ECO
+# put beside tie cells (load_slew5254 and u_table_b.u_sram_6321).
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
+set_placement_padding -instances [get_cells spare_*_conb_*] -left 1 -right 1
 check_placement -verbose
 set_dont_touch [get_cells spare_*]
 
