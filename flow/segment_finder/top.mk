@@ -71,3 +71,21 @@ check-spares-top: $(BUILD)/segment_finder/final/segment_finder.odb
 	    --settings flow/segment_finder/settings.tcl --lef $(CELL_LEF) $(call views_lef,segment_finder)
 
 .PHONY: check-spares-top
+
+# SPARE CELL TRIAL
+# The top's spare settings tried on release 1.0's routed top, with its own views, in a folder that
+# nothing of the release reads.
+top_spares_trial := $(BUILD)/segment_finder/spares_trial
+base_top_lefs := $(foreach memory,$(segment_finder_memories),$(BASE)/build/views/$(memory).lef) \
+    $(BASE)/build/fit_engine/abstract/fit_engine.lef
+base_top_libs := $(foreach memory,$(segment_finder_memories),$(BASE)/build/views/$(memory).lib)
+
+top-spares-trial: $(call base_final,segment_finder).odb
+	$(call lay_out,segment_finder,spares_trial,INPUT_DB=$(call base_final,segment_finder).odb DESIGN=segment_finder \
+	    STAGE_DIR=$(top_spares_trial) SDC_FILE=$(segment_finder_sdc) MACRO_LEFS="$(base_top_lefs)" \
+	    MACRO_LIBS="$(base_top_libs)" BLOCK_VIEWS=$(BASE)/build/fit_engine/abstract/fit_engine CLOCK_TREE_BUILT=1, \
+	    flow/segment_finder/spares_trial.tcl)
+	python3 scripts/check_spares.py $(top_spares_trial)/segment_finder.def --settings flow/segment_finder/settings.tcl \
+	    --lef $(CELL_LEF) $(base_top_lefs)
+
+.PHONY: top-spares-trial
