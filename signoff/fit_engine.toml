@@ -89,4 +89,4 @@ reason = "every layer is absent, light or heavy, so no layer state holds the cod
 start = "build/release_1.0/build/fit_engine/final/fit_engine.def"
 keep = ["logic", "placement", "pins", "pin_order", "outline", "clock_tree"]
 except = ["spare_*"]
-reason = "the spare cells and their tie cells are new in release 1.1, with inputs tied low, outputs open and no clock"
+reason = "the spare cells and their tie cells are new in release 1.1: inputs tied low, outputs open, each spare flop clocked from a leaf of the tree"
