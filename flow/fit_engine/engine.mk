@@ -45,3 +45,22 @@ ci-spares-bad:
 	@echo "spare cell check fails on the bad layout as it must"
 
 .PHONY: check-spares-engine ci-spares-bad
+
+# SPARE CELL TRIAL
+# A metal-only change on a copy of the 1.1 engine: one spare buffer wired ahead of a load with slack
+# to spare, the touched nets routed again, and the DEF and GDS written into build/fit_engine/trial/.
+# No release step reads it.
+spare_trial := $(BUILD)/fit_engine/trial
+
+spare-trial: $(BUILD)/fit_engine/final/fit_engine.odb
+	rm -rf $(spare_trial)
+	mkdir -p $(spare_trial)
+	cp $(BUILD)/fit_engine/final/fit_engine.odb $(spare_trial)/start.odb
+	$(call lay_out,fit_engine,trial,INPUT_DB=$(spare_trial)/start.odb $(call stage_environment,fit_engine,trial) \
+	    CLOCK_TREE_BUILT=1,flow/fit_engine/trial.tcl)
+	klayout -zz -r scripts/def_to_gds.py -rd def=$(spare_trial)/fit_engine.def -rd lefs="$(TECH_LEF) $(CELL_LEF)" \
+	    -rd gds=$(KIT)/gds/sky130_fd_sc_hd.gds -rd map=$(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.map \
+	    -rd out=$(spare_trial)/fit_engine.gds > $(spare_trial)/gds.log 2>&1 || { tail -20 $(spare_trial)/gds.log; exit 1; }
+	cat $(spare_trial)/trial.txt
+
+.PHONY: spare-trial
