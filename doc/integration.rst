@@ -405,6 +405,99 @@ The block's static IR drop is held to 2% of the supply at its own level and
 1% inside each engine, with each SRAM taken at 6 mW, so the chip's grid may
 add at most its own share of the 3% per rail.
 
+Spare cells
+-----------
+
+Release 1.1 puts spare cells into both levels for fixes in metal alone
+(specification, Spare cells). Each cluster's place below is the mean of its
+cells' centres, measured from the south-west corner of the level's die. A
+fix takes a spare of the nearest cluster: every free point of a core lies
+within 200 um of one.
+
+The engine's eight clusters come from its spare-cell stage, which adds them
+to release 1.0's routed engine (``make LAYOUT=eco engine-gds`` on commit
+15e1bc6). Every cluster holds 6 dfrtp_1, 10 nand2_1, 10 nor2_1, 10 inv_2,
+4 mux2_1, 6 buf_4 and 7 conb_1. Every copy of the engine carries the same
+clusters, at the same places within it.
+
+=======  ======  ======
+Cluster  x (um)  y (um)
+=======  ======  ======
+spare_0  120.0   124.6
+spare_1  120.7   357.7
+spare_2  358.7   123.4
+spare_3  362.0   359.3
+spare_4  591.7   124.2
+spare_5  590.4   359.4
+spare_6  819.7   123.7
+spare_7  819.4   358.3
+=======  ======  ======
+
+The top's 49 clusters are those of ``make top-spares-trial`` on the same
+commit, which adds them to release 1.0's routed top with the top's
+settings. Each holds one dfrtp_1, nand2_1, nor2_1, inv_2, mux2_1, buf_4 and
+conb_1. The functional ECO of release 1.1 adds the spares after its own
+patch, so a cluster moves where the patch has taken the sites at its point,
+and the final places are those of that stage's report.
+
+========  =======  ======  ===============================
+Cluster   x (um)   y (um)  Place
+========  =======  ======  ===============================
+spare_0   137.2    130.0   west section, below the tables
+spare_1   137.7    377.9   west section, below the tables
+spare_2   137.1    937.8   west section, above the tables
+spare_3   417.3    129.6   west section, below the tables
+spare_4   417.4    377.1   west section, below the tables
+spare_5   417.3    938.2   west section, above the tables
+spare_6   697.1    129.6   west section, below the tables
+spare_7   697.1    377.1   west section, below the tables
+spare_8   696.9    937.0   west section, above the tables
+spare_9   967.1    130.0   west section, below the tables
+spare_10  966.6    373.6   west section, below the tables
+spare_11  971.6    623.1   west section, beside the tables
+spare_12  971.6    870.6   west section, beside the tables
+spare_13  1,247.4  496.4   west of bank 0
+spare_14  1,248.6  869.4   west of bank 0
+spare_15  1,529.4  549.6   between engine 0 and bank 0
+spare_16  1,800.6  621.9   between banks 0 and 1
+spare_17  1,800.6  869.8   between banks 0 and 1
+spare_18  2,078.9  498.0   between banks 0 and 1
+spare_19  2,080.3  621.9   between banks 0 and 1
+spare_20  2,080.2  869.4   between banks 0 and 1
+spare_21  2,358.3  550.4   between engine 1 and bank 1
+spare_22  2,238.8  870.6   between banks 0 and 1
+spare_23  2,629.3  549.2   between engine 1 and bank 1
+spare_24  2,749.5  870.6   between banks 1 and 2
+spare_25  2,906.4  621.9   between banks 1 and 2
+spare_26  3,188.4  496.8   between banks 1 and 2
+spare_27  3,186.6  869.8   between banks 1 and 2
+spare_28  3,457.0  550.0   between engine 2 and bank 2
+spare_29  3,742.3  621.9   between banks 2 and 3
+spare_30  3,742.3  869.4   between banks 2 and 3
+spare_31  4,012.3  621.9   between banks 2 and 3
+spare_32  4,012.2  869.4   between banks 2 and 3
+spare_33  4,298.5  548.1   between engine 3 and bank 3
+spare_34  4,170.8  870.6   between banks 2 and 3
+spare_35  4,568.4  550.4   between engine 3 and bank 3
+spare_36  4,681.5  870.6   east of bank 3
+spare_37  4,913.9  129.6   east section
+spare_38  4,914.2  378.3   east section
+spare_39  4,848.6  622.3   east of bank 3
+spare_40  4,848.6  869.4   east of bank 3
+spare_41  277.1    255.1   west section, below the tables
+spare_42  557.2    255.1   west section, below the tables
+spare_43  277.3    7.6     west section, below the tables
+spare_44  557.3    7.6     west section, below the tables
+spare_45  1,108.8  744.3   west of bank 0
+spare_46  3,046.2  744.3   between banks 1 and 2
+spare_47  1,940.4  744.7   between banks 0 and 1
+spare_48  3,046.7  991.1   between banks 1 and 2
+========  =======  ======  ===============================
+
+Clusters 41 to 48 reach free rows that the tile points left beyond 185 um,
+in the middle of the west section and along its south edge, and in the
+gaps beside the banks.
+
 Hand-off set
 ------------
 

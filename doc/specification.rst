@@ -778,3 +778,120 @@ with the height of the engine row, the bank band and the north channel.
      - 4,986,349
 
 The top is a 5.0:1 strip.
+
+Spare cells
+~~~~~~~~~~~
+
+Release 1.1 adds spare cells to both levels, so that a later fix can be made
+in metal alone. The spares go into the free sites of release 1.0's routed
+layouts, and every other cell stays locked in place while they are
+legalized.
+
+Each level gets about 2% of its logic cells as spare gates, tie cells aside.
+Every point of the core where a standard cell can stand (the rows outside
+macros, hardened blocks with their halos, and placement blockages) lies
+within 200 um of a cluster, so that a fix never needs a long wire to reach
+a spare. The spare cell check holds each level to 1.5 to 2.5% and to the
+200 um reach.
+
+The clusters stand on a grid. The core is cut into equal tiles no larger
+than the level's pitch, and each tile that holds free rows gets a cluster at
+the free point nearest its centre. Where free rows lie beyond the reach of
+these points, a cluster is added at the farthest of them, and a point whose
+free area others already reach is dropped. The grid is planned to the reach
+less the spread of a legalized cluster, and the placed clusters are held to
+the full reach.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Pitch (um)
+     - Tiles (um)
+     - Spread (um)
+     - Clusters
+     - Gates
+     - Share of logic cells
+     - Farthest free point (um)
+   * - ``fit_engine``
+     - 240 x 240
+     - 4 x 2 of 234.0 x 233.9
+     - 30
+     - 8 of 46 gates
+     - 368
+     - 1.99% of 18,473
+     - 167.5
+   * - ``segment_finder``
+     - 280 x 250
+     - 18 x 4 of 276.9 x 246.8
+     - 15
+     - 49 of 6 gates
+     - 294
+     - 2.23% of 13,165
+     - 185.4
+
+The engine's core is one rectangle, and no point of a tile lies more than
+166 um from its centre, so eight clusters reach all of it. The top's free
+rows are bands and gaps between the engines, the banks and the tables, and
+the reach takes 49 clusters there. One gate of each kind a cluster then
+gives 2.2%, and a smaller cluster would leave a kind out. The engine's
+figures come from its spare-cell stage and the top's from the trial on
+release 1.0's routed top, both on commit 15e1bc6 (integration notes, Spare
+cells).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Engine cluster
+     - Top cluster
+     - Use
+   * - sky130_fd_sc_hd__dfrtp_1
+     - 6
+     - 1
+     - new state, cleared by the reset like the design's control registers
+   * - sky130_fd_sc_hd__nand2_1, sky130_fd_sc_hd__nor2_1
+     - 10 each
+     - 1 each
+     - any logic function, together with the inverters
+   * - sky130_fd_sc_hd__inv_2
+     - 10
+     - 1
+     - a polarity, or a pair as a small delay
+   * - sky130_fd_sc_hd__mux2_1
+     - 4
+     - 1
+     - a select or a bypass
+   * - sky130_fd_sc_hd__buf_4
+     - 6
+     - 1
+     - a long wire or a split load
+   * - sky130_fd_sc_hd__conb_1
+     - 7
+     - 1
+     - tie cell, holding up to 12 inputs low
+
+Every input of a spare is held low by a tie cell of its cluster, and every
+output stays open. A tie cell keeps one free site on each side, as the
+kit's npc.2 rule needs beside some cells.
+
+A spare flop has D and RESET_B tied low, so it is held in reset and its
+output never changes. Its clock pin still sits on a leaf net of ``clk``,
+because the sign-off's constrained check fails every register that no clock
+reaches, and it failed all 48 spare flops of the engine with their clock
+pins open. Each flop of a cluster takes a different leaf among the nearest
+ones. A leaf qualifies only where its registers keep 1 ns of setup slack at
+their outputs and 0.1 ns of hold slack at their inputs, so that the added
+load costs no critical path.
+
+Spares stay outside the scan chains. They hold no state that a pattern
+needs, and a chain through them would have to be rewired by every fix that
+takes one. A spare flop that a fix takes into use stays unscanned. The
+floorplan checks pass over the spares, and the spare cell check fails a
+spare on a chain.
+
+A spare is named ``spare_C_KIND_N``, with C its cluster, KIND the cell's
+name without the library prefix and drive (``dfrtp``, ``nand2``, ``nor2``,
+``inv``, ``mux2``, ``buf``, ``conb``) and N its index in the cluster. Tie
+nets are named ``spare_C_tie_N``. Spares carry dont_touch, so that no later
+repair sizes or removes them.
