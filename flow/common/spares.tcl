@@ -384,8 +384,8 @@ foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 
-# The check pads the spare ties alone, since release 1.0's top has two cells that its timing ECO
-# put beside tie cells (load_slew5254 and u_table_b.u_sram_6321).
+# The check pads the spare ties alone, since release 1.0's top holds two places where its timing
+# ECO left a cell and a tie cell side by side (at load_slew5254 and u_table_b.u_sram_6321).
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
 set_placement_padding -instances [get_cells spare_*_conb_*] -left 1 -right 1
 check_placement -verbose
