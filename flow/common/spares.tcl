@@ -245,14 +245,19 @@ proc spare_leaf_qualifies {net} {
     }
     set qualifies 1
     foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal] || ![regexp {__s?df} [[[$iterm getInst] getMaster] getName]]} {
+        set register [$iterm getInst]
+        if {[$iterm isOutputSignal] || ![regexp {__s?df} [[$register getMaster] getName]]} {
             continue
         }
-        foreach pin [get_pins -of_objects [get_cells [[$iterm getInst] getName]]] {
-            set direction [get_property $pin direction]
-            if {$direction eq "output" && [get_property $pin slack_max] < 1.0} {
+        foreach register_term [$register getITerms] {
+            set mterm [$register_term getMTerm]
+            if {[$mterm getSigType] ne "SIGNAL"} {
+                continue
+            }
+            set pin [get_pins [$register getName]/[$mterm getName]]
+            if {[$mterm getIoType] eq "OUTPUT" && [get_property $pin slack_max] < 1.0} {
                 set qualifies 0
-            } elseif {$direction eq "input" && ![get_property $pin is_clock] && [get_property $pin slack_min] < 0.1} {
+            } elseif {[$mterm getIoType] eq "INPUT" && [get_property $pin slack_min] < 0.1} {
                 set qualifies 0
             }
         }
