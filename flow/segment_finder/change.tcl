@@ -309,10 +309,7 @@ dict for {leaf count} $added_sinks {
 source flow/segment_finder/eco_stitch.tcl
 
 # SPARES
-set spares_script flow/common/spares.tcl
-if {[file exists $spares_script]} {
-    source $spares_script
-}
+source flow/common/spares.tcl
 
 # ROUTE
 # As in the flow's routing, lower layers keep spare capacity.
