@@ -397,7 +397,7 @@ check-qmin-mutants-bad:
 
 # Every level from RTL to GDS, the timing ECO included, the whole sign-off of each level and the
 # project's own checks. It runs outside CI.
-signoff: engine-synth engine-gds engine-abstract top-gds
+signoff: engine-gds engine-abstract top-gds
 	$(SIGNOFF) run signoff/fit_engine.toml -j $(THREADS)
 	$(SIGNOFF) run signoff/segment_finder.toml -j $(THREADS)
 	$(MAKE) checks
