@@ -400,11 +400,19 @@ check-qmin-mutants-bad:
 signoff: engine-gds engine-abstract top-gds
 	$(SIGNOFF) run signoff/fit_engine.toml -j $(THREADS)
 	$(SIGNOFF) run signoff/segment_finder.toml -j $(THREADS)
-	$(MAKE) checks
+	$(MAKE) checks check-floorplan-final check-spares-engine check-spares-top
+
+# The floorplan checks of both levels on their final layouts, spare cells and ECO included.
+check-floorplan-final: engine-gds top-gds
+	python3 scripts/check_engine_floorplan.py $(BUILD)/fit_engine/final/fit_engine.def \
+	    --settings flow/fit_engine/settings.tcl --limits signoff/fit_engine.limits.toml --lef $(CELL_LEF)
+	python3 scripts/check_floorplan.py $(BUILD)/segment_finder/final/segment_finder.def \
+	    --settings flow/segment_finder/settings.tcl --limits signoff/segment_finder.limits.toml \
+	    --lef $(CELL_LEF) $(call views_lef,segment_finder)
 
 ci: tools-check
 	$(MAKE) ci-source
-	$(MAKE) ci-collision-bad ci-hready-bad ci-qmin-hold-bad
+	$(MAKE) ci-collision-bad ci-hready-bad ci-qmin-hold-bad check-qmin-mutants check-qmin-mutants-bad
 	$(MAKE) ci-flow
 	$(MAKE) ABSTRACT_SOURCE=place ci-early ci-floorplan
 	$(MAKE) check-handoff-bad ci-spares-bad
@@ -414,6 +422,6 @@ clean-%:
 	rm -rf $(BUILD)/$*
 
 FORCE:
-.PHONY: signoff ci ci-source ci-flow ci-early ci-floorplan ci-collision-bad ci-hready-bad ci-qmin-hold-bad \
+.PHONY: signoff check-floorplan-final ci ci-source ci-flow ci-early ci-floorplan ci-collision-bad ci-hready-bad ci-qmin-hold-bad \
     check-qmin-mutants check-qmin-mutants-bad FORCE
 .DELETE_ON_ERROR:

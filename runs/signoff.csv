@@ -1,16 +1,16 @@
 name,figure,value
-fit_engine,cell_area_um2,218054
+fit_engine,cell_area_um2,221087
 fit_engine,core_area_um2,437945
 fit_engine,die_area_um2,452534
 fit_engine,excepted_endpoints,0
 fit_engine,exceptions,2
-fit_engine,hold_slack_ns,0.14887
+fit_engine,hold_slack_ns,0.146411
 fit_engine,period_ns,12.5
-fit_engine,power_mw,23.8977
-fit_engine,setup_slack_ns,0.731762
+fit_engine,power_mw,24.1627
+fit_engine,setup_slack_ns,0.724707
 fit_engine,synth_cells,16135
 fit_engine,timed_endpoints,17850
-fit_engine,wire_length_um,634539
+fit_engine,wire_length_um,639460
 segment_finder,bench_cycles_per_window,5.92
 segment_finder,bench_traffic_end_ns,64425.2
 segment_finder,bench_traffic_start_ns,54895

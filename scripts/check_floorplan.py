@@ -309,7 +309,8 @@ def check_utilization(design, masters, settings, core, problems):
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     used = 0.0
     for component in design["components"].values():
-        if component["placed"] is None:
+        # Fill cells close the rows of a routed layout and hold nothing.
+        if component["placed"] is None or component["master"].startswith("sky130_fd_sc_hd__fill_"):
             continue
         box = box_of(component, masters)
         used += (box[2] - box[0]) * (box[3] - box[1])
