@@ -215,10 +215,14 @@ Scan
 
 Every flop of the block is on one of eight chains, from ``scan_in[k]`` to
 ``scan_out[k]``. Each chain holds one of the engines' eight chains and a share
-of the top's flops, ordered by place. Chain 7 starts with the 73
-``fabric_clk`` flops of the AHB slave and passes a lockup latch on
-``fabric_clk`` into its ``clk`` flops. No chain inverts its data, and the
-SRAMs are not scanned.
+of the top's flops. Release 1.0 ordered them by place. Release 1.1's ECO
+kept those chains: its nine new ``fabric_clk`` flops lead chain 7, its four
+new ``clk`` flops follow the collector's ``seg_valid`` flop in chain 6, and
+eight flops moved from the end of chain 7 or 6 to the end of another chain
+(specification, Test). Chain 7 starts with the 82 ``fabric_clk`` flops of the
+AHB slave and passes a lockup latch on ``fabric_clk`` into its ``clk`` flops.
+No chain inverts its data, the SRAMs are not scanned, and the spare cells are
+on no chain.
 
 .. list-table::
    :header-rows: 1
@@ -228,37 +232,37 @@ SRAMs are not scanned.
      - Engine chain
      - Length (flops)
    * - 0
-     - 429
+     - 430
      - ``u_engine0`` chain 1
-     - 2,580
+     - 2,581
    * - 1
-     - 428
+     - 429
      - ``u_engine1`` chain 0
-     - 2,580
+     - 2,581
    * - 2
-     - 429
+     - 430
      - ``u_engine1`` chain 1
-     - 2,580
+     - 2,581
    * - 3
-     - 428
+     - 429
      - ``u_engine2`` chain 0
-     - 2,580
+     - 2,581
    * - 4
-     - 429
+     - 431
      - ``u_engine2`` chain 1
-     - 2,580
+     - 2,582
    * - 5
-     - 428
+     - 430
      - ``u_engine3`` chain 0
-     - 2,580
+     - 2,582
    * - 6
-     - 429
+     - 431
      - ``u_engine3`` chain 1
-     - 2,580
+     - 2,582
    * - 7
-     - 73 on ``fabric_clk``, then 354 on ``clk``
+     - 82 on ``fabric_clk``, then 348 on ``clk``
      - ``u_engine0`` chain 0
-     - 2,579
+     - 2,582
 
 In shift mode ``test_mode`` and ``scan_en`` are held at 1, and both clock
 pins must be driven from one tester clock, with the same frequency (25 MHz)
@@ -268,12 +272,12 @@ beyond the clocks' uncertainty. ``test_mode`` bypasses the core reset
 synchronizer so that the tester controls both resets. ``scan_in[7]`` is
 timed against ``fabric_clk``, every other scan port against ``clk``.
 
-One pattern needs 2,580 shift cycles, the length of the longest chain, which
-is 103.2 us at 25 MHz. The chains of run R10 needed 4,303 cycles (172.1 us).
+One pattern needs 2,582 shift cycles, the length of the longest chain, which
+is 103.28 us at 25 MHz (2,580 cycles in release 1.0, 4,303 in run R10).
 
 The lengths were traced and every chain was shifted in the scan shift
-simulation (``make check-scan-top``) on the routed netlists of the release
-run R15.
+simulation (``make check-scan-top``) on the routed netlists of run R16,
+against the stitch log of release 1.1's ECO.
 
 Power
 -----

@@ -5,7 +5,10 @@ set units [expr {double([$block getDefUnits])}]
 # The level's settings give the grid pitch, the reach, how far a cluster spreads once legalized,
 # the cells of one cluster, the inputs that one tie cell holds and the clock of the spare flops. An
 # environment variable of the same name in capitals overrides each.
-foreach setting {spare_pitch_x spare_pitch_y spare_reach spare_spread spare_mix spare_tie_loads spare_clock} {
+if {![info exists spare_clock_buffer]} {
+    set spare_clock_buffer {}
+}
+foreach setting {spare_pitch_x spare_pitch_y spare_reach spare_spread spare_mix spare_tie_loads spare_clock spare_clock_buffer} {
     set variable [string toupper $setting]
     if {[info exists ::env($variable)]} {
         set $setting $::env($variable)
@@ -221,10 +224,17 @@ while {[llength $queue]} {
         }
     }
     if {$sinks && !$inverted} {
+        set sink_points {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [regexp {__s?df} [[[$iterm getInst] getMaster] getName]]} {
+                lassign [[$iterm getInst] getLocation] sink_x sink_y
+                lappend sink_points [list [expr {$sink_x / $units}] [expr {$sink_y / $units}]]
+            }
+        }
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} {
                 set box [[$iterm getInst] getBBox]
-                lappend leaves [list $net [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]]
+                lappend leaves [list $net [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}] $sink_points]
             }
         }
     }
@@ -275,6 +285,7 @@ set cluster_width 30.0
 
 set cluster 0
 set clusters {}
+set clock_buffers {}
 set clocked_on_slack 0
 set spare_flops 0
 foreach point $points {
@@ -309,11 +320,26 @@ foreach point $points {
     }
 
     # One flop on each of the nearest leaves that qualify, so that no leaf takes more than one load
-    # of a cluster. Among the nearest 32, qualifying leaves come first.
+    # of a cluster. Among the nearest 32, qualifying leaves come first. Where the level sets a clock
+    # buffer, leaves count by their nearest register, and the cluster's flops hang on one buffer
+    # beside that register: at the top, where registers lie far apart, the flops' own wires on the
+    # leaves broke the clock slew limit at 146 pins.
     set nearby {}
     foreach leaf $leaves {
-        lassign $leaf net leaf_x leaf_y
-        lappend nearby [list [expr {hypot($leaf_x - $x, $leaf_y - $y)}] $net]
+        lassign $leaf net leaf_x leaf_y sink_points
+        if {$spare_clock_buffer eq {}} {
+            lappend nearby [list [expr {hypot($leaf_x - $x, $leaf_y - $y)}] $net]
+            continue
+        }
+        set best {}
+        foreach sink $sink_points {
+            lassign $sink sink_x sink_y
+            set reach [expr {hypot($sink_x - $x, $sink_y - $y)}]
+            if {$best eq {} || $reach < [lindex $best 0]} {
+                set best [list $reach $net $sink_x $sink_y]
+            }
+        }
+        lappend nearby $best
     }
     set nearby [lsort -real -index 0 $nearby]
     set first {}
@@ -327,13 +353,58 @@ foreach point $points {
     }
     set choice [concat $first $later]
     incr spare_flops [llength $clocks]
-    set index 0
-    foreach iterm $clocks {
-        $iterm connect [lindex $choice [expr {$index % [llength $choice]}]]
-        if {$index < [llength $first]} {
-            incr clocked_on_slack
+    if {$spare_clock_buffer ne {} && [llength $clocks]} {
+        set leaf [lindex $choice 0]
+        foreach entry $nearby {
+            if {[lindex $entry 1] eq $leaf} {
+                lassign $entry reach leaf sink_x sink_y
+                break
+            }
         }
-        incr index
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $spare_clock_buffer] clock_spare_$cluster]
+        [$buffer findITerm A] connect $leaf
+        set clock_net [odb::dbNet_create $block clock_spare_${cluster}_net]
+        $clock_net setSigType CLOCK
+        foreach output [$buffer getITerms] {
+            if {[$output isOutputSignal]} {
+                $output connect $clock_net
+            }
+        }
+        $buffer setLocation [expr {round($sink_x * $units)}] [expr {round($sink_y * $units)}]
+        $buffer setPlacementStatus PLACED
+        lappend clock_buffers $buffer
+
+        # A cluster farther than the reach from that register gets a second buffer of its own, since
+        # one buffer over 600 um of wire left the flops' clock slew at 0.20 ns at tt.
+        if {$reach > $spare_reach} {
+            set repeater [odb::dbInst_create $block [[ord::get_db] findMaster $spare_clock_buffer] clock_spare_${cluster}_far]
+            [$repeater findITerm A] connect $clock_net
+            set clock_net [odb::dbNet_create $block clock_spare_${cluster}_far_net]
+            $clock_net setSigType CLOCK
+            foreach output [$repeater getITerms] {
+                if {[$output isOutputSignal]} {
+                    $output connect $clock_net
+                }
+            }
+            $repeater setLocation [expr {round($x * $units)}] [expr {round($y * $units)}]
+            $repeater setPlacementStatus PLACED
+            lappend clock_buffers $repeater
+        }
+        foreach iterm $clocks {
+            $iterm connect $clock_net
+        }
+        if {[llength $first]} {
+            incr clocked_on_slack [llength $clocks]
+        }
+    } else {
+        set index 0
+        foreach iterm $clocks {
+            $iterm connect [lindex $choice [expr {$index % [llength $choice]}]]
+            if {$index < [llength $first]} {
+                incr clocked_on_slack
+            }
+            incr index
+        }
     }
 
     # Each tie leads the gates that it holds, so that the group starts out side by side.
@@ -378,7 +449,7 @@ global_connect
 # is set back to PLACED after.
 set locked {}
 foreach inst [$block getInsts] {
-    if {![string match spare_* [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    if {![string match spare_* [$inst getName]] && $inst ni $clock_buffers && [$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }

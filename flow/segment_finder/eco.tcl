@@ -11,9 +11,12 @@ set repair_slew_margin 20
 set repair_cap_margin 20
 
 # On release 1.0's layout every cell that is already placed stays where it is, and only the repair's
-# new cells are legalized.
+# new cells are legalized. Only the ECO's new paths lie below 1.5 ns of setup slack there: the start
+# pulse crossed the strip on the repair's slew buffers alone and came out at +0.69 ns, so the margin
+# asks for more.
 set held {}
 if {$::env(LAYOUT_FROM) eq "release"} {
+    set repair_setup_margin 1.5
     foreach inst [[ord::get_db_block] getInsts] {
         if {[$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus LOCKED

@@ -54,3 +54,4 @@ set spare_spread 15
 set spare_mix {sky130_fd_sc_hd__dfrtp_1 1 sky130_fd_sc_hd__nand2_1 1 sky130_fd_sc_hd__nor2_1 1 sky130_fd_sc_hd__inv_2 1 sky130_fd_sc_hd__mux2_1 1 sky130_fd_sc_hd__buf_4 1}
 set spare_tie_loads 12
 set spare_clock clk
+set spare_clock_buffer sky130_fd_sc_hd__clkbuf_8
