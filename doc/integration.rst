@@ -80,10 +80,12 @@ from one tester clock in shift mode (Scan).
 
 The chip has to balance its own clock tree against the block's insertion,
 which ``make check-clock-arrivals`` measures from the clock pins on the
-routed layout of the release run R15, one corner a session with that corner's
-parasitics. Figures are the late arrivals with the 5% late derate, in ns.
-The port registers are those on the paths of ``hit_*``, ``seg_*``, ``ahb_*``
-and ``scan_*``.
+routed layout of run R16 (release 1.1), one corner a session with that
+corner's parasitics. Figures are the late arrivals with the 5% late derate,
+in ns. The port registers are those on the paths of ``hit_*``, ``seg_*``,
+``ahb_*`` and ``scan_*``. The latest of all ``clk`` registers are the top's
+spare flops, whose clock comes through one or two buffers from a leaf of the
+tree (Spare cells).
 
 .. list-table::
    :header-rows: 1
@@ -95,28 +97,33 @@ and ``scan_*``.
      - ``clk``, SRAM pins
      - ``fabric_clk``, port registers
    * - ss_100C_1v60
-     - 4.02 to 4.31 (mean 4.25)
-     - 4.01 to 4.33
+     - 4.04 to 4.45 (mean 4.27)
+     - 4.02 to 5.25
      - 2.00 to 2.16
-     - 4.02 to 4.32
-     - 1.26 to 1.28
+     - 4.02 to 4.34
+     - 1.30 to 1.31
    * - tt_025C_1v80
-     - 2.19 to 2.36 (mean 2.33)
-     - 2.18 to 2.38
+     - 2.22 to 2.44 (mean 2.34)
+     - 2.19 to 2.87
      - 1.10 to 1.20
-     - 2.21 to 2.37
-     - 0.70 to 0.71
+     - 2.21 to 2.38
+     - 0.72 to 0.73
    * - ff_n40C_1v95
-     - 1.45 to 1.55 (mean 1.54)
-     - 1.44 to 1.58
-     - 0.72 to 0.79
-     - 1.46 to 1.56
-     - 0.47 to 0.48
+     - 1.46 to 1.62 (mean 1.54)
+     - 1.44 to 1.89
+     - 0.73 to 0.79
+     - 1.46 to 1.57
+     - 0.48 to 0.49
+
+Release 1.0 (R15) gave 4.02 to 4.31 ns at the port registers at ss. The
+ECO's reroute of the leaf nets that took new loads moved the latest port
+register, ``u_hit_input.lane_path[1].input_valid``, to 4.45 ns, still within
+the 4.6 ns target and the 0.5 ns spread.
 
 The engines' own trees add about 2.05 ns at ss to their pins' arrival, so
 their registers land with the top's. Neighbouring engines' pins lie within
-0.07 ns of each other at ff (target 0.15 ns). Clock slew is at most 0.11 ns
-at register clock pins and 0.18 ns at clock gates at tt.
+0.07 ns of each other at ff (target 0.15 ns). Clock slew is at most 0.13 ns
+at register clock pins and 0.18 ns at clock gates at tt (R16).
 
 .. list-table::
    :header-rows: 1
