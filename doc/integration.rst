@@ -444,20 +444,22 @@ spare_6  819.7   123.7
 spare_7  819.4   358.3
 =======  ======  ======
 
-The top's 49 clusters are those of ``make top-spares-trial`` on the same
-commit, which adds them to release 1.0's routed top with the top's
-settings. Each holds one dfrtp_1, nand2_1, nor2_1, inv_2, mux2_1, buf_4 and
-conb_1. The functional ECO of release 1.1 adds the spares after its own
-patch, so a cluster moves where the patch has taken the sites at its point,
-and the final places are those of that stage's report.
+The top's 49 clusters come from release 1.1's functional ECO stage, which
+adds them after its patch (run R16, ``build/segment_finder/change/spares.txt``).
+Each holds one dfrtp_1, nand2_1, nor2_1, inv_2, mux2_1, buf_4 and conb_1.
+The top's registers lie far apart, so each cluster's flop takes its clock
+through a clkbuf_8 (``clock_spare_N``) beside the nearest register of a leaf
+of the tree, and through a second one beside the cluster where that register
+is more than 200 um away; with the flops wired to the leaves themselves the
+clock slew limit failed at 146 pins.
 
 ========  =======  ======  ===============================
 Cluster   x (um)   y (um)  Place
 ========  =======  ======  ===============================
-spare_0   137.2    130.0   west section, below the tables
-spare_1   137.7    377.9   west section, below the tables
-spare_2   137.1    937.8   west section, above the tables
-spare_3   417.3    129.6   west section, below the tables
+spare_0   137.1    130.0   west section, below the tables
+spare_1   137.6    377.9   west section, below the tables
+spare_2   136.7    938.6   west section, above the tables
+spare_3   417.3    130.4   west section, below the tables
 spare_4   417.4    377.1   west section, below the tables
 spare_5   417.3    938.2   west section, above the tables
 spare_6   697.1    129.6   west section, below the tables
@@ -466,7 +468,7 @@ spare_8   696.9    937.0   west section, above the tables
 spare_9   967.1    130.0   west section, below the tables
 spare_10  966.6    373.6   west section, below the tables
 spare_11  971.6    623.1   west section, beside the tables
-spare_12  971.6    870.6   west section, beside the tables
+spare_12  971.6    869.4   west section, beside the tables
 spare_13  1,247.4  496.4   west of bank 0
 spare_14  1,248.6  869.4   west of bank 0
 spare_15  1,529.4  549.6   between engine 0 and bank 0
@@ -495,10 +497,10 @@ spare_37  4,913.9  129.6   east section
 spare_38  4,914.2  378.3   east section
 spare_39  4,848.6  622.3   east of bank 3
 spare_40  4,848.6  869.4   east of bank 3
-spare_41  277.1    255.1   west section, below the tables
-spare_42  557.2    255.1   west section, below the tables
-spare_43  277.3    7.6     west section, below the tables
-spare_44  557.3    7.6     west section, below the tables
+spare_41  277.5    255.1   west section, below the tables
+spare_42  557.2    255.9   west section, below the tables
+spare_43  277.6    8.0     west section, below the tables
+spare_44  557.3    8.4     west section, below the tables
 spare_45  1,108.8  744.3   west of bank 0
 spare_46  3,046.2  744.3   between banks 1 and 2
 spare_47  1,940.4  744.7   between banks 0 and 1

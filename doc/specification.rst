@@ -843,17 +843,17 @@ the full reach.
      - 15
      - 49 of 6 gates
      - 294
-     - 2.23% of 13,165
-     - 185.4
+     - 2.20% of 13,352
+     - 185.0
 
 The engine's core is one rectangle, and no point of a tile lies more than
 166 um from its centre, so eight clusters reach all of it. The top's free
 rows are bands and gaps between the engines, the banks and the tables, and
 the reach takes 49 clusters there. One gate of each kind a cluster then
 gives 2.2%, and a smaller cluster would leave a kind out. The engine's
-figures come from its spare-cell stage and the top's from the trial on
-release 1.0's routed top, both on commit 15e1bc6 (integration notes, Spare
-cells).
+figures come from its spare-cell stage, and the top's from the functional
+ECO stage of run R16, which adds the spares after its patch (integration
+notes, Spare cells).
 
 .. list-table::
    :header-rows: 1
@@ -898,7 +898,12 @@ reaches, and it failed all 48 spare flops of the engine with their clock
 pins open. Each flop of a cluster takes a different leaf among the nearest
 ones. A leaf qualifies only where its registers keep 1 ns of setup slack at
 their outputs and 0.1 ns of hold slack at their inputs, so that the added
-load costs no critical path.
+load costs no critical path. The top's registers lie far apart, and the
+spare flops' own wires on the leaves broke the clock slew limit at 146 pins,
+so a top cluster's flop takes its clock through a clkbuf_8 beside the
+nearest register of a qualifying leaf, and through a second clkbuf_8 beside
+the cluster where that register lies more than 200 um away. These buffers
+are named ``clock_spare_C`` and ``clock_spare_C_far``.
 
 Spares stay outside the scan chains. They hold no state that a pattern
 needs, and a chain through them would have to be rewired by every fix that

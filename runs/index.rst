@@ -196,3 +196,14 @@ record beside this table.
      - 0
      - 4,986,349 (die)
      - R15_release
+   * - R16
+     - b0e2d25
+     - both
+     - release 1.1 by ECO on release 1.0, sign-off PASS with frozen starts
+     - +0.725 (engine), +1.722 (top)
+     - 0
+     - +0.146 (engine), +0.118 (top)
+     - 0
+     - 0
+     - 4,986,349 (die)
+     - R16_release_1_1_signoff
