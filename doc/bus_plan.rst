@@ -72,8 +72,8 @@ east, and the stations are the registers that drive ``win_out_valid``,
 ``res_out_valid`` and ``seg_valid`` and the one that feeds engine 0's
 ``win_in_valid``.
 
-The tables below are the script's output on the final databases of run R14
-(commit 9bd6b94), as ``make check-bus-plan`` writes them into
+The tables below are the script's output on the final databases of run R16
+(release 1.1, commit b0e2d25), as ``make check-bus-plan`` writes them into
 ``build/checks/bus_plan/bus_plan.rst``: the stations' registers and places,
 then each hop's wire, repeaters, layers and channel track, then its timing.
 Registers are placed at the centre of their cells, and the engines'
@@ -175,7 +175,7 @@ stations are moved into the top's coordinates by each engine's placement.
      - 62.9 to 193.5
    * - u_engine3 to the collector
      - 49
-     - 12.3 to 64.1
+     - 12.3 to 56.5
      - 848.9
      - none
      - 203 (4 to 5 a bit): 56 clkbuf_1, 51 inv_1, 48 buf_2, 4 other kinds; spacing 120 um on average
@@ -184,9 +184,9 @@ stations are moved into the top's coordinates by each engine's placement.
      - 69.5 to 191.6
    * - collector to the seg_* pins
      - 49
-     - 56.9 to 503.6
-     - 503.6
-     - 97 (1 to 2 a bit): 49 buf_1, 22 clkbuf_1, 20 clkbuf_2, 2 other kinds; spacing 19 um on average
+     - 60.8 to 507.8
+     - 507.8
+     - 199 (2 to 5 a bit): 66 clkbuf_1, 50 buf_1, 26 dlygate4sd1_1, 6 other kinds; spacing 13 um on average
      - -
      - li1, met1, met2, met3
      - -
@@ -202,66 +202,67 @@ stations are moved into the top's coordinates by each engine's placement.
      - Hold at ff, path delay (ns)
      - Hold slack (ns)
    * - dispatcher to u_engine0
-     - 1.431
+     - 1.433
      - 0.499
-     - 8.804
+     - 8.803
      - 0.204
-     - 0.430
+     - 0.429
    * - window, u_engine0 to u_engine1
-     - 4.947
+     - 4.951
      - 0.000
-     - 7.358
-     - 1.180
-     - 0.724
+     - 7.355
+     - 1.181
+     - 0.725
    * - window, u_engine1 to u_engine2
-     - 4.946
-     - 0.000
-     - 7.545
-     - 1.179
-     - 0.633
-   * - window, u_engine2 to u_engine3
      - 4.949
      - 0.000
-     - 7.354
+     - 7.543
      - 1.180
-     - 0.741
+     - 0.633
+   * - window, u_engine2 to u_engine3
+     - 4.951
+     - 0.000
+     - 7.356
+     - 1.180
+     - 0.740
    * - result, u_engine0 to u_engine1
-     - 4.461
-     - 0.000
-     - 7.608
-     - 1.160
-     - 0.706
-   * - result, u_engine1 to u_engine2
-     - 4.461
-     - 0.000
-     - 7.794
-     - 1.160
-     - 0.614
-   * - result, u_engine2 to u_engine3
-     - 4.463
+     - 4.479
      - 0.000
      - 7.604
-     - 1.160
+     - 1.162
+     - 0.708
+   * - result, u_engine1 to u_engine2
+     - 4.478
+     - 0.000
+     - 7.793
+     - 1.162
+     - 0.616
+   * - result, u_engine2 to u_engine3
+     - 4.480
+     - 0.000
+     - 7.606
+     - 1.162
      - 0.723
    * - u_engine3 to the collector
-     - 4.320
+     - 4.457
      - 0.001
-     - 7.802
-     - 1.151
-     - 0.422
+     - 4.881
+     - 1.152
+     - 0.481
    * - collector to the seg_* pins
-     - 1.464
-     - 0.774
-     - 5.324
-     - 0.338
-     - 0.204
+     - 2.594
+     - 1.906
+     - 4.063
+     - 0.532
+     - 0.371
 
 Every channel hop between engines is a straight met3 wire of 21.2 um with no
 repeater, and it adds less than 1 ps. What a hop costs lies inside the
 engines, up to five repeaters a bit. Setup slack at ss is at least 7.35 ns
-on the hops between engines and 5.32 ns on the output hop, so the buses do
-not limit the clock. The shortest hold slack at ff is 0.204 ns, on the
-output hop.
+on the hops between engines, 4.88 ns on the hop into the collector, which
+passes the quality compare of release 1.1 (5.32 ns to the output hop in
+release 1.0, R14), and 4.06 ns on the output hop, so the buses do not limit
+the clock. The shortest hold slack at ff is 0.371 ns, on the output hop.
 
 Layers and repeaters
 ~~~~~~~~~~~~~~~~~~~~
@@ -317,7 +318,7 @@ Latency
      - equal for all engines (L + 5)
 
 The figures come from the bus latency simulation (``make check-latency``) on
-the routed netlists of the release run R15: the top's netlist with the engines' netlists,
+the routed netlists of run R16 (release 1.1, QMIN at 0): the top's netlist with the engines' netlists,
 with the cells' functional models and no delays. It loads the r-t table over
 AHB, clears the stop bit, sends one window to each engine, counts the
 register stages between the dispatcher's output register and each station by

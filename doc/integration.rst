@@ -17,6 +17,7 @@ specification). Signal pins are on met2 on the north edge and on met3 on the
 east and west edges. The table gives them by edge, with positions measured
 from the south-west corner of the die along the edge, as
 ``scripts/pin_table.py`` writes them from the final DEF of the release run R15.
+Release 1.1 keeps every pin, its shape and its order (sign-off's frozen check, R16).
 
 =====  =============  =====  =====  ============================
 Edge   Pins           Count  Layer  Position along the edge (um)
@@ -162,7 +163,7 @@ Per-engine port budgets
 Each engine is signed off against the outside delays that its port budgets
 leave (Port budgets, in the specification). The table holds, for each engine
 position and port group, the outside delay that the engine allows and the
-one measured in the flat top of the release run R15 at ss for setup and at ff for hold,
+one measured in the flat top of run R16 (release 1.1) at ss for setup and at ff for hold,
 counted from that engine's own mean register clock. Engine 0's ``win_in_*``
 come from the dispatcher and its ``res_in_*`` are tied off; engine 3's
 ``win_out_*`` are left open and its ``res_out_*`` feed the collector. Data
@@ -173,49 +174,51 @@ which fails when a slack is negative. All figures are in ns.
 ======  ========  ========  ========  ========  ========  ========  ========
 Engine  Group        Setup     At ss     Slack      Hold     At ff     Slack
 ======  ========  ========  ========  ========  ========  ========  ========
-0       best         6.125     1.648     4.477     0.000     0.114     0.114
+0       best         6.125     1.649     4.476     0.000     0.111     0.111
 0       res_in       7.125      tied        ..     0.000      tied        ..
-0       res_out      7.125     2.146     4.979    -0.300     0.289     0.589
-0       rst_n        6.625     3.618     3.007     0.000     0.838     0.838
+0       res_out      7.125     2.152     4.973    -0.300     0.288     0.588
+0       rst_n        6.625     3.649     2.976     0.000     0.847     0.847
 0       scan_in     34.625     2.320    32.305     0.000     0.363     0.363
-0       scan_out    34.625     0.879    33.746     0.000     0.209     0.209
-0       vote         8.125     1.214     6.911     0.000     0.019     0.019
-0       win_in       7.125     1.852     5.273     0.000     0.202     0.202
-0       win_out      7.125     1.808     5.317    -0.300     0.262     0.562
-1       best         6.125     1.803     4.322     0.000     0.146     0.146
-1       res_in       7.125     2.733     4.392     0.000     0.477     0.477
-1       res_out      7.125     1.961     5.164    -0.300     0.196     0.496
-1       rst_n        6.625     4.512     2.113     0.000     1.196     1.196
-1       scan_in     34.625     1.857    32.768     0.000     0.307     0.307
-1       scan_out    34.625     1.149    33.476     0.000     0.211     0.211
-1       vote         8.125     1.844     6.281     0.000     0.002     0.002
-1       win_in       7.125     3.217     3.908     0.000     0.497     0.497
-1       win_out      7.125     1.624     5.501    -0.300     0.169     0.469
-2       best         6.125     1.958     4.167     0.000     0.123     0.123
-2       res_in       7.125     2.539     4.586     0.000     0.389     0.389
-2       res_out      7.125     2.144     4.981    -0.300     0.308     0.608
-2       rst_n        6.625     5.155     1.470     0.000     1.425     1.425
-2       scan_in     34.625     1.618    33.007     0.000     0.199     0.199
-2       scan_out    34.625     1.000    33.625     0.000     0.098     0.098
-2       vote         8.125     1.165     6.960     0.000     0.012     0.012
-2       win_in       7.125     3.023     4.102     0.000     0.409     0.409
-2       win_out      7.125     1.807     5.318    -0.300     0.281     0.581
-3       best         6.125     1.417     4.708     0.000     0.140     0.140
-3       res_in       7.125     2.795     4.330     0.000     0.475     0.475
-3       res_out      7.125     1.768     5.357    -0.300     0.009     0.309
-3       rst_n        6.625     5.666     0.959     0.000     1.606     1.606
-3       scan_in     34.625     1.417    33.208     0.000     0.242     0.242
-3       scan_out    34.625     0.531    34.094     0.000     0.103     0.103
-3       vote         8.125     1.604     6.521     0.000     0.014     0.014
-3       win_in       7.125     3.280     3.845     0.000     0.495     0.495
+0       scan_out    34.625     0.893    33.732     0.000     0.213     0.213
+0       vote         8.125     1.226     6.899     0.000     0.022     0.022
+0       win_in       7.125     1.849     5.276     0.000     0.200     0.200
+0       win_out      7.125     1.837     5.288    -0.300     0.264     0.564
+1       best         6.125     1.801     4.324     0.000     0.144     0.144
+1       res_in       7.125     2.747     4.378     0.000     0.479     0.479
+1       res_out      7.125     1.965     5.160    -0.300     0.195     0.495
+1       rst_n        6.625     4.549     2.076     0.000     1.208     1.208
+1       scan_in     34.625     1.857    32.768     0.000     0.305     0.305
+1       scan_out    34.625     1.158    33.467     0.000     0.213     0.213
+1       vote         8.125     1.848     6.277     0.000     0.075     0.075
+1       win_in       7.125     3.218     3.907     0.000     0.497     0.497
+1       win_out      7.125     1.650     5.475    -0.300     0.171     0.471
+2       best         6.125     1.958     4.167     0.000     0.119     0.119
+2       res_in       7.125     2.550     4.575     0.000     0.390     0.390
+2       res_out      7.125     2.144     4.981    -0.300     0.306     0.606
+2       rst_n        6.625     5.195     1.430     0.000     1.438     1.438
+2       scan_in     34.625     1.620    33.005     0.000     0.198     0.198
+2       scan_out    34.625     1.008    33.617     0.000     0.099     0.099
+2       vote         8.125     1.303     6.822     0.000     0.014     0.014
+2       win_in       7.125     3.021     4.104     0.000     0.408     0.408
+2       win_out      7.125     1.829     5.296    -0.300     0.281     0.581
+3       best         6.125     1.421     4.704     0.000     0.138     0.138
+3       res_in       7.125     2.802     4.323     0.000     0.474     0.474
+3       res_out      7.125     4.692     2.433    -0.300     0.077     0.377
+3       rst_n        6.625     5.704     0.921     0.000     1.618     1.618
+3       scan_in     34.625     1.412    33.213     0.000     0.240     0.240
+3       scan_out    34.625     0.536    34.089     0.000     0.105     0.105
+3       vote         8.125     1.608     6.517     0.000     0.006     0.006
+3       win_in       7.125     3.274     3.851     0.000     0.493     0.493
 3       win_out      7.125      open        ..    -0.300      open        ..
 ======  ========  ========  ========  ========  ========  ========  ========
 
-The least setup slack is on ``rst_n`` of engine 3 (0.96 ns), whose reset runs
+The least setup slack is on ``rst_n`` of engine 3 (0.92 ns), whose reset runs
 from the synchronizer in the west section across four engines. The least
-hold slack is on ``vote_*`` (0.002 ns at engine 1), where the top's vote
+hold slack is on ``vote_*`` (0.006 ns at engine 3), where the top's vote
 units take the votes next to the engine with no outside delay, as their
-budget allows.
+budget allows. Engine 3's ``res_out_*`` now pass the collector's quality
+compare of release 1.1 on their way to the segment register, 4.69 ns
+outside against 1.77 ns in release 1.0, with 2.43 ns of slack left.
 
 Scan
 ----
@@ -375,10 +378,10 @@ The sign-off IR check feeds each net at the centres of its pins
 ``scripts/power_sources.py`` from the floorplan). It runs on the workload's
 activity, with each engine at its own run's power and each SRAM at its
 Liberty power and the specification's 6 mW, so the figures are estimates.
-The typical row is the sign-off of the release run R15. The slow and fast
+The typical row is the sign-off of run R16 (release 1.1). The slow and fast
 rows come from the same checks at those corners (``signoff/corners/``),
-run on the build of R14, whose DEF R15 rebuilt byte for byte, with each
-engine taken at its own power at that corner.
+run on the build of R16, with each engine taken at its own power at that
+corner.
 
 .. list-table::
    :header-rows: 1
@@ -388,17 +391,21 @@ engine taken at its own power at that corner.
      - One engine (mW)
      - Worst drop
    * - ss_100C_1v60
-     - 137.6
-     - 18.9
-     - 5.64 mV (0.35%)
+     - 139.7
+     - 19.1
+     - 5.72 mV (0.36%)
    * - tt_025C_1v80
-     - 159.6
-     - 23.9
-     - 5.83 mV (0.32%) on VPWR, 5.18 mV (0.29%) on VGND
+     - 162.2
+     - 24.2
+     - 5.91 mV (0.33%) on VPWR, 5.26 mV (0.29%) on VGND
    * - ff_n40C_1v95
-     - 175.5
-     - 27.5
-     - 6.16 mV (0.32%)
+     - 178.3
+     - 27.8
+     - 6.24 mV (0.32%)
+
+Release 1.0 (R15) gave 137.6, 159.6 and 175.5 mW. The spare flops on the
+clock tree and the timing ECO's hold buffers of release 1.1 add about 2 mW
+at tt.
 
 Of each net's current the east pins carry somewhat more than the west pins,
 and the largest current on one pin is about 8 mA, far below the 65 mA DC
@@ -408,9 +415,10 @@ current. Fed from one edge only, the drop of the grid trials rose to 1.21%,
 so the chip's grid must join both edges.
 
 The worst points, the lowest VPWR and the highest VGND voltages, lie near the
-middle of the strip, farthest from both edges (runs R14 and R15, listed in
-the record of R14). The engines and SRAMs appear as one node each, since the drop inside
-an engine is the engine's own share (0.008% in R15).
+middle of the strip, farthest from both edges (runs R14 to R16; in R16 VPWR
+at ``u_engine1`` and VGND at engine 1's bank). The engines and SRAMs appear
+as one node each, since the drop inside an engine is the engine's own share
+(0.008% in R16).
 
 The block's static IR drop is held to 2% of the supply at its own level and
 1% inside each engine, with each SRAM taken at 6 mW, so the chip's grid may

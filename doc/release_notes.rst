@@ -1,6 +1,113 @@
 Release notes
 =============
 
+Release 1.1
+-----------
+
+Release 1.1 of ``segment_finder`` adds the segment quality threshold QMIN and
+spare cells in both levels. It is made as an ECO on release 1.0's routed
+layouts, as a block owner makes a late change after hand-off, not as a new
+place and route. ``make base`` rebuilds release 1.0 from its commit and holds
+its final DEFs to those of the release run R15, and both levels of 1.1 start
+from there. Both levels pass the sign-off command, with frozen sections whose
+start is release 1.0's routed layout, in run R16, and the release run R17
+repeats that from a clean checkout with the release bars.
+
+The change
+~~~~~~~~~~
+
+- Register QMIN at 0x0010 (interface notes, Registers): the collector sends a
+  segment only if its hits used is at least QMIN[2:0] and, with QMIN[3] set,
+  its rejected bit is 0. With QMIN = 0 the block behaves as release 1.0.
+- A QMIN write is accepted only while the core is stopped and acknowledged.
+  The core judges segments by its own copy, which it takes from a fabric hold
+  register in the first cycle of a run (specification, Segment quality
+  threshold). A restart within about 150 cycles judges the stopped run's
+  last segments by the new value.
+- The crossing from the hold register into the core's copy is qualified by
+  the stop synchronizer and bounded by 12.5 ns like every crossing.
+- The engine's function and RTL do not change. Its release 1.1 differs from
+  1.0 by its spare cells alone.
+
+The ECO
+~~~~~~~
+
+The change is a patch of 109 cells on release 1.0's netlist, synthesized
+alone and put into the routed top by a stage that finds every anchor by
+query. No cell of release 1.0 moved, was removed or was resized at either
+level, and the final netlists are proved equal to the new synthesis and the
+new RTL (run R16).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``fit_engine``
+     - ``segment_finder``
+   * - cells added, removed, resized, moved
+     - 424, 0, 0, 0
+     - 795, 0, 0, 0
+   * - nets rerouted
+     - 192
+     - 886
+   * - spare clusters, spare gates
+     - 8, 368 (1.99% of the logic cells)
+     - 49, 294 (2.2%)
+   * - scan chains
+     - unchanged (2,152 and 2,151)
+     - four of 2,582 and four of 2,581 flops (was 2,580 and 2,579)
+
+Timing and power against 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.0 (R15)
+     - 1.1 (R16)
+   * - engine setup at ss, hold at ff (ns)
+     - +0.732, +0.149
+     - +0.725, +0.146
+   * - top setup at ss, hold (ns)
+     - +2.059, +0.132
+     - +1.722, +0.118
+   * - flat setup at ss, hold at ff (ns)
+     - +0.546, +0.140
+     - +0.577, +0.148
+   * - ``clk`` insertion at the port registers, ss
+     - 4.02 to 4.31 ns
+     - 4.04 to 4.45 ns
+   * - power on the workload at tt, top and one engine
+     - 159.6 mW, 23.9 mW
+     - 162.2 mW, 24.2 mW
+   * - static IR drop of the top at tt
+     - 0.32%
+     - 0.33%
+
+The top's new worst setup path is the start pulse, which crosses the strip
+from the stop control at the west end to the copy beside the collector. The
+power grows by the spare flops on the clock tree and the timing ECO's hold
+buffers.
+
+Still open in 1.1
+~~~~~~~~~~~~~~~~~
+
+The open items of release 1.0 below still hold. In addition:
+
+- The reset term of the hold register's enable, its stop term and the
+  copy's reset value cannot be seen at the ports, since the acknowledge
+  synchronizer already closes the enable during a fabric reset and every
+  start reloads the copy. Mutants there would survive (verification notes).
+- Spare flops carry a clock, because the sign-off command fails any register
+  that no clock reaches; the kit itself does not need it. At the top they
+  hang on buffers beside a leaf's nearest register.
+- The router reroutes some neighbouring nets of an ECO (88 at the engine),
+  so a later metal-only fix must expect nets beyond the ones it changes to
+  move. The metal-only trial on the engine passed routing and LVS with the
+  base layers unchanged (integration notes, Spare cells).
+
+
 Release 1.0
 -----------
 
