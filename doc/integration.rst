@@ -478,46 +478,55 @@ spare_10  966.6    373.6   west section, below the tables
 spare_11  971.6    623.1   west section, beside the tables
 spare_12  971.6    869.4   west section, beside the tables
 spare_13  1,247.4  496.4   west of bank 0
-spare_14  1,248.6  869.4   west of bank 0
-spare_15  1,529.4  549.6   between engine 0 and bank 0
+spare_14  1,248.8  869.8   west of bank 0
+spare_15  1,530.3  548.9   between engine 0 and bank 0
 spare_16  1,800.6  621.9   between banks 0 and 1
-spare_17  1,800.6  869.8   between banks 0 and 1
-spare_18  2,078.9  498.0   between banks 0 and 1
-spare_19  2,080.3  621.9   between banks 0 and 1
-spare_20  2,080.2  869.4   between banks 0 and 1
+spare_17  1,800.4  869.8   between banks 0 and 1
+spare_18  2,078.8  497.6   between banks 0 and 1
+spare_19  2,080.3  622.7   between banks 0 and 1
+spare_20  2,080.2  870.2   between banks 0 and 1
 spare_21  2,358.3  550.4   between engine 1 and bank 1
-spare_22  2,238.8  870.6   between banks 0 and 1
+spare_22  2,238.8  871.0   between banks 0 and 1
 spare_23  2,629.3  549.2   between engine 1 and bank 1
-spare_24  2,749.5  870.6   between banks 1 and 2
-spare_25  2,906.4  621.9   between banks 1 and 2
+spare_24  2,749.5  869.4   between banks 1 and 2
+spare_25  2,906.8  622.3   between banks 1 and 2
 spare_26  3,188.4  496.8   between banks 1 and 2
-spare_27  3,186.6  869.8   between banks 1 and 2
-spare_28  3,457.0  550.0   between engine 2 and bank 2
+spare_27  3,186.6  870.6   between banks 1 and 2
+spare_28  3,456.4  550.4   between engine 2 and bank 2
 spare_29  3,742.3  621.9   between banks 2 and 3
-spare_30  3,742.3  869.4   between banks 2 and 3
-spare_31  4,012.3  621.9   between banks 2 and 3
-spare_32  4,012.2  869.4   between banks 2 and 3
+spare_30  3,742.3  870.2   between banks 2 and 3
+spare_31  4,012.3  622.7   between banks 2 and 3
+spare_32  4,012.2  870.2   between banks 2 and 3
 spare_33  4,298.5  548.1   between engine 3 and bank 3
-spare_34  4,170.8  870.6   between banks 2 and 3
+spare_34  4,170.8  871.0   between banks 2 and 3
 spare_35  4,568.4  550.4   between engine 3 and bank 3
-spare_36  4,681.5  870.6   east of bank 3
+spare_36  4,681.5  869.4   east of bank 3
 spare_37  4,913.9  129.6   east section
 spare_38  4,914.2  378.3   east section
-spare_39  4,848.6  622.3   east of bank 3
-spare_40  4,848.6  869.4   east of bank 3
+spare_39  4,848.7  621.9   east of bank 3
+spare_40  4,848.7  869.8   east of bank 3
 spare_41  277.5    255.1   west section, below the tables
 spare_42  557.2    255.9   west section, below the tables
 spare_43  277.6    8.0     west section, below the tables
 spare_44  557.3    8.4     west section, below the tables
-spare_45  1,108.8  744.3   west of bank 0
-spare_46  3,046.2  744.3   between banks 1 and 2
-spare_47  1,940.4  744.7   between banks 0 and 1
-spare_48  3,046.7  991.1   between banks 1 and 2
+spare_45  1,108.8  745.1   west of bank 0
+spare_46  3,046.2  745.1   between banks 1 and 2
+spare_47  1,940.8  744.3   between banks 0 and 1
+spare_48  3,046.7  990.7   between banks 1 and 2
 ========  =======  ======  ===============================
 
 Clusters 41 to 48 reach free rows that the tile points left beyond 185 um,
 in the middle of the west section and along its south edge, and in the
 gaps beside the banks.
+
+A fix can use a spare with metal alone. ``make spare-trial`` shows it on a
+copy of the 1.1 engine: a script finds ``spare_4_buf_5``, 2.1 um from the
+load ``rebuffer864/A`` of ``net840``, wires the buffer ahead of that load,
+frees its input from the tie net and routes only the touched nets. Sign-off
+on the copy (``tests/spare_trial/fit_engine.toml``, with a frozen section
+that keeps the base layers of the 1.1 engine) passed ``frozen`` (no cell
+added, removed, resized or moved, 3 nets rerouted), ``routing`` and ``lvs``
+(run R16). The copy stays outside the release.
 
 Hand-off set
 ------------

@@ -193,5 +193,21 @@ floorplan checks of both final layouts (engine utilization 52.1%, top
 1.99%, 167.5 um; top 49 clusters, 294 gates, 2.16% of the final logic cells,
 185.0 um) and ``make check-qmin-mutants`` (25 of 25).
 
+Metal-only trial
+----------------
+
+``make spare-trial`` wired the engine's ``spare_4_buf_5`` ahead of the load
+``rebuffer864/A`` of ``net840`` on a copy of the 1.1 engine (placement
+estimate at that load: setup 5.401 to 5.238 ns, hold 0.670 to 0.710 ns).
+``signoff run tests/spare_trial/fit_engine.toml --only routing,lvs,frozen``:
+
+::
+
+    PASS  frozen       1 of 1 items passed, 50 s
+    PASS  routing      6 of 6 items passed, 82 s
+    PASS  lvs          8 of 8 items passed, 142 s
+    cells_added 0, cells_removed 0, cells_resized 0, cells_moved 0,
+    nets_rerouted 3 (frozen: keep base_layers against the 1.1 engine)
+
 Not run in this record: the hand-off set and the release bars, which the
 release run R17 makes.
