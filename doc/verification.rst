@@ -423,10 +423,10 @@ Mutants
 -------
 
 The sign-off command draws 30 mutants over all modules and 20 in control
-logic at each level. The engine's figures below come from the whole sign-off
-of run R14, and the top's from the sign-off's design, bench, coverage and
-mutant checks on the RTL, benches, vectors and run lists of release 1.1
-described above (1.1 bench in the table).
+logic at each level. The figures below come from the whole sign-off of
+both levels in run R16 (release 1.1); the top's equal those of the bench's
+own run of the design, bench, coverage and mutant checks on the same
+sources.
 
 .. list-table::
    :header-rows: 1
@@ -439,13 +439,13 @@ described above (1.1 bench in the table).
    * - ``segment_finder``
      - 29 of 30, one more proved equivalent
      - 20 of 20, one more set aside by rule and redrawn
-     - 1.1 bench
+     - R16
      - 29 of 30, 20 of 20 (R14); 26 of 30, 17 of 20 (R10)
    * - ``fit_engine``
      - 30 of 30
      - 19 of 20, three more proved equivalent
-     - R14
-     - 29 of 30, 19 of 20 (R09)
+     - R16
+     - 30 of 30, 19 of 20 (R14); 29 of 30, 19 of 20 (R09)
 
 The same runs give line and branch coverage of 95.0% and 92.2% at the top
 (94.8% and 91.9% in R14) and 99.9% and 99.8% in the engine. None of the 30
