@@ -44,8 +44,9 @@ ifeq ($(LAYOUT_FROM),release)
 fit_engine_final_input := spares
 segment_finder_eco_input := change
 
-# The engine's chains are release 1.0's, and the top's functional ECO writes its own stitch log.
+# The engine's chains and synthesis are release 1.0's, and the top's functional ECO writes its own stitch log.
 CHECK_ENGINE_STITCH_LOG ?= $(BASE)/build/fit_engine/scan_stitch/scan_stitch.log
+CHECK_ENGINE_SYNTH ?= $(BASE)/build/fit_engine/synth/fit_engine.v
 CHECK_TOP_STITCH_LOG ?= $(BUILD)/segment_finder/change/change.log
 endif
 
