@@ -605,8 +605,8 @@ failing on a LEF and a GDS with a fault of each kind.
 ``make check-handoff-timing`` times the set in fresh timer sessions: the two
 netlists, each corner's SPEF of both levels (the engine's once for each
 instance) and the written SDC of each mode, beside the engine's Liberty
-views and the engine alone. On the set written from the release run R15 it
-gave, in ns:
+views and the engine alone. On the set written from the release run R17
+(release 1.1) it gave, in ns:
 
 .. list-table::
    :header-rows: 1
@@ -617,16 +617,17 @@ gave, in ns:
      - Hold at ff
      - Hold at tt
    * - func
-     - +0.546
-     - +4.655
-     - +0.143
-     - +0.280
+     - +0.577
+     - +4.334
+     - +0.148
+     - +0.279
    * - shift
-     - +4.594
-     - +8.169
-     - +0.143
-     - +0.280
+     - +4.580
+     - +8.162
+     - +0.148
+     - +0.279
 
+Release 1.0's set (R15) gave +0.546, +4.655, +0.143 and +0.280 in func mode.
 Setup at ss and hold at ff match the project's own flat timing of the same
 layout (Flat timing) within 3 ps. The written SDC names the reference
 register for the port budgets that the top's own session chose, whose clock

@@ -4,8 +4,8 @@ Release notes
 Release 1.1
 -----------
 
-Release 1.1 of ``segment_finder`` adds the segment quality threshold QMIN and
-spare cells in both levels. It is made as an ECO on release 1.0's routed
+Release 1.1 of ``segment_finder`` is commit a6decc9. It adds the segment
+quality threshold QMIN and spare cells in both levels. It is made as an ECO on release 1.0's routed
 layouts, as a block owner makes a late change after hand-off, not as a new
 place and route. ``make base`` rebuilds release 1.0 from its commit and holds
 its final DEFs to those of the release run R15, and both levels of 1.1 start

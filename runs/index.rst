@@ -207,3 +207,14 @@ record beside this table.
      - 0
      - 4,986,349 (die)
      - R16_release_1_1_signoff
+   * - R17
+     - a6decc9
+     - both
+     - release 1.1, sign-off PASS and release bars
+     - +0.725 (engine), +1.722 (top)
+     - 0
+     - +0.146 (engine), +0.118 (top)
+     - 0
+     - 0
+     - 4,986,349 (die)
+     - R17_release_1_1
