@@ -76,18 +76,6 @@ check-xcheck-bad:
 	    --simulator "$(SIMULATE)" --work $(CHECKS)/xcheck_bad
 	@echo "reset x-check fails on the register without reset as it must"
 
-# QMIN loses its reset, and the QMIN hold register never loads. The RTL check must fail on each.
-xcheck_rtl_bad = $(CHECKS)/xcheck_rtl_$(1)
-
-check-xcheck-rtl-bad:
-	$(foreach bad,drop_qmin_reset hold_never_loads,rm -rf $(call xcheck_rtl_bad,$(bad)) && \
-	    mkdir -p $(call xcheck_rtl_bad,$(bad)) && cp -r rtl $(call xcheck_rtl_bad,$(bad))/rtl && \
-	    sed -i -f tests/cases/xcheck/$(bad).sed $(call xcheck_rtl_bad,$(bad))/rtl/ahb_slave.sv && \
-	    ! cmp -s rtl/ahb_slave.sv $(call xcheck_rtl_bad,$(bad))/rtl/ahb_slave.sv && \
-	    ! python3 scripts/reset_xcheck.py --level segment_finder --rtl $(call xcheck_rtl_bad,$(bad))/rtl \
-	    --simulator "$(SIMULATE)" --work $(call xcheck_rtl_bad,$(bad)) &&) true
-	@echo "reset x-check fails on QMIN without its reset and on the hold register that never loads as it must"
-
 # BUS LATENCY
 check-latency:
 	python3 scripts/bus_latency_sim.py --top $(CHECK_TOP_DIR)/segment_finder.v --engine $(CHECK_ENGINE_DIR)/fit_engine.v \
@@ -211,9 +199,10 @@ check-bus-plan-bad:
 	grep -q "hop output is missing at one corner" $(CHECKS)/bus_plan_bad.log
 	@echo "the bus plan report fails on the missing hop as it must"
 
-check-bad: check-scan-bad check-xcheck-bad check-xcheck-rtl-bad check-latency-bad check-bus-plan-bad check-port-budgets-bad
+# A release adds the bad cases of its own checks in RELEASE_CHECKS_BAD.
+check-bad: check-scan-bad check-xcheck-bad check-latency-bad check-bus-plan-bad check-port-budgets-bad $(RELEASE_CHECKS_BAD)
 
-.PHONY: check-scan-engine check-scan-top check-scan-bad check-xcheck-rtl check-xcheck-netlist check-xcheck-bad check-xcheck-rtl-bad \
+.PHONY: check-scan-engine check-scan-top check-scan-bad check-xcheck-rtl check-xcheck-netlist check-xcheck-bad \
     check-latency check-latency-bad check-flat-timing check-port-budgets check-port-budgets-bad check-layout check-bus-plan \
     check-bus-plan-bad check-bad
 
