@@ -29,28 +29,7 @@ LEVELS := fit_engine segment_finder
 STAGES := synth floorplan scan_swap global_place scan_stitch place cts route eco final
 
 # Stages behind the clock tree read the SDC with clock_tree_built set.
-TREE_STAGES := route eco final spares change
-
-# RELEASE 1.1
-# Release 1.1 is an ECO on release 1.0's routed layouts, which flow/release_base.mk rebuilds from the
-# release commit into $(BASE). The engine's fill reads its spare-cell ECO, and the top's timing ECO
-# reads its functional ECO. LAYOUT_FROM=rtl runs every stage from synthesis instead.
-LAYOUT_FROM ?= release
-RELEASE_BASE_COMMIT := bfc244b
-BASE := $(BUILD)/release_1.0
-base_final = $(BASE)/build/$(1)/final/$(1)
-
-ifeq ($(LAYOUT_FROM),release)
-fit_engine_final_input := spares
-segment_finder_eco_input := change
-
-# The engine's chains and synthesis are release 1.0's, and the top's functional ECO writes its own stitch log.
-CHECK_ENGINE_STITCH_LOG ?= $(BASE)/build/fit_engine/scan_stitch/scan_stitch.log
-CHECK_ENGINE_SYNTH ?= $(BASE)/build/fit_engine/synth/fit_engine.v
-CHECK_TOP_STITCH_LOG ?= $(BUILD)/segment_finder/change/change.log
-endif
-
-stage_input = $(BUILD)/$(1)/$(or $($(1)_$(2)_input),$(3))/$(1).odb
+TREE_STAGES := route eco final
 
 design_files = $(shell python3 -c 'import json, sys; print(*json.load(open(sys.argv[1]))["files"])' designs/$(1).json)
 
@@ -103,12 +82,12 @@ include tools/flow.mk
 # file exists, else flow/common/STAGE.tcl, so a level's own floorplan and placement go into flow/LEVEL/.
 stage_script = $(firstword $(wildcard flow/$(1)/$(2).tcl) flow/common/$(2).tcl)
 
-stage_values = $(1) $(2) chains=$($(1)_scan_chains) density=$($(1)_density) dont_use=$(DONT_USE) from=$(LAYOUT_FROM)
+stage_values = $(1) $(2) chains=$($(1)_scan_chains) density=$($(1)_density) dont_use=$(DONT_USE)
 
 stage_environment = DESIGN=$(1) STAGE_DIR=$(BUILD)/$(1)/$(2) SDC_FILE=$($(1)_sdc) \
     MACRO_LEFS="$(call views_lef,$(1))" MACRO_LIBS="$(call views_lib,$(1))" BLOCK_VIEWS="$(call block_views,$(1))" \
     SCAN_CHAINS=$($(1)_scan_chains) PLACE_DENSITY=$($(1)_density) \
-    CLOCK_TREE_BUILT=$(if $(filter $(2),$(TREE_STAGES)),1,0) LAYOUT_FROM=$(LAYOUT_FROM)
+    CLOCK_TREE_BUILT=$(if $(filter $(2),$(TREE_STAGES)),1,0)
 
 define synth_rules
 $(BUILD)/$(1)/synth/key: $(call views_lib,$(1)) $(call views_lef,$(1)) FORCE
@@ -139,12 +118,10 @@ endef
 define level_rules
 $(eval $(call synth_rules,$(1)))
 $(eval $(call layout_rules,$(1),floorplan,NETLIST=$(BUILD)/$(1)/synth/$(1).v,$(BUILD)/$(1)/synth/$(1).v))
-$(foreach index,2 3 4 5 6 7 8 9,$(eval $(call layout_rules,$(1),$(word $(index),$(wordlist 2,99,$(STAGES))),INPUT_DB=$(call stage_input,$(1),$(word $(index),$(wordlist 2,99,$(STAGES))),$(word $(index),$(STAGES))),$(call stage_input,$(1),$(word $(index),$(wordlist 2,99,$(STAGES))),$(word $(index),$(STAGES))))))
+$(foreach index,2 3 4 5 6 7 8 9,$(eval $(call layout_rules,$(1),$(word $(index),$(wordlist 2,99,$(STAGES))),INPUT_DB=$(BUILD)/$(1)/$(word $(index),$(STAGES))/$(1).odb,$(BUILD)/$(1)/$(word $(index),$(STAGES))/$(1).odb)))
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
-
-include flow/release_base.mk
 
 # GDS
 # The routed DEF with the cells' and macros' own layouts, by the kit's LEF and DEF layer map.
@@ -191,21 +168,6 @@ $(foreach level,$(LEVELS),$(eval $(call picture_rules,$(level))))
 
 pictures: $(foreach level,$(LEVELS),$(BUILD)/pictures/$(level).png)
 .PHONY: pictures
-
-# The regions that release 1.1's functional ECO changed, with its cells picked out: the AHB slave at the
-# north-west corner and the collector at the east end.
-change_regions := slave:400,880,700,998 collector:4780,0,4995,320
-
-picture-change: $(BUILD)/segment_finder/final/segment_finder.odb scripts/layout_picture.tcl
-	mkdir -p $(BUILD)/pictures
-	$(foreach region,$(change_regions),env QT_QPA_PLATFORM=offscreen \
-	    PICTURE_LEFS="$(TECH_LEF) $(CELL_LEF) $(call views_lef,segment_finder)" \
-	    PICTURE_DEF=$(BUILD)/segment_finder/final/segment_finder.def PICTURE_WIDTH=$(PICTURE_WIDTH) \
-	    PICTURE_AREA="$(subst $(comma), ,$(word 2,$(subst :, ,$(region))))" PICTURE_HIGHLIGHT="eco_* *qmin* spare_*" \
-	    PICTURE_PNG=$(BUILD)/pictures/change_$(word 1,$(subst :, ,$(region))).png \
-	    openroad -exit -no_splash -gui scripts/layout_picture.tcl > $(BUILD)/pictures/change.log 2>&1 \
-	    || { tail -5 $(BUILD)/pictures/change.log; exit 1; };)
-.PHONY: picture-change
 
 # ABSTRACT
 # The engine's LEF and one timing view a corner, each corner in a session of its own, so that no view
@@ -358,71 +320,24 @@ ci-hready-bad:
 	    || { echo "the HREADY assertion did not fire"; exit 1; }
 	@echo "the top bench fails on the slave that ignores HREADY as it must"
 
-# A copy of the RTL whose QMIN hold register follows QMIN before the stop is acknowledged. In the
-# QMIN run a fabric reset clears QMIN while the hold register must stay still, and the hold
-# register's assertion in the AHB slave must fail.
-qmin_hold_bad := $(BUILD)/qmin_hold_bad
-
-ci-qmin-hold-bad:
-	rm -rf $(qmin_hold_bad)
-	mkdir -p $(qmin_hold_bad)
-	cp -r rtl $(qmin_hold_bad)/rtl
-	sed -i -f tests/cases/qmin_hold/drop_acknowledge.sed $(qmin_hold_bad)/rtl/ahb_slave.sv
-	! cmp -s rtl/ahb_slave.sv $(qmin_hold_bad)/rtl/ahb_slave.sv
-	sed 's#^-y rtl#-y $(qmin_hold_bad)/rtl#' tb/segment_finder.f > $(qmin_hold_bad)/segment_finder.f
-	$(TOP_BENCH) $(qmin_hold_bad)/segment_finder.f +test=qmin +case=quality +seed=12 +period_ns=12.5 \
-	    > $(qmin_hold_bad)/run.log 2>&1; test $$? -ne 0
-	grep -F "$(ASSERTION_REPORT)" $(qmin_hold_bad)/run.log | grep -qF "rtl/ahb_slave.sv:" \
-	    || { echo "the hold register's assertion did not fire"; exit 1; }
-	grep -qF "u_ahb_slave.qmin_hold_still" $(qmin_hold_bad)/run.log || { echo "no hold register change reported"; exit 1; }
-	@echo "the top bench fails on the hold register that ignores the acknowledge as it must"
-
-# QMIN MUTANTS
-# Each script in tests/cases/qmin_mutants plants one bug in the QMIN logic of a copy of the RTL. The
-# QMIN run, and the ahb run where it passes, must fail on every one, and both must pass on the copy
-# without a bug.
-QMIN_MUTANT_RUNS := --run "+test=qmin +case=quality +seed=12" --run "+test=ahb +case=random_2 +seed=8"
-qmin_mutant_check = python3 scripts/mutant_check.py --simulator "$(TOP_BENCH)" $(QMIN_MUTANT_RUNS) --jobs 4
-
-check-qmin-mutants:
-	$(qmin_mutant_check) --mutants tests/cases/qmin_mutants --work $(BUILD)/qmin_mutants
-
-# A mutant that no run can see, because the acknowledge synchronizer already clears the hold register's
-# enable during the fabric reset. The check must fail on it and name it.
-check-qmin-mutants-bad:
-	mkdir -p $(BUILD)/qmin_mutants_bad
-	! $(qmin_mutant_check) --mutants tests/cases/qmin_mutants_bad --work $(BUILD)/qmin_mutants_bad \
-	    > $(BUILD)/qmin_mutants_bad/check.log 2>&1
-	grep -q "survivors: hold_without_reset" $(BUILD)/qmin_mutants_bad/check.log
-	@echo "the QMIN mutant check fails on the mutant that no run sees as it must"
-
 # Every level from RTL to GDS, the timing ECO included, the whole sign-off of each level and the
 # project's own checks. It runs outside CI.
 signoff: engine-gds engine-abstract top-gds
 	$(SIGNOFF) run signoff/fit_engine.toml -j $(THREADS)
 	$(SIGNOFF) run signoff/segment_finder.toml -j $(THREADS)
-	$(MAKE) checks check-floorplan-final check-spares-engine check-spares-top
-
-# The floorplan checks of both levels on their final layouts, spare cells and ECO included.
-check-floorplan-final: engine-gds top-gds
-	python3 scripts/check_engine_floorplan.py $(BUILD)/fit_engine/final/fit_engine.def \
-	    --settings flow/fit_engine/settings.tcl --limits signoff/fit_engine.limits.toml --lef $(CELL_LEF)
-	python3 scripts/check_floorplan.py $(BUILD)/segment_finder/final/segment_finder.def \
-	    --settings flow/segment_finder/settings.tcl --limits signoff/segment_finder.limits.toml \
-	    --lef $(CELL_LEF) $(call views_lef,segment_finder)
+	$(MAKE) checks
 
 ci: tools-check
 	$(MAKE) ci-source
-	$(MAKE) ci-collision-bad ci-hready-bad ci-qmin-hold-bad check-qmin-mutants check-qmin-mutants-bad
+	$(MAKE) ci-collision-bad ci-hready-bad
 	$(MAKE) ci-flow
 	$(MAKE) ABSTRACT_SOURCE=place ci-early ci-floorplan
-	$(MAKE) check-handoff-bad ci-spares-bad
+	$(MAKE) check-handoff-bad
 	@echo "CI PASS"
 
 clean-%:
 	rm -rf $(BUILD)/$*
 
 FORCE:
-.PHONY: signoff check-floorplan-final ci ci-source ci-flow ci-early ci-floorplan ci-collision-bad ci-hready-bad ci-qmin-hold-bad \
-    check-qmin-mutants check-qmin-mutants-bad FORCE
+.PHONY: signoff ci ci-source ci-flow ci-early ci-floorplan ci-collision-bad ci-hready-bad FORCE
 .DELETE_ON_ERROR:

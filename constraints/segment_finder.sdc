@@ -111,12 +111,11 @@ set_max_delay -ignore_clock_latency $bound -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # CROSSINGS
-# Every functional crossing between the two clocks passes a synchronizer or the stop handshake, and the
-# QMIN hold register is still while the core's copy loads it. Each direction is bounded by the
-# functional core period, the shorter of the two source periods. In func mode the bounds also cover the
-# chain's step through the lockup latch, whose clocking gives it half a shift cycle of hold margin.
-set first_stages [get_pins {*first_stage*/D}]
-if {$mode eq "func"} {
+# Every functional crossing between the two clocks passes a synchronizer or the stop handshake. Each
+# direction is bounded by the functional core period, the shorter of the two source periods. Outside
+# shift mode the bounds also cover the chain's step through the lockup latch, whose clocking gives it
+# half a shift cycle of hold margin.
+if {$mode ne "shift"} {
     set_max_delay -ignore_clock_latency $bound -from [get_clocks clk] -to [get_clocks fabric_clk]
     # The synchronizer absorbs any early arrival into fabric_clk.
     set_false_path -hold -from [get_clocks clk] -to [get_clocks fabric_clk]
@@ -127,26 +126,14 @@ if {$mode eq "func"} {
 } else {
     # In shift mode one tester clock drives both clock pins at the same frequency and phase, so the two
     # clocks are related. Every path between them is timed in full, the chain's step from the last
-    # fabric_clk flop through the lockup latch into clk included, and so is the QMIN hold register's
-    # way into the core's copy, which the flop's scan multiplexer does not hide from the timer. Only the
-    # synchronizers' first stages keep the bound of func mode, because their D inputs still see the other
-    # clock's registers. The layout, which has no mode, takes the functional bounds on every crossing
-    # and the hold checks of shift mode, so that repair meets both.
-    if {$mode eq "layout"} {
-        set_max_delay -ignore_clock_latency $bound -from [get_clocks clk] -to [get_clocks fabric_clk]
-        set_max_delay -ignore_clock_latency $bound -from [get_clocks fabric_clk] -to [get_clocks clk]
-        # At the functional periods the lockup latch's falling-edge launch meets a rising edge of clk, a
-        # hold that shift mode never has: repair put six delay cells behind the latch. Shift mode's own
-        # timing of the step stands.
-        if {[llength [get_cells -quiet scan_lockup_latch]]} {
-            set_false_path -hold -through [get_pins scan_lockup_latch/Q]
-        }
-    } else {
-        set_max_delay -ignore_clock_latency $bound -from [get_clocks clk] -to $first_stages
-        # The stop bit into clk is bounded like the crossings out of clk.
-        set_max_delay -ignore_clock_latency $bound -from [get_clocks fabric_clk] -to $first_stages
-    }
-    # The synchronizer absorbs any early arrival.
+    # fabric_clk flop through the lockup latch into clk included. Only the synchronizers' first stages
+    # keep the bound of func mode, because their D inputs still see the other clock's registers.
+    set first_stages [get_pins {*first_stage*/D}]
+    set_max_delay -ignore_clock_latency $bound -from [get_clocks clk] -to $first_stages
+    # The synchronizer absorbs any early arrival into fabric_clk.
     set_false_path -hold -from [get_clocks clk] -to $first_stages
+    # The stop bit into clk is bounded like the crossings out of clk.
+    set_max_delay -ignore_clock_latency $bound -from [get_clocks fabric_clk] -to $first_stages
+    # The synchronizer absorbs any early arrival into clk.
     set_false_path -hold -from [get_clocks fabric_clk] -to $first_stages
 }

@@ -75,7 +75,6 @@
       "+test=ahb +case=random_2 +seed=8",
       "+test=resets +seed=9",
       "+test=restart +case=restart +seed=11",
-      "+test=qmin +case=quality +seed=12",
       "+test=drops +seed=10"
     ],
     "timescale": "1ns/1ps"

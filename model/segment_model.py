@@ -26,7 +26,6 @@ SEGMENT_LATENCY = 90
 RESIDUAL_CUT = 24
 DROP_LIMIT = 0xFFFF
 COUNT_LIMIT = 31
-QMIN_VALUES = 16
 
 
 def sign(value):
@@ -272,17 +271,6 @@ def run_engine(window):
     return EngineResult(window)
 
 
-# QUALITY THRESHOLD
-def quality_passes(segment, qmin):
-    hits_used = segment >> 12 & 7
-    rejected = segment >> 15 & 1
-    return hits_used >= qmin & 7 and not (qmin >> 3 & 1 and rejected)
-
-
-def pass_mask(segment):
-    return sum(1 << qmin for qmin in range(QMIN_VALUES) if quality_passes(segment, qmin))
-
-
 # HIT WORDS
 def hit_word(layer, tube, drift, bx):
     return layer << 30 | tube << 22 | drift << 12 | bx
@@ -391,9 +379,8 @@ class Top:
     def idle(self):
         return self.open is None and self.output is None and not self.queue
 
-    def segments(self, qmin=0):
-        return [d.result.segment for d in self.dispatches
-                if d.result.segment is not None and quality_passes(d.result.segment, qmin)]
+    def segments(self):
+        return [d.result.segment for d in self.dispatches if d.result.segment is not None]
 
     def last_segment_cycle(self):
         cycles = [d.cycle for d in self.dispatches if d.result.segment is not None]
@@ -474,10 +461,9 @@ def cycles_from_hits_file(path):
     return cycles
 
 
-# With masks, each segment line also gives in [71:56] the QMIN values that pass it.
-def expect_lines(top, masks=False):
+def expect_lines(top):
     segments = top.segments()
-    lines = [segment | pass_mask(segment) << 56 if masks else segment for segment in segments]
+    lines = list(segments)
     lines.append(1 << 79 | len(segments) << 32 | top.drops)
     return lines
 
@@ -499,7 +485,7 @@ def check_top_files(hits_path, expect_path):
     top = run_top(cycles_from_hits_file(hits_path))
     expected = expect_lines(top)
     seen = read_hex(expect_path)
-    assert seen in (expected, expect_lines(top, masks=True)), "%s: expected lines differ from the model" % expect_path
+    assert seen == expected, "%s: expected lines differ from the model" % expect_path
     return top
 
 
@@ -657,18 +643,6 @@ def selftest():
     expect(top.emitted == 40 and top.drops + len(top.dispatches) == 40, "burst bookkeeping")
     expect(all(b - a >= ENGINE_SPACING for a, b in zip(cycles, cycles[4:])), "engine spacing")
     expect(top.drops > 0, "burst at one window per two cycles drops windows")
-
-    # quality threshold
-    for hits_used, rejected, qmin, wanted in ((4, 0, 4, True), (3, 0, 4, False), (3, 0, 3, True), (2, 1, 3, False),
-                                              (2, 1, 2, True), (3, 1, 11, False), (3, 0, 11, True), (4, 0, 12, True),
-                                              (4, 0, 5, False), (2, 1, 0, True), (3, 1, 8, False), (2, 0, 15, False)):
-        segment = (rejected << 3 | hits_used) << 12
-        expect(quality_passes(segment, qmin) == wanted,
-               "quality %X against QMIN %X" % (rejected << 3 | hits_used, qmin))
-    expect(pass_mask(4 << 12) == 0x1F1F and pass_mask(0xA << 12) == 0x0007, "pass masks")
-    top = run_top([words((0, 10, 400, 1), (1, 10, 400, 1)), words((2, 10, 400, 1))])
-    expect(len(top.segments()) == 1 and top.segments()[0] >> 12 & 0xF == 0xA and len(top.segments(qmin=2)) == 1
-           and top.segments(qmin=3) == [] and top.segments(qmin=8) == [], "a rejected two-hit segment against QMIN")
 
     print("selftest: %d checks failed, worst fit error %.2f LSB" % (len(failures), worst))
     for message in failures[:20]:

@@ -18,8 +18,7 @@ module ahb_slave (
   output logic        table_web,
   output logic [9:0]  table_addr,
   output logic [7:0]  table_din,
-  input  logic [15:0] table_dout,         // table B in [15:8]
-  output logic [3:0]  qmin_hold           // held QMIN for the core's copy
+  input  logic [15:0] table_dout          // table B in [15:8]
 );
 
   localparam logic [31:0] BLOCK_ID = 32'h5346_0001;
@@ -30,7 +29,6 @@ module ahb_slave (
   logic        decode_status;
   logic        decode_drops;
   logic        decode_id;
-  logic        decode_qmin;
   logic        decode_table_a;
   logic        decode_table_b;
   logic        access_write;
@@ -38,7 +36,6 @@ module ahb_slave (
   logic        access_status;
   logic        access_drops;
   logic        access_id;
-  logic        access_qmin;
   logic        access_table;
   logic        access_table_b;
   logic        access_bad;
@@ -55,7 +52,6 @@ module ahb_slave (
   logic        read_okay;
   logic        read_id;
   logic [15:0] read_value;
-  logic [3:0]  qmin;
 
   // SYNCHRONIZERS
   sync_bit #(
@@ -89,7 +85,6 @@ module ahb_slave (
   assign decode_id = register_space & (ahb_haddr[3:2] == 2'd3);
   assign decode_table_a = ahb_haddr[15:12] == 4'h1;
   assign decode_table_b = ahb_haddr[15:12] == 4'h2;
-  assign decode_qmin = ahb_haddr[15:2] == 14'h0004;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -98,7 +93,6 @@ module ahb_slave (
       access_status <= 1'b0;
       access_drops <= 1'b0;
       access_id <= 1'b0;
-      access_qmin <= 1'b0;
       access_table <= 1'b0;
       access_table_b <= 1'b0;
       access_bad <= 1'b0;
@@ -108,10 +102,9 @@ module ahb_slave (
       access_status <= decode_status;
       access_drops <= decode_drops;
       access_id <= decode_id;
-      access_qmin <= decode_qmin;
       access_table <= decode_table_a | decode_table_b;
       access_table_b <= decode_table_b;
-      access_bad <= !(register_space | decode_table_a | decode_table_b | decode_qmin)
+      access_bad <= !(register_space | decode_table_a | decode_table_b)
                   | (ahb_hwrite & register_space & !decode_ctrl);
     end
   end
@@ -129,7 +122,7 @@ module ahb_slave (
   assign error_first_cycle = !ahb_hreadyout & ahb_hresp;
 
   assign stop_change = access_ctrl & (ahb_hwdata[0] != stop) & (acknowledge_sync != stop);
-  assign refused = access_bad | (access_write & (access_table | access_qmin) & !(stop & acknowledge_sync))
+  assign refused = access_bad | (access_write & access_table & !(stop & acknowledge_sync))
                  | (access_write & stop_change);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -150,29 +143,6 @@ module ahb_slave (
       stop <= ahb_hwdata[0];
     end
   end
-
-  // QUALITY THRESHOLD
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      qmin <= 4'd0;
-    end else if (first_data_cycle & access_write & access_qmin & !refused) begin
-      qmin <= ahb_hwdata[3:0];
-    end
-  end
-
-  // The hold register has no reset, and the reset closes its enable, so that
-  // a fabric reset during a start can never reach the core's copy.
-  always_ff @(posedge clk) begin
-    if (stop & acknowledge_sync & rst_n) begin
-      qmin_hold <= qmin;
-    end
-  end
-
-  // Outside an acknowledged stop the hold register must not move: from the write that clears the
-  // stop bit until the acknowledge of the next stop, a fabric reset between them included. The
-  // check waits for the reset, because the stop bit and the acknowledge power up at random.
-  qmin_hold_still: assert property (@(posedge clk) disable iff (!rst_n)
-      !(stop && acknowledge_sync) |=> $stable(qmin_hold));
 
   // TABLE PORT
   // A read is addressed from the bus in its address phase and a write from
@@ -201,8 +171,7 @@ module ahb_slave (
     read_value <= ({16{access_ctrl}} & {15'd0, stop})
                 | ({16{access_status}} & {15'd0, acknowledge_sync})
                 | ({16{access_drops}} & drop_count)
-                | ({16{access_table}} & {8'd0, table_byte})
-                | ({16{access_qmin}} & {12'd0, qmin});
+                | ({16{access_table}} & {8'd0, table_byte});
   end
 
   assign ahb_hrdata = ({32{read_okay}} & {16'd0, read_value}) | ({32{read_id}} & BLOCK_ID);

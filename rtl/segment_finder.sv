@@ -28,8 +28,6 @@ module segment_finder (
   logic        run;
   logic        acknowledge;
   logic        stop;
-  logic        start;
-  logic [3:0]  qmin_hold;
 
   logic [1:0]  fabric_table_csb;
   logic        fabric_table_web;
@@ -92,8 +90,7 @@ module segment_finder (
     .rst_n       (core_rst_n),
     .stop        (stop),
     .run         (run),
-    .acknowledge (acknowledge),
-    .start       (start)
+    .acknowledge (acknowledge)
   );
 
   // AHB SLAVE
@@ -116,8 +113,7 @@ module segment_finder (
     .table_web       (fabric_table_web),
     .table_addr      (fabric_table_addr),
     .table_din       (fabric_table_din),
-    .table_dout      (fabric_table_dout),
-    .qmin_hold       (qmin_hold)
+    .table_dout      (fabric_table_dout)
   );
 
   // R-T TABLES
@@ -400,8 +396,6 @@ module segment_finder (
     .scan_en     (scan_en),
     .res_valid   (engine_res_valid[4]),
     .res_segment (engine_res_segment[4]),
-    .qmin_load   (start),
-    .qmin_hold   (qmin_hold),
     .seg_valid   (seg_valid),
     .seg_data    (seg_data)
   );

@@ -4,8 +4,7 @@ module stop_control (
   input  logic rst_n,
   input  logic stop,          // fabric domain
   output logic run,
-  output logic acknowledge,
-  output logic start          // first cycle of a run
+  output logic acknowledge
 );
 
   logic       stop_sync;
@@ -21,7 +20,6 @@ module stop_control (
   );
 
   assign run = !stop_sync;
-  assign start = !stop_sync & stop_history[0];
 
   // ACKNOWLEDGE
   // The acknowledge rises only after three stopped cycles, by which time the

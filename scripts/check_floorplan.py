@@ -12,7 +12,6 @@ SCAN_FLOP = re.compile(r"^sky130_fd_sc_hd__sdf")
 CLOCK_GATE = re.compile(r"^sky130_fd_sc_hd__s?dlclkp_")
 PASS_THROUGH = re.compile(r"^sky130_fd_sc_hd__(buf|clkbuf|inv|clkinv|dlygate|dlymetal|clkdlybuf)")
 LOCKUP = re.compile(r"^sky130_fd_sc_hd__dlxtn_")
-SPARE = re.compile(r"^spare_")
 FIRST_STAGE = re.compile(r"first_stage|u_reset_sync\.stages\\?\[0\\?\]")
 TAP_REACH = 15.0
 LAYERS = ["li1", "met1", "met2", "met3", "met4", "met5"]
@@ -309,8 +308,7 @@ def check_utilization(design, masters, settings, core, problems):
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     used = 0.0
     for component in design["components"].values():
-        # Fill cells close the rows of a routed layout and hold nothing.
-        if component["placed"] is None or component["master"].startswith("sky130_fd_sc_hd__fill_"):
+        if component["placed"] is None:
             continue
         box = box_of(component, masters)
         used += (box[2] - box[0]) * (box[3] - box[1])
@@ -440,12 +438,8 @@ def check_scan(design, masters, settings, engines, problems):
     if len(ends) != len(ports_out):
         problems.add("scan", f"{len(ends)} of {len(ports_out)} scan outputs end a chain")
 
-    # Spare cells (spare_*) are skipped: a spare flop is a plain flop off every chain until an ECO
-    # takes it, and the spare cell check holds the spares to their own rules.
-    flops = [name for name, component in components.items()
-             if SCAN_FLOP.search(component["master"]) and not SPARE.search(name)]
-    plain = [name for name, component in components.items()
-             if re.search(r"^sky130_fd_sc_hd__df", component["master"]) and not SPARE.search(name)]
+    flops = [name for name, component in components.items() if SCAN_FLOP.search(component["master"])]
+    plain = [name for name, component in components.items() if re.search(r"^sky130_fd_sc_hd__df", component["master"])]
     if plain:
         problems.add("scan", f"{len(plain)} flops are not scan flops, such as {plain[0]}")
     missing = [name for name in flops if name not in on_chain]

@@ -10,17 +10,7 @@ gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Instances/Physical/*" visible false
 gui::set_display_controls "Misc/Instances/*" visible true
 
-# A picture of one region can pick out cells by name.
-if {[info exists ::env(PICTURE_HIGHLIGHT)]} {
-    foreach pattern $::env(PICTURE_HIGHLIGHT) {
-        select -type Inst -name $pattern -highlight 0
-    }
-}
-
 set die [[ord::get_db_block] getDieArea]
 set units [[ord::get_db_block] getDbUnitsPerMicron]
 set area [list [expr {[$die xMin] / $units}] [expr {[$die yMin] / $units}] [expr {[$die xMax] / $units}] [expr {[$die yMax] / $units}]]
-if {[info exists ::env(PICTURE_AREA)]} {
-    set area $::env(PICTURE_AREA)
-}
 save_image -area $area -width $::env(PICTURE_WIDTH) $::env(PICTURE_PNG)

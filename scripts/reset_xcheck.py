@@ -8,13 +8,6 @@ import sys
 from pathlib import Path
 
 
-# Registers without reset by specification, each let off until it is first loaded
-LATE_REGISTERS = {
-    "u_ahb_slave.qmin_hold": "the QMIN hold register has no reset by specification, and takes QMIN at the "
-                             "first fabric edge with the stop bit and the synchronized acknowledge at 1",
-}
-
-
 def fail(message):
     print(f"reset x-check: FAIL: {message}", file=sys.stderr)
     sys.exit(1)
@@ -61,7 +54,7 @@ def main():
 
     command = shlex.split(arguments.simulator) + [
         "-f", str(file_list), "--top", "reset_xcheck_tb", "--seed", str(arguments.seed),
-        f"-GTOP={int(arguments.level == 'segment_finder')}", f"-GRTL_NAMES={int(not arguments.netlist)}"]
+        f"-GTOP={int(arguments.level == 'segment_finder')}"]
     print("running", " ".join(command), flush=True)
     log_path = work / "reset_xcheck.log"
     with open(log_path, "w") as log:
@@ -72,13 +65,6 @@ def main():
     output = log_path.read_text(errors="replace")
 
     findings = [line.strip() for line in output.splitlines() if line.startswith("X on ")]
-    for line in output.splitlines():
-        if line.startswith("LATE "):
-            name = line.split()[1]
-            if name not in LATE_REGISTERS:
-                findings.append(f"{name} is let off without a reason")
-            else:
-                print(f"{line[5:]}: let off until then, {LATE_REGISTERS[name]}")
     cycles = re.search(r"^XCHECK CYCLES core (\d+) fabric (\d+) transfers (\d+)", output, re.M)
     for line in findings:
         print(line)

@@ -1,13 +1,8 @@
 include = "signoff/fit_engine.limits.toml"
 design = "designs/fit_engine.json"
 
-# Release 1.1 keeps the engine's RTL and its synthesized netlist from release 1.0, which the base
-# build holds. A run of the whole flow (LAYOUT_FROM=rtl) gives -D synth_build=build.
-[vars]
-synth_build = "build/release_1.0/build"
-
 [files]
-synth = "$synth_build/fit_engine/synth/fit_engine.v"
+synth = "build/fit_engine/synth/fit_engine.v"
 def = "build/fit_engine/final/fit_engine.def"
 gds = "build/fit_engine/final/fit_engine.gds"
 
@@ -83,10 +78,3 @@ reason = "a window has 24 slots of one vote at most, so the best count never exc
 module = "fit_state_table"
 text = ["default:"]
 reason = "every layer is absent, light or heavy, so no layer state holds the code 3"
-
-# Release 1.1 adds spare cells to release 1.0's routed engine and changes nothing else.
-[frozen]
-start = "build/release_1.0/build/fit_engine/final/fit_engine.def"
-keep = ["logic", "placement", "pins", "pin_order", "outline", "clock_tree"]
-except = ["spare_*"]
-reason = "the spare cells and their tie cells are new in release 1.1: inputs tied low, outputs open, each spare flop clocked from a leaf of the tree"

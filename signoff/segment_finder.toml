@@ -50,24 +50,11 @@ output_pct = [0.0, 40.0]
 name = ["u_table_*.u_sram/addr*", "u_table_*.u_sram/din*", "u_table_*.u_sram/wmask*", "u_table_*.u_sram/csb*", "u_table_*.u_sram/web*", "u_vote*.u_bank.u_sram/addr*", "u_vote*.u_bank.u_sram/din*", "u_vote*.u_bank.u_sram/wmask*", "u_vote*.u_bank.u_sram/csb*", "u_vote*.u_bank.u_sram/web*"]
 reason = "the SRAMs' Liberty sets a 0.04 ns transition limit on their inputs that no cell of the kit meets; the inputs are held to the SDC's 0.75 ns instead"
 
-# RELEASE 1.1
-# The top is release 1.0's routed layout with a functional ECO, so placement, pins and outline stay.
-[frozen]
-start = "build/release_1.0/build/segment_finder/final/segment_finder.def"
-keep = ["placement", "pins", "pin_order", "outline"]
-reason = "release 1.1 changes the function by an ECO on release 1.0's routed top: new cells go into free sites and no cell of release 1.0 moves"
-
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ahb_slave.stop", "u_stop_control.acknowledge", "u_window_queue.drop_count_gray"]
 reason = "the stop bit into clk, its acknowledge into fabric_clk and the Gray-coded drop count into fabric_clk, each bit through a two-flop synchronizer"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_ahb_slave.qmin_hold"]
-to = ["u_collector.qmin_copy"]
-reason = "the QMIN hold register is still from the start write until the next acknowledged stop, and the core's copy loads it only in the cycle in which the synchronized stop bit falls, two clk cycles or more after its last change"
 
 [[crossing]]
 scheme = "reset"

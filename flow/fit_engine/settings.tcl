@@ -22,14 +22,3 @@ set top_routing_layer met4
 
 # SCAN
 set scan_chains 2
-
-# SPARE CELLS
-# Four by two clusters of 46 gates, about 2% of the engine's logic cells. A cluster of this size
-# spreads over some 30 um once legalized.
-set spare_pitch_x 240
-set spare_pitch_y 240
-set spare_reach 200
-set spare_spread 30
-set spare_mix {sky130_fd_sc_hd__dfrtp_1 6 sky130_fd_sc_hd__nand2_1 10 sky130_fd_sc_hd__nor2_1 10 sky130_fd_sc_hd__inv_2 10 sky130_fd_sc_hd__mux2_1 4 sky130_fd_sc_hd__buf_4 6}
-set spare_tie_loads 12
-set spare_clock clk

@@ -43,15 +43,3 @@ set engine_clock clk
 set engine_chain_lengths {2152 2151}
 set lockup_clock fabric_clk
 set lockup_latch sky130_fd_sc_hd__dlxtn_1
-
-# SPARE CELLS
-# The top's free rows are bands and gaps between macros, so the reach takes about 50 clusters, each
-# with one gate of every kind.
-set spare_pitch_x 280
-set spare_pitch_y 250
-set spare_reach 200
-set spare_spread 15
-set spare_mix {sky130_fd_sc_hd__dfrtp_1 1 sky130_fd_sc_hd__nand2_1 1 sky130_fd_sc_hd__nor2_1 1 sky130_fd_sc_hd__inv_2 1 sky130_fd_sc_hd__mux2_1 1 sky130_fd_sc_hd__buf_4 1}
-set spare_tie_loads 12
-set spare_clock clk
-set spare_clock_buffer sky130_fd_sc_hd__clkbuf_8

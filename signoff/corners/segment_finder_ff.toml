@@ -4,4 +4,4 @@ include = "signoff/segment_finder.toml"
 
 [power]
 corner = "ff_n40C_1v95"
-macro_mw.fit_engine = 27.767
+macro_mw.fit_engine = 27.468

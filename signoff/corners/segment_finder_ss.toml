@@ -4,4 +4,4 @@ include = "signoff/segment_finder.toml"
 
 [power]
 corner = "ss_100C_1v60"
-macro_mw.fit_engine = 19.122
+macro_mw.fit_engine = 18.911

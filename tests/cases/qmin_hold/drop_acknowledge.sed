@@ -1,1 +1,0 @@
-s/if (stop & acknowledge_sync & rst_n) begin/if (stop \& rst_n) begin/
