@@ -1,5 +1,6 @@
 SHELL := /bin/bash
 BUILD ?= build
+RELEASE := 1.0
 THREADS ?= 8
 PDK_ROOT ?= /opt/pdk
 
@@ -209,7 +210,7 @@ $(top_views)/segment_finder.lef: $(top_views)/key
 	    $(call stage_environment,segment_finder,abstract) CORNERS=$(corner) SPEF=$(top_final).$(corner).spef \
 	    CLOCK_TREE_BUILT=1,flow/common/abstract.tcl,$(corner)) &&) true
 
-handoff: top-gds $(top_views)/segment_finder.lef
+handoff-views: top-gds $(top_views)/segment_finder.lef
 	rm -rf $(HANDOFF) $(handoff_checks)
 	mkdir -p $(HANDOFF) $(handoff_checks)
 	klayout -zz -r scripts/check_gds.py -rd gds=$(top_final).gds -rd def=$(top_final).def \
@@ -257,7 +258,7 @@ check-handoff-bad:
 	done < $(gds_bad)/expected.txt
 	@echo "the hand-off checks fail on the bad LEF and GDS as they must"
 
-.PHONY: handoff check-handoff-timing check-handoff-bad
+.PHONY: handoff-views check-handoff-timing check-handoff-bad
 
 # LEVEL RULES AND CHECKS
 # A level's own make rules stand in flow/LEVEL/*.mk.
@@ -320,24 +321,31 @@ ci-hready-bad:
 	    || { echo "the HREADY assertion did not fire"; exit 1; }
 	@echo "the top bench fails on the slave that ignores HREADY as it must"
 
-# Every level from RTL to GDS, the timing ECO included, the whole sign-off of each level and the
-# project's own checks. It runs outside CI.
-signoff: engine-gds engine-abstract top-gds
-	$(SIGNOFF) run signoff/fit_engine.toml -j $(THREADS)
-	$(SIGNOFF) run signoff/segment_finder.toml -j $(THREADS)
+# THIS RELEASE
+# Every level from RTL to GDS with the timing ECO, the whole sign-off of each level with this release's
+# configurations, the project's own checks, and the CI steps of this source tree.
+release-layout: engine-gds engine-abstract top-gds
+
+# The sign-off takes the release bars, under which nothing may be open.
+RELEASE_BARS := --release
+
+release-signoff: release-layout
+	$(SIGNOFF) run signoff/fit_engine.toml -j $(THREADS) $(RELEASE_BARS)
+	$(SIGNOFF) run signoff/segment_finder.toml -j $(THREADS) $(RELEASE_BARS)
 	$(MAKE) checks
 
-ci: tools-check
+release-ci:
 	$(MAKE) ci-source
 	$(MAKE) ci-collision-bad ci-hready-bad
 	$(MAKE) ci-flow
 	$(MAKE) ABSTRACT_SOURCE=place ci-early ci-floorplan
 	$(MAKE) check-handoff-bad
-	@echo "CI PASS"
+
+include flow/releases.mk
 
 clean-%:
 	rm -rf $(BUILD)/$*
 
 FORCE:
-.PHONY: signoff ci ci-source ci-flow ci-early ci-floorplan ci-collision-bad ci-hready-bad FORCE
+.PHONY: release-layout release-signoff release-ci ci-source ci-flow ci-early ci-floorplan ci-collision-bad ci-hready-bad FORCE
 .DELETE_ON_ERROR:

@@ -1,7 +1,7 @@
 source flow/common/load.tcl
 
 # RESOLVED CONSTRAINTS
-# The port budgets are written as numbers, so the hand-off needs no helper of the sign-off command.
+# The port budgets are written as numbers, so the hand-off needs none of the sign-off command's SDC procedures.
 set sdc $::env(STAGE_DIR)/$::env(DESIGN)_$::env(SIGNOFF_MODE).sdc
 write_sdc -no_timestamp $sdc
 

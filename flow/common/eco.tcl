@@ -5,8 +5,10 @@ source flow/common/load.tcl
 # each round. Hold was repaired before routing on estimates, and the rebuilt top of the third sign-off
 # then missed it by up to 0.09 ns on SRAM address and scan paths, with 25 pins over their slew limit.
 # Extraction uses the slow corner's rules, so the hold margin also covers the fast corner's lower RC.
-set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
-repair_routed_timing -rounds 3 -setup_margin 0.05 -hold_margin 0.12 -extract_args [list -ext_model_file $rules]
+set repair_rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+set repair_setup_margin 0.05
+set repair_hold_margin 0.12
+source tools/routed_repair.tcl
 
 source flow/common/check_supplies.tcl
 

@@ -32,7 +32,7 @@ foreach corner $corners {
 # WIRES
 # Estimates follow the slow corner's extraction rules, since placement judges setup only. Extraction
 # after routing reads each corner's own rules.
-set_extraction_rules_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+source tools/wire_estimates.tcl
 
 # CELLS
 set_dont_use $::env(DONT_USE)

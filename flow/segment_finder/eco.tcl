@@ -4,9 +4,11 @@ source flow/common/load.tcl
 # As for the engine, hold, slew and load are repaired on the extracted wires, rerouting each round.
 # Sign-off's extraction gives the top's long nets about 20% more wire capacitance than the router's
 # (29.1 against 24.2 fF on a bank's read data output), so slew and load keep a margin of 20% here.
-set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
-repair_routed_timing -rounds 3 -setup_margin 0.05 -hold_margin 0.12 -extract_args [list -ext_model_file $rules] \
-    -design_args {-slew_margin 20 -cap_margin 20}
+set repair_rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+set repair_setup_margin 0.05
+set repair_hold_margin 0.12
+set repair_design_margins {-slew_margin 20 -cap_margin 20}
+source tools/routed_repair.tcl
 
 source flow/common/check_supplies.tcl
 

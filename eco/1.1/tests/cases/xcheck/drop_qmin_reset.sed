@@ -1,0 +1,1 @@
+/qmin <= 4'd0;/d
