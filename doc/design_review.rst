@@ -440,3 +440,53 @@ the constraints, gave rows R1 to R6 against the first ECO layouts.
        the path is bounded to 12.5 ns.
      - ``test=qmin,case=quality,seed=12`` (resets in traffic); the
        crossing's bound in sign-off ``slack``
+
+Review of release 1.2 and the releases' form
+---------------------------------------------
+
+Release 1.2 is a metal-only revision of the top on release 1.1's routed
+layout, and with it every release after 1.0 moved into ``eco/``. The plan's
+review of both gave rows M1 to M3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - M1
+     - Release 1.2's start was defined twice: once as release 1.1 rebuilt
+       from its commit, whose own rebuild of 1.0 needs the history again
+       and builds 1.0 and 1.1 twice, and once as 1.1 rebuilt from the tree
+       and its patch, where ``make signoff THREADS=16`` lays out 1.0 and
+       both ECOs at 16 threads. The router repeats only at one thread
+       count, and no hash of 1.1 was committed, so 1.2's metal could be
+       drawn on base layers that were never made.
+     - medium
+     - One start, the copy of 1.1 built from the tree and ``eco/1.1/``.
+       Every layout stage of the chain runs at eight threads with the
+       command line's variables dropped, and each release's final DEF
+       hashes are committed and checked before the next release's stage.
+     - the release run from a clean export without history compares every
+       release's final DEFs with their hashes (R18); the chain with
+       ``THREADS=16`` on the command line gives the same hashes (R18);
+       ``make ci-release-hashes-bad``
+   * - M2
+     - A release folder with RTL and test patches alone cannot rebuild
+       1.1. With release 1.0's constraints, layout mode sets hold false
+       paths both ways between ``clk`` and ``fabric_clk``, so the timing ECO
+       leaves out the hold buffers on the QMIN crossing and the new scan
+       paths (178 in R16), the DEF differs from R16's, and shift-mode hold
+       fails at sign-off. The layout default of the Makefile, the top's
+       timing ECO, the spare settings and the bench's run list were edited
+       in place as well.
+     - medium
+     - Each release's patch holds every file that the release changed,
+       constraints, flow settings and scripts, the bench's run list and the
+       Makefile included, and all of the release's stages and sign-off
+       configurations read the patched copy.
+     - 1.1's final DEFs rebuilt from ``eco/1.1/`` equal R16's; shift-mode
+       hold in 1.1's own sign-off (R18)

@@ -1,17 +1,46 @@
 Release notes
 =============
 
+Where the releases live
+-----------------------
+
+The tree builds release 1.0, the frozen design, exactly as released: its
+RTL, bench, model, constraints, flow, sign-off configurations and Makefile
+give final DEFs equal to those of the release run R15. Every later release is
+an ECO on the one before and stands in a folder of ``eco/``:
+
+- ``release.patch``, the patch of every file of the tree that the release
+  changes (RTL, bench, model, constraints, flow settings and scripts, the
+  bench's run list, the Makefile and the run table's figures), written by
+  ``scripts/release_copy.py`` from an edited copy;
+- the release's new files at the paths they take in its copy (the ECO's own
+  scripts, patch netlists, tests and bad cases);
+- its own sign-off configurations for both levels, which include the locked
+  limits unchanged, hold the layout to the release before it with a
+  ``[frozen]`` table, and add the ECO's own goals;
+- ``release.sha256``, the hashes of the final DEFs of its sign-off run.
+
+``make`` applies the patches in order to one copy a release under
+``build/`` and runs each release's ECO there on the layouts that the release
+before it built, once each. Every layout stage of the chain runs at eight
+threads, whatever the command line says, and each release's final DEFs are
+checked against its hashes before the next release reads them. The locked
+limits and the tools' folder are shared by every release, and the copy step
+refuses a patch that touches them. The documents describe the latest
+release and name the release of every behaviour that differs.
+
 Release 1.1
 -----------
 
-Release 1.1 of ``segment_finder`` is commit a6decc9. It adds the segment
-quality threshold QMIN and spare cells in both levels. It is made as an ECO on release 1.0's routed
-layouts, as a block owner makes a late change after hand-off, not as a new
-place and route. ``make base`` rebuilds release 1.0 from its commit and holds
-its final DEFs to those of the release run R15, and both levels of 1.1 start
-from there. Both levels pass the sign-off command, with frozen sections whose
-start is release 1.0's routed layout, in run R16, and the release run R17
-repeats that from a clean checkout with the release bars.
+Release 1.1 of ``segment_finder`` was released as commit a6decc9. It adds
+the segment quality threshold QMIN and spare cells in both levels. It is
+made as an ECO on release 1.0's routed layouts, as a block owner makes a
+late change after hand-off, not as a new place and route. Both levels pass
+the sign-off command, with frozen sections whose start is release 1.0's
+routed layout, in run R16, and the release run R17 repeats that from a clean
+checkout with the release bars. Release 1.1 now stands in ``eco/1.1/`` and is
+rebuilt from the tree's release 1.0, with final DEFs equal to R16's (run
+R18).
 
 The change
 ~~~~~~~~~~
