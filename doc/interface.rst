@@ -213,16 +213,17 @@ Registers
    * - 0x000C
      - ID
      - RO
-     - 0x53460001
-     - block identifier
+     - 0x53460002
+     - block identifier: [31:16] 0x5346, [15:0] the revision of this
+       register interface, 1 in releases 1.0 and 1.1 and 2 from release 1.2
    * - 0x0010
      - QMIN
      - RW
      - 0x0
-     - segment quality threshold (release 1.1): [2:0] minimum hits used,
-       [3] drop rejected segments; [31:4] read 0 and are ignored on write. A
-       write is accepted only while the stop bit and the synchronized
-       acknowledge are 1
+     - segment quality threshold (from release 1.1): [2:0] minimum hits
+       used, [3] drop rejected segments; [31:4] read 0 and are ignored on
+       write. Every write is accepted (release 1.1: only while the stop bit
+       and the synchronized acknowledge are 1)
    * - 0x1000 to 0x1FFC
      - TABLE_A
      - RW
@@ -238,8 +239,13 @@ A write to either table range writes the entry of both tables. ``haddr[1:0]``
 is ignored. Any other address, and a write to a read-only register, gets
 ERROR and changes nothing.
 
+Release 1.1 added QMIN without changing ID, so software tells release 1.1
+from 1.0 only by the response to a QMIN access, which 1.0 answers with
+ERROR. Release 1.2 reads ID 0x53460002.
+
 With QMIN at reset (0x0) the block behaves as release 1.0, bit for bit, apart
-from a read or write of 0x0010, which release 1.0 answered with ERROR. A
+from a read or write of 0x0010, which release 1.0 answered with ERROR, and
+the ID. A
 segment leaves only if its hits used (``seg_data[14:12]``) is at least
 QMIN[2:0] and, with QMIN[3] set, its rejected bit (``seg_data[15]``) is 0; a
 segment that fails leaves ``seg_valid`` low and ``seg_data`` zero in its
@@ -266,18 +272,19 @@ value is 0.
   always accepted.
 - An AHB read of a table while the core runs is allowed; both ports then
   read.
-- A write to QMIN is accepted under the same rule as a table write: only
-  while the stop bit is 1 and the synchronized acknowledge is 1. Otherwise
-  it gets ERROR and QMIN keeps its value. A read of QMIN is always served.
+- A write to QMIN is always accepted and changes QMIN, and a read returns
+  it (release 1.2). In release 1.1 a QMIN write followed the table write's
+  rule, and got ERROR while running or before the acknowledge.
 - The core does not read QMIN. A hold register on the fabric side follows
   QMIN only while the stop bit is 1, the synchronized acknowledge is 1 and
   ``ahb_hresetn`` is high, and the core's copy takes the hold register only
   in the first cycle of a run, the cycle in which the core's synchronized
-  stop bit falls. A QMIN write therefore takes effect at the next start:
-  write QMIN while stopped and acknowledged, then clear the stop bit.
-- A write in the cycle in which the synchronized acknowledge rises is
-  decided by the acknowledge as the write's first data cycle sees it, as for
-  a table write: ERROR if it is still 0 there.
+  stop bit falls. A QMIN write therefore takes effect at the first start
+  after an acknowledged stop. A write while running, or just after the
+  start write while the synchronized acknowledge is still 1, changes QMIN
+  but not the running core, and waits for the next stop and start. A write
+  after a stop but before its acknowledge is taken by the hold register
+  once the acknowledge arrives.
 - A segment is judged by the copy in force in the cycle in which it reaches
   the collector. The stop bit halts only the lookups and the hit intake, and
   windows already taken drain for up to about 150 cycles of ``clk``. If the
@@ -318,11 +325,17 @@ Requests that meet
      - the second closes the window and opens a new one
    * - two lanes in one cycle
      - lane 0 is taken first
-   * - QMIN write while the core runs, or before the acknowledge
-     - ERROR, QMIN unchanged
-   * - QMIN write in the cycle in which the synchronized acknowledge rises
-     - decided by the acknowledge in the write's first data cycle, as for a
-       table write
+   * - QMIN write while the core runs, or in the cycles after the start
+       write while the synchronized acknowledge is still 1
+     - OKAY, QMIN changes; the running core keeps its copy, and the next
+       start after an acknowledged stop takes the new value (release 1.1:
+       ERROR, QMIN unchanged)
+   * - QMIN write after a stop, before the synchronized acknowledge is 1
+     - OKAY, QMIN changes; the hold register takes it when the acknowledge
+       arrives (release 1.1: ERROR)
+   * - QMIN write during ``rst_n`` alone
+     - OKAY, QMIN changes; with the stop bit at 1 the hold register takes
+       it, with the stop bit at 0 the core restarts with the held value
    * - start while the stopped run's segments still drain
      - those segments are judged by the new QMIN
    * - ``ahb_hresetn`` asserted in any cycle of a start
@@ -362,12 +375,14 @@ and the acknowledge reads 1 while the core is in reset. After
 cycles, and table writes are refused until the core's acknowledge has
 arrived. Table contents are kept through both resets.
 
-The QMIN threshold under each reset: after ``ahb_hresetn`` alone QMIN reads
+The QMIN threshold under each reset: during ``ahb_hresetn`` the slave takes
+no transfer, so no write reaches QMIN. After ``ahb_hresetn`` alone QMIN reads
 0, but the core's copy keeps the value it took at the last start until the
 next start loads the new one. After ``rst_n`` alone QMIN and the hold
 register keep their values; the copy is 0 while the core is in reset, and
 with the stop bit at 0 the core starts as it leaves reset and the copy takes
-the hold register. After both, QMIN and the copy are 0. The specification
+the hold register, not a QMIN written since the last start. ID reads
+0x53460002 after either reset (release 1.2). After both, QMIN and the copy are 0. The specification
 tables every case (Segment quality threshold).
 
 In ``test_mode`` the core reset synchronizer is bypassed and ``rst_n`` resets

@@ -307,9 +307,10 @@ behaves as release 1.0, bit for bit.
 The threshold crosses from the fabric to the core in three registers:
 
 - QMIN (four ``fabric_clk`` flops in the AHB slave, reset by ``ahb_hresetn``
-  to 0). A write is accepted only while the stop bit is 1 and the
-  synchronized acknowledge is 1, as for a table write; any other write gets
-  ERROR and QMIN keeps its value. A read is always served.
+  to 0). From release 1.2 every write gets OKAY and changes QMIN, and a
+  read returns QMIN. In release 1.1 a write was accepted only while the stop
+  bit and the synchronized acknowledge were 1, as a table write is, and got
+  ERROR otherwise.
 - The hold register (four ``fabric_clk`` flops beside QMIN, without reset).
   It takes QMIN in every cycle in which the stop bit is 1, the synchronized
   acknowledge is 1 and ``ahb_hresetn`` is high, and holds otherwise. The
@@ -331,6 +332,29 @@ synchronizer. Its paths are bounded by the 12.5 ns crossing bound, as every
 other crossing is, and none of them is a false path for setup. Hold across
 the two asynchronous clocks is not timed in func mode, as for every
 crossing, and in shift mode the path is timed in full.
+
+The hold register and the copy, and their enables, are the same in both
+releases, so a new QMIN takes effect at the first start that follows an
+acknowledged stop, never in the middle of a run. With writes at any time
+(release 1.2):
+
+- A write while the core runs (stop bit 0) changes QMIN but not the hold
+  register, and the run goes on with its copy.
+- A write after a stop, before the acknowledge reaches the fabric, changes
+  QMIN, and the hold register takes it once the synchronized acknowledge is
+  1.
+- A write in the cycles after the start write, while the synchronized
+  acknowledge is still 1 (about 60 to 90 ns), finds the stop bit at 0 and
+  does not reach the hold register, so the run starts with the value held
+  at the start write. The stop bit's term of the hold enable is therefore
+  seen at the ports from release 1.2 on.
+- A core reset alone with the stop bit at 0 restarts the core with the hold
+  register's value, not with a QMIN written since the last start. With the
+  stop bit at 1 the acknowledge is 1 during the core reset, so a write then
+  reaches the hold register and the next start loads it.
+- During ``ahb_hresetn`` the slave takes no transfer. The reset clears QMIN
+  and sets the stop bit, and the hold register and the copy keep their
+  values.
 
 A segment is judged by the copy in force in the cycle in which it reaches the
 collector. The stop bit halts only the lookups and the hit intake, so windows
@@ -363,14 +387,25 @@ judged by it.
      - follows QMIN (0) from the first cycle in which the synchronized
        acknowledge is 1 after ``ahb_hresetn`` rises
      - 0; the stop bit is 1, so the copy stays 0 until the first start
-   * - refused QMIN write (stop bit 0, or acknowledge not yet 1)
-     - unchanged, ERROR
-     - unchanged
-     - unchanged
-   * - accepted QMIN write (stopped and acknowledged)
+   * - QMIN write while stopped and acknowledged
      - new value
      - new value from the next cycle
      - unchanged until the next start
+   * - QMIN write while running, or after the start write while the
+       synchronized acknowledge is still 1
+     - new value (release 1.1: unchanged, ERROR)
+     - unchanged
+     - unchanged, also at the next start unless a stop is acknowledged first
+   * - QMIN write after a stop, before the synchronized acknowledge is 1
+     - new value (release 1.1: unchanged, ERROR)
+     - takes it once the synchronized acknowledge is 1
+     - unchanged until the next start
+   * - QMIN write during ``rst_n`` alone
+     - new value (release 1.1: accepted only with the stop bit at 1)
+     - stop bit 1: takes it, since the acknowledge is 1 during the core
+       reset; stop bit 0: unchanged
+     - stop bit 0: takes the hold register as the core leaves reset; stop
+       bit 1: stays 0 until the next start, which loads the new value
    * - start (CTRL write of 0)
      - unchanged
      - still from the write on
