@@ -218,3 +218,14 @@ record beside this table.
      - 0
      - 4,986,349 (die)
      - R17_release_1_1
+   * - R18
+     - 6c2133c
+     - both
+     - releases 1.0 and 1.1 rebuilt from the tree and eco/ in a clean export, sign-off PASS and release bars
+     - +0.725 (engine), +1.722 (top)
+     - 0
+     - +0.146 (engine), +0.118 (top)
+     - 0
+     - 0
+     - 4,986,349 (die)
+     - R18_releases_in_eco
