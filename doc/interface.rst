@@ -243,9 +243,11 @@ Release 1.1 added QMIN without changing ID, so software tells release 1.1
 from 1.0 only by the response to a QMIN access, which 1.0 answers with
 ERROR. Release 1.2 reads ID 0x53460002.
 
-With QMIN at reset (0x0) the block behaves as release 1.0, bit for bit, apart
-from a read or write of 0x0010, which release 1.0 answered with ERROR, and
-the ID. A
+With QMIN unwritten since both resets the block behaves as release 1.0, bit
+for bit, apart from a read or write of 0x0010, which release 1.0 answered
+with ERROR, and the ID. A read of QMIN returns the value that the next start
+takes, which can differ from the threshold in force after a write while
+running. A
 segment leaves only if its hits used (``seg_data[14:12]``) is at least
 QMIN[2:0] and, with QMIN[3] set, its rejected bit (``seg_data[15]``) is 0; a
 segment that fails leaves ``seg_valid`` low and ``seg_data`` zero in its
@@ -289,7 +291,7 @@ value is 0.
   the collector. The stop bit halts only the lookups and the hit intake, and
   windows already taken drain for up to about 150 cycles of ``clk``. If the
   core is started again within that time, the stopped run's last segments
-  are judged by the new QMIN. To judge every segment of a run by its own
+  are judged by the copy taken at that start. To judge every segment of a run by its own
   QMIN, wait 150 cycles of ``clk`` after the acknowledge before the next
   start.
 
@@ -337,11 +339,12 @@ Requests that meet
      - OKAY, QMIN changes; with the stop bit at 1 the hold register takes
        it, with the stop bit at 0 the core restarts with the held value
    * - start while the stopped run's segments still drain
-     - those segments are judged by the new QMIN
+     - those segments are judged by the copy taken at that start
    * - ``ahb_hresetn`` asserted in any cycle of a start
      - QMIN clears, but the hold register keeps the value it had at the
-       start write; if the core's synchronizer has taken the start, the copy
-       takes that value, and never a cleared or mixed one
+       start write until the stop that the reset forces is acknowledged; if
+       the core's synchronizer has taken the start, the copy takes that
+       value, and never a cleared or mixed one
 
 Resets
 ------

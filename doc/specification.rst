@@ -301,8 +301,11 @@ threshold in register QMIN (interface notes, Registers): its hits used
 rejected bit (segment bit 15) is 0. A segment that fails leaves ``seg_valid``
 low and ``seg_data`` zero in the cycle in which it would have left; a segment
 that passes leaves in the same cycle as in release 1.0, 90 cycles after its
-window left the dispatcher. With QMIN = 0 every segment passes, and the block
-behaves as release 1.0, bit for bit.
+window left the dispatcher. With the core's copy at 0 every segment passes.
+With QMIN unwritten since both resets the block behaves as release 1.0, bit
+for bit, apart from the answer at 0x0010 and, from release 1.2, the ID. A
+read of QMIN gives the value that the next start takes, which from release
+1.2 can differ from the threshold in force.
 
 The threshold crosses from the fabric to the core in three registers:
 
@@ -346,10 +349,13 @@ acknowledged stop, never in the middle of a run. With writes at any time
 - A write in the cycles after the start write, while the synchronized
   acknowledge is still 1 (about 60 to 90 ns), finds the stop bit at 0 and
   does not reach the hold register, so the run starts with the value held
-  at the start write. The stop bit's term of the hold enable is therefore
-  seen at the ports from release 1.2 on.
+  at the start write.
 - A core reset alone with the stop bit at 0 restarts the core with the hold
-  register's value, not with a QMIN written since the last start. With the
+  register's value, not with a QMIN written since the last start. This is
+  where the stop bit's term of the hold enable is seen at the ports from
+  release 1.2 on: without it, a write while running would reach the hold
+  register, since the acknowledge is 1 during the core reset, and the
+  restart would take it. With the
   stop bit at 1 the acknowledge is 1 during the core reset, so a write then
   reaches the hold register and the next start loads it.
 - During ``ahb_hresetn`` the slave takes no transfer. The reset clears QMIN
