@@ -6,7 +6,7 @@
 # of the release before. Only the tree runs the chain.
 ifeq ($(RELEASE),1.0)
 
-RELEASES := 1.1
+RELEASES := 1.1 1.2
 LATEST := $(lastword $(RELEASES))
 
 release_copy = $(BUILD)/release_$(1)
