@@ -490,3 +490,71 @@ review of both gave rows M1 to M3.
        configurations read the patched copy.
      - 1.1's final DEFs rebuilt from ``eco/1.1/`` equal R16's; shift-mode
        hold in 1.1's own sign-off (R18)
+   * - M3
+     - The plan said that every register's reset value is release 1.1's,
+       while the ID changes. A bench written from that sentence expects
+       0x53460001 after reset and fails a correct 1.2 netlist.
+     - low
+     - Every register's reset value except the ID's is release 1.1's. The
+       ID reads 0x53460002, its low half counting the revisions of the
+       register interface (interface notes, Registers).
+     - every top bench run reads ID after its first reset, and
+       ``test=qmin`` after each reset alone and both, expecting 0x53460002
+       (R19); the QMIN mutants with
+       release 1.1's ID and two other ID values are caught
+
+A reading of the 1.2 change by one reviewer who had not written it, of the
+specification, the interface notes, the RTL and the bench, gave rows N1 to
+N4. It found no fault in the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - N1
+     - A QMIN decode that ignores any one of ``haddr[3]`` or ``haddr[15:5]``
+       passed both the QMIN and the ahb run: 11 of the 12 single-bit
+       decode faults survived. In release 1.2 such an alias would answer
+       OKAY and write QMIN at any time, where the interface notes give
+       ERROR.
+     - medium
+     - The ahb run writes and reads every single-bit alias of 0x0010:
+       ERROR and QMIN unchanged at the unmapped ones, and a table entry
+       only at 0x1010 and 0x2010.
+     - ``test=ahb,case=random_2,seed=8``; the alias decodes of bits 3, 9
+       and 12 among the QMIN mutants, caught (R19)
+   * - N2
+     - The specification said that with QMIN = 0 the block behaves as
+       release 1.0. From 1.2 a write of 0 while running leaves QMIN reading
+       0 while the copy still drops segments until the next start, and the
+       ID and 0x0010 differ from 1.0 anyway.
+     - low
+     - With the copy at 0 every segment passes; with QMIN unwritten since
+       both resets the block is 1.0's apart from 0x0010 and the ID; a QMIN
+       read gives the value that the next start takes.
+     - ``test=qmin,case=quality,seed=12``: a write while running reads back
+       at once, and the probe still meets the old copy
+   * - N3
+     - The specification said that the writes behind the start write show
+       the stop term of the hold enable at the ports. They reach QMIN after
+       the copy has loaded, so without the term only the assertion sees
+       them.
+     - low
+     - The term shows at the ports through a core reset with the stop bit
+       at 0, which restarts the core with the hold register's value.
+     - ``test=qmin,case=quality,seed=12``, the write in ``rst_n`` with the
+       stop bit at 0; the mutant without the stop term is caught (R19)
+   * - N4
+     - The verification notes still gave 1.1's refused writes, two rows of
+       the interface notes' table were loose (the hold register keeps its
+       value only until the forced stop is acknowledged; a quick restart
+       judges by the copy taken then), and the release notes had no 1.2
+       section.
+     - low
+     - Both notes follow release 1.2, and the release notes give it.
+     - none needed

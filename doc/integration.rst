@@ -4,6 +4,10 @@ Integration notes
 ``segment_finder`` is delivered as a hard block for the chip's trigger
 path. These notes give what the chip needs around it. Ports, registers and
 reset behaviour are in the interface notes (Segment finder interface).
+The block is release 1.2. Its cells, pins, clock tree, power grid and the
+met4 to met5 masks are release 1.1's, and six nets on met1 to met3 differ
+(release notes, Release 1.2), so the figures of release 1.1's runs that
+follow stand for it where no figure of R19 is given.
 
 Outline and pins
 ----------------
@@ -17,7 +21,7 @@ specification). Signal pins are on met2 on the north edge and on met3 on the
 east and west edges. The table gives them by edge, with positions measured
 from the south-west corner of the die along the edge, as
 ``scripts/pin_table.py`` writes them from the final DEF of the release run R15.
-Release 1.1 keeps every pin, its shape and its order (sign-off's frozen check, R16).
+Releases 1.1 and 1.2 keep every pin, its shape and its order (sign-off's frozen check, R16 and R19).
 
 =====  =============  =====  =====  ============================
 Edge   Pins           Count  Layer  Position along the edge (um)
@@ -519,6 +523,23 @@ Clusters 41 to 48 reach free rows that the tile points left beyond 185 um,
 in the middle of the west section and along its south edge, and in the
 gaps beside the banks.
 
+Release 1.2's metal-only change took no spare gate, only one load on the tie
+low of cluster 5 (``spare_5_tie_0``, to ``load_slew6377/A``). The list in
+``eco/1.2/spares_used.txt`` names it, and ``make check-spares-top`` checks
+the list against the layout (run R19). What is left:
+
+=======  ==========  ======================================================
+Level    Free gates  By kind
+=======  ==========  ======================================================
+engine   368         48 buf_4, 48 dfrtp_1, 80 inv_2, 32 mux2_1, 80 nand2_1,
+                     80 nor2_1 an engine copy
+top      294         49 each of buf_4, dfrtp_1, inv_2, mux2_1, nand2_1,
+                     nor2_1
+=======  ==========  ======================================================
+
+Every tie cell still ties its cluster's spares, so a later fix may take any
+spare gate above, and may hang a few more loads on a tie.
+
 A fix can use a spare with metal alone. ``make spare-trial`` shows it on a
 copy of the 1.1 engine: a script finds ``spare_4_buf_5``, 2.1 um from the
 load ``rebuffer864/A`` of ``net840``, wires the buffer ahead of that load,
@@ -531,7 +552,8 @@ added, removed, resized or moved, 3 nets rerouted), ``routing`` and ``lvs``
 Hand-off set
 ------------
 
-``make handoff`` writes the set into ``build/handoff/``. It stands alone:
+``make handoff`` writes the latest release's set into
+``build/release_1.2/build/handoff/``. It stands alone:
 with the PDK's cell and SRAM views it needs nothing of the project.
 
 .. list-table::

@@ -29,6 +29,96 @@ limits and the tools' folder are shared by every release, and the copy step
 refuses a patch that touches them. The documents describe the latest
 release and name the release of every behaviour that differs.
 
+Release 1.2
+-----------
+
+Release 1.2 of ``segment_finder`` changes the top's register interface in
+the metal layers alone, on release 1.1's routed top, as a block owner makes
+a metal-only revision once the base-layer masks exist. The engine does not
+change: its release 1.1 database is release 1.2's. Both levels pass the
+sign-off command with the release bars in run R19, the top against its own
+configuration, whose frozen section keeps the base layers and the met4 to
+met5 masks of release 1.1.
+
+The change
+~~~~~~~~~~
+
+- QMIN may be written at any time. Every write gets OKAY and changes QMIN,
+  and a read returns it. The hold register, the core's copy and their
+  enables are release 1.1's, so a new value takes effect at the first start
+  after an acknowledged stop, never inside a run (specification, Segment
+  quality threshold).
+- ID reads 0x53460002. Its low half counts revisions of the register
+  interface: 1 in releases 1.0 and 1.1, 2 from 1.2. Release 1.1 kept 1, so
+  only the response to a QMIN access tells 1.1 from 1.0.
+- Nothing else changes: the segment stream, the table and CTRL rules, the
+  resets, the scan chains and every reset value but the ID's.
+
+The ECO
+~~~~~~~
+
+The stage that takes the place of the top's final stage finds its objects by
+query from the AHB slave's registers and ports. Release 1.1's patch
+computes the QMIN part of the write refusal as a term of its own, which
+reaches the response and stop logic through one buffer. That buffer's input
+moves from the term onto the tie low of spare cluster 5, 149 um away, and
+the term's a21oi is left in place with its output open, since the change
+leaves it without function. The two gates that drive ``ahb_hrdata[0]``
+(read_okay and read_value[0], or read_id) and ``ahb_hrdata[1]`` (read_okay
+and read_value[1]) swap their read_value inputs and their output buffers,
+which moves the read_id term from bit 0 to bit 1. No spare gate was needed
+beyond the tie, and the cells and their places are release 1.1's.
+
+The six touched nets are routed on met1 to met3 in a session in which every
+other net is held as special wiring, and their wires are spliced into the
+patched layout. The final netlist is proved equal to the new synthesis and
+the new RTL (R19).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (R19)
+     - Release 1.2
+   * - cells added, removed, resized, moved
+     - 0, 0, 0, 0
+   * - nets rerouted
+     - 6, 339 um of wire in all (met1 12 um, met2 76 um, met3 250 um)
+   * - masks changed
+     - mcon, met1, via, met2, via2, met3
+   * - masks unchanged
+     - li1 and every base layer, via3, met4, via4, met5
+   * - spares used
+     - the tie cell of cluster 5 (``spare_5_conb_0``), for one pin
+   * - spares left
+     - engine 368 gates in 8 clusters, top 294 gates in 49 clusters, every
+       tie cell with free loads
+
+Timing and power against release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The changed paths are AHB paths of ``fabric_clk``: read_value[0] and [1]
+into ``ahb_hrdata`` have +6.835 and +6.697 ns of setup at ss and +0.368 and
++0.409 ns of hold at ff on the routed wires, and the tied refusal term
+leaves no timed path. No repair was needed.
+
+=====================================  =========  =========
+Figure                                 1.1 (R16)  1.2 (R19)
+=====================================  =========  =========
+top setup at ss (ns)                   +1.722     +1.721
+top hold at ff (ns)                    +0.118     +0.118
+engine setup, hold (ns)                +0.725,    +0.725,
+                                       +0.146     +0.146
+power on the workload at tt (mW)       162.2      162.2
+top wire length (um)                   843,614    843,863
+=====================================  =========  =========
+
+Open items
+~~~~~~~~~~
+
+- The hold enable's reset term and the copy's reset value still cannot be
+  seen at the ports; the stop term now can (verification notes).
+- Release 1.1's open items stand.
+
 Release 1.1
 -----------
 

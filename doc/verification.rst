@@ -123,16 +123,17 @@ rebuilt acknowledge of D1 or of the address phase. Because both clocks are
 simulated without metastability, the rebuilt bit changes in exactly the
 cycle in which the design's does.
 
-The bench rebuilds the segment quality threshold in the same way. QMIN takes
-a write whose D1 sees the stop bit and the synchronized acknowledge at 1 and
-clears with ``ahb_hresetn``. The hold register follows QMIN at every fabric
-edge with the stop bit, the acknowledge and ``ahb_hresetn`` high, and the
-core's copy takes the hold register in the first cycle of a run and clears
-with the core reset. Every QMIN read in every run must return the rebuilt
-QMIN of its D1, and every QMIN write must get OKAY exactly when its D1 sees
-the stop bit and the acknowledge at 1. The bench logs the rebuilt copy in
-every core cycle, so that a segment can be judged by the copy in force in
-the cycle in which it reaches the collector.
+The bench rebuilds the segment quality threshold in the same way. From
+release 1.2 QMIN takes every write and clears with ``ahb_hresetn``. The hold
+register follows QMIN at every fabric edge with the stop bit, the acknowledge
+and ``ahb_hresetn`` high, and the core's copy takes the hold register in the
+first cycle of a run and clears with the core reset. Every QMIN read in every
+run must return the rebuilt QMIN of its D1, and every QMIN write must get
+OKAY. The bench logs the rebuilt copy in every core cycle, so that a segment
+can be judged by the copy in force in the cycle in which it reaches the
+collector. Where a sequence has a known outcome, the probe must also meet the
+copy that the specification gives for it, which checks the rebuilt copy as
+well. The bench expects ID 0x53460002 in every run.
 
 The ahb run also places transfers at both edges of the synchronized
 acknowledge. The bench follows the rebuilt synchronizers and the core edges
@@ -220,8 +221,10 @@ Runs
        both slaves back to back with QMIN among them, the stop bit and table
        writes at both edges of the acknowledge, stop, run, stop and table and
        QMIN writes back to back at varied phases, table reads while the core
-       runs the random_2 hits
-     - 2, 5 (S5), 6, 11, S2
+       runs the random_2 hits, and every single-bit alias of 0x0010 (ERROR
+       and QMIN unchanged at the unmapped ones, table entry 4 at 0x1010 and
+       0x2010)
+     - 2, 5 (S5), 6, 11, S2, N1
    * - ``test=resets,seed=9``
      - top: see below
      - 5
@@ -230,10 +233,11 @@ Runs
        engine 0's first window before and after a core reset, see below
      - 1, S1
    * - ``test=qmin,case=quality,seed=12``
-     - top: the segment quality threshold, every QMIN value, refused writes,
-       a write swept across the acknowledge, a restart inside the drain, a
-       fabric reset in every cycle of a start and each reset in traffic, see
-       below
+     - top: the segment quality threshold, every QMIN value, writes while
+       running and before the acknowledge, a write swept across the
+       acknowledge, writes behind the start write, a restart inside the
+       drain, a fabric reset in every cycle of a start, each reset in
+       traffic and writes in a core reset, see below
      - Q1, Q2
    * - ``test=drops,seed=10``
      - top: floods of three-hit windows, DROPS read at 1,041, 2,681, 6,873
@@ -305,23 +309,37 @@ the collector, and nothing may leave otherwise. ``seg_data`` must then stay
 zero, as in every cycle without ``seg_valid``. The first group alone, 24
 lines, is the probe. Its four qualities tell apart the copies that the run
 uses (0, 3, 4 and 8), so the bench learns which copy the core holds from the
-segments alone. The run does the following:
+segments alone. The run does the following, with the counts that it printed
+in run R19:
 
 - Every QMIN value from 0 to 15 on the whole case, each written while the
   core is stopped and acknowledged and taken at the next start. All 32
   segments pass at 0 to 2, 24 at 3, 16 at 8 to 11, 8 at 4 and 12, and none
   at 5 to 7 and 13 to 15, each in the cycle in which it leaves at QMIN 0.
-- QMIN writes while the core runs, right behind the start write and right
-  behind a stop write, before the acknowledge. Each gets ERROR, QMIN reads
-  back unchanged and the next probe meets the old value.
+- A QMIN write of 4 while the core runs with copy 3. It gets OKAY and QMIN
+  reads 4, but the probe that follows still meets 3, and only the probe
+  after the next stop and start meets 4. A write of 8 right behind a stop
+  write, whose D1 must see the acknowledge at 0, gets OKAY as well, and the
+  hold register takes it once the acknowledge is 1, so the next start loads
+  8.
 - A QMIN write placed 0 to 13 fabric cycles after a stop write, in two
   passes, so that it falls before, in and after the cycle in which the
-  synchronized acknowledge rises. Each write must either get ERROR and leave
-  QMIN unchanged or get OKAY and change it, as its D1 saw the acknowledge,
-  and the read-back and the next probe must agree with it. Of the 28 writes
-  19 are accepted and 9 refused. The D1 of one accepted write is the first
-  cycle with the acknowledge at 1, and that of two refused writes the last
-  cycle with it at 0.
+  synchronized acknowledge rises. Every write must get OKAY and change QMIN,
+  and the next start must load it. Of the 28 writes 9 have their D1 before
+  the acknowledge and 19 after it. The D1 of one write is the first cycle
+  with the acknowledge at 1, and that of three the last cycle with it at 0.
+- A QMIN write of 8 right before the start write, and one in each fabric
+  cycle behind it until the synchronized acknowledge has fallen, in two
+  passes. The hold register holds 3 or 4 beforehand. The write before the
+  start write reaches the hold register while the stop bit is still 1, so
+  its run must meet 8. The later writes find the stop bit at 0, so their runs
+  must meet the held value although QMIN reads 8. The first of them has its
+  D1 two cycles after that of the start write, since the start write's D2
+  lies between, and the sweep ends with the first D1 that sees the
+  acknowledge at 0. In each pass three writes met the acknowledge still at 1.
+  With the stop term gone from the hold register's enable, the hold register
+  takes these writes but the copy has already loaded the held value, so only
+  ``qmin_hold_still`` shows it here.
 - Review finding Q2. Run A with QMIN 0 plays the whole case and is stopped
   right after its last hit. QMIN 4 is written once the stop is acknowledged
   and the core is started at once, so 19 segments of run A meet QMIN 0 and 13
@@ -334,24 +352,39 @@ segments alone. The run does the following:
   cycles after it, 10% into the cycle. QMIN must read 0 in the first cycle
   after the release, and the probe must meet 8 if the core did not take the
   start and the held value if it did, never 0 or a mix. The core kept 8 at
-  offsets 0 and 1 and took the held value from offset 2 on. At offset 2 the
-  stop bit was low for 2 ns before the reset set it again, and a core edge
-  fell within them.
+  offsets 0 to 2 and took the held value from offset 3 on. At offset 2 the
+  stop bit was low for 2 ns before the reset set it again, and no core edge
+  fell within them. The sequences before this one now take longer, so the
+  clocks meet it at another phase than in the 1.1 bench, where a core edge
+  fell within those 2 ns and the core took the start at offset 2.
 - ``rst_n`` alone while the core runs and while it is stopped, ``ahb_hresetn``
   alone and both resets, each with the probe in flight, an AHB access to
-  QMIN in the first cycle after the release and a probe after the next
-  start. The core reset clears the segments in flight, and the fabric reset
-  lets them drain under the old copy. The next start takes the held value
-  after ``rst_n`` alone and 0 after either reset of the fabric. With both
-  resets a QMIN write in the first cycle gets ERROR, since the acknowledge
-  has not yet arrived.
+  QMIN in the first cycle after the release, the ID read right behind it,
+  and a probe after the next start. The core reset clears the segments in
+  flight, and the fabric reset lets them drain under the old copy. The next
+  start takes the held value after ``rst_n`` alone and 0 after
+  ``ahb_hresetn`` alone. With both resets a QMIN write of 5 in the first
+  cycle gets OKAY before the acknowledge has arrived, and the next start
+  loads 5, which passes no segment of the probe.
+- A QMIN write while ``rst_n`` is low, once the core's acknowledge of 1 in
+  reset has reached the fabric, with the stop bit at 0 and at 1. With the
+  stop bit at 0 the core runs with copy 3 and the probe in flight, the write
+  of 4 finds the acknowledge at 1 but the stop bit at 0, and the core starts
+  again as it leaves reset with the held 3. The probe must meet 3, and the
+  one after the next stop and start 4. With the stop bit at 1 the hold
+  register takes the write of 8, and the next start loads it. The reset is
+  held for the write, 8 and 7 core cycles. This sequence is the one that
+  shows the stop term of the hold register's enable at the ports.
+- The ID reads 0x53460002 after each fabric reset of the Q1 sweep as well.
 
 We gave QMIN a run of its own rather than extending the resets and restart
 runs. Its sequences share one case and the rebuilt copy, the other runs keep
 their timing and figures, and the bad case and the mutant check below need
 only this run and the ahb run. The bench now has 12 runs, the most that
-sign-off takes, and all 12 took 3.2 s of simulation in the sign-off run of
-the 1.1 bench (Mutants).
+sign-off takes. All 12 took 4.3 s of simulation, against 3.2 s in the 1.1
+bench, with the QMIN run at 0.45 s and the drops run at 2.29 s, in a run of
+the bench alone before the ahb run took the aliases of QMIN (design review,
+N1).
 
 The AHB slave asserts, in ``qmin_hold_still``, that the hold register does
 not change at a fabric edge unless the stop bit and the synchronized
@@ -361,11 +394,12 @@ included. The assertion waits for the reset, as the collision assertion
 does. ``make ci-qmin-hold-bad`` copies the RTL, takes the acknowledge out of
 the hold register's enable with the script in ``tests/cases/qmin_hold`` and
 runs the QMIN run on the copy in the simulator. It passes only when
-``qmin_hold_still`` fails, which it does after every release of
-``ahb_hresetn`` in the run, since that hold register then takes the
-cleared QMIN before the acknowledge. No port shows this bug, because a start
-needs the acknowledge, by which time the correct hold register has taken the
-cleared QMIN too. CI runs it after the source checks.
+``qmin_hold_still`` fails. That hold register takes QMIN as soon as the stop
+bit is 1, so the assertion fails 30 times in the run: after releases of
+``ahb_hresetn``, at QMIN writes between a stop write and its acknowledge, and
+at stops that follow a write made while running. No port shows this bug,
+because a start needs the acknowledge, by which time the correct hold
+register has taken QMIN too. CI runs it after the source checks.
 
 Running the benches
 -------------------
@@ -405,13 +439,12 @@ Not covered
   while ``ahb_hresetn`` is low. The term matters only for a reset that falls
   close to an edge of ``fabric_clk``, which a simulation without delays does
   not show.
-- Two more parts of the QMIN logic that no port shows. The stop bit in the
-  hold register's enable: with it gone the hold register also loads while
-  the stop bit is 0 and the acknowledge still 1, but QMIN equals the hold
-  register then, because every write to QMIN needs both at 1 and a fabric
-  reset sets the stop bit. The copy's reset value: the core takes hits only
-  after a start, and the start loads the copy. A mutant of either would
-  survive every run.
+- The reset value of the QMIN copy. The core takes hits only after a start,
+  and the start loads the copy, so a mutant of it would survive every run.
+  Up to release 1.1 the stop bit in the hold register's enable was listed
+  here as well. From release 1.2 a write can change QMIN while the stop bit
+  is 0 and the acknowledge 1, and the QMIN run shows that term at the
+  ports.
 - A fabric reset at other points of a cycle than 10% after the edge, and a
   stop pulse shorter than a core cycle meeting a metastable synchronizer.
 - A best count of 23. A window of points on one line gives 24 votes, and
@@ -448,38 +481,80 @@ sources.
      - 30 of 30, 19 of 20 (R14); 29 of 30, 19 of 20 (R09)
 
 The same runs give line and branch coverage of 95.0% and 92.2% at the top
-(94.8% and 91.9% in R14) and 99.9% and 99.8% in the engine. None of the 30
-mutants drawn at the top falls in the QMIN logic, which the check below
-covers. A draw with ``--seed 2`` on the same sources put three there (the
-start pulse's history stuck at 1, bit 2 of the copy stuck at 0 in the
-compare, the hold register's enable inverted), and the QMIN run caught all
-three. That draw scored 27 of 30 and 19 of 20, with its survivors in the
-vote units, the hit input and a clock gate.
+(94.8% and 91.9% in R14) and 99.9% and 99.8% in the engine. The bench of
+release 1.2 gives the same scores, coverage and survivors in run R19: top
+29 of 30 (one more proved equivalent) and 20 of 20, line and branch coverage
+95.0% and 92.2%; engine 30 of 30 and 19 of 20. The engine's sources did not
+change, so its run only confirms its figures. None of the 30 mutants drawn at the top falls in the QMIN logic,
+which the check below covers. A draw with ``--seed 2`` on the 1.1 sources
+put three there (the start pulse's history stuck at 1, bit 2 of the copy
+stuck at 0 in the compare, the hold register's enable inverted), and the
+QMIN run caught all three. That draw scored 27 of 30 and 19 of 20, with its
+survivors in the vote units, the hit input and a clock gate.
 
 QMIN mutants
 ~~~~~~~~~~~~
 
-``make check-qmin-mutants`` plants 25 bugs in the QMIN logic, one line each,
-with the scripts in ``tests/cases/qmin_mutants``. They touch the decode, the
-refusal, the register and its reset, the hold register's enable and data,
-the read multiplexer, the start pulse, and the collector's copy, compare,
-rejected bit and send. For each bug the check copies the RTL, applies the
-script, which must change exactly one line, and runs the QMIN run and then
-the ahb run in the simulator. Every bug must fail one of them, both runs
-must pass on the copy without a bug, and the check fails and names every
-survivor. ``make check-qmin-mutants-bad`` gives it a change that no run can
-see, the hold register's enable without its reset term, and passes only
-when the check fails and names it.
+``make check-qmin-mutants`` plants 34 bugs in the QMIN logic and the ID, one
+line each, with the scripts in ``tests/cases/qmin_mutants``. They touch the
+decode, the refusal, the register and its reset, the hold register's enable
+and data, the read multiplexer, the start pulse, the collector's copy,
+compare, rejected bit and send, and the ID. For each bug the check copies the
+RTL, applies the script, which must change exactly one line, and runs the
+QMIN run and then the ahb run in the simulator. Every bug must fail one of
+them, both runs must pass on the copy without a bug, and the check fails and
+names every survivor. ``make check-qmin-mutants-bad`` gives it a change that
+no run can see, the hold register's enable without its reset term, and passes
+only when the check fails and names it. That term is still unseen in release
+1.2, because the acknowledge synchronizer is cleared by the same reset and
+closes the enable first, and the new sequences do not change that.
+
+For release 1.2 we dropped two mutants and added eight. A QMIN write that is
+never refused is now the RTL itself. A refused QMIN write that still changes
+QMIN is now equivalent, because no QMIN write is refused: ``access_bad`` is 0
+at 0x0010, and a refused change of the stop bit needs CTRL. The new mutants
+are the hold register's enable without its stop term, release 1.1's
+refusal term for QMIN and each of its halves (refused while running, refused
+before the acknowledge), a write while running that gets OKAY but leaves
+QMIN unchanged, and ID values of 0x53460001 (release 1.1), 0x53460000 and
+0x53470002. A reading of the change found that a QMIN decode ignoring one
+address bit passed both runs for 11 of the 12 bits, which in release 1.2
+would let an alias write QMIN at any time (design review, N1). The ahb run
+now writes and reads every single-bit alias, and three of those decodes
+(bits 3, 9 and 12) joined the mutants.
 
 .. list-table::
    :header-rows: 1
 
    * - Mutants
      - Caught by
-   * - 25 of 25
-     - 24 by ``test=qmin,case=quality,seed=12``, among them the two in the
-       hold register's enable by ``qmin_hold_still`` alone; QMIN decoded at
-       both 0x0010 and 0x0014 by ``test=ahb,case=random_2,seed=8``
+   * - 34 of 34
+     - 30 by ``test=qmin,case=quality,seed=12``, among them the hold
+       register's enable without the acknowledge by ``qmin_hold_still``
+       alone; QMIN decoded at both 0x0010 and 0x0014, and the three alias
+       decodes, by ``test=ahb,case=random_2,seed=8``
+
+The hold register's enable is caught as follows in the QMIN run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Enable
+     - Ports
+     - ``qmin_hold_still``
+   * - without the acknowledge
+     - not seen, since a start needs the acknowledge
+     - fails 30 times
+   * - stop bit or acknowledge
+     - the probe after the write in ``rst_n`` with the stop bit at 0 meets
+       4, not the held 3
+     - fails 30 times
+   * - without the stop bit
+     - as above
+     - fails 5 times, 4 of them at the writes behind the start write
+   * - without ``ahb_hresetn``
+     - not seen
+     - never fails; this is the bad case
 
 Mutants that survived the earlier runs are caught as follows:
 

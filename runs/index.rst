@@ -229,3 +229,14 @@ record beside this table.
      - 0
      - 4,986,349 (die)
      - R18_releases_in_eco
+   * - R19
+     - edb0101
+     - both
+     - release 1.2 by metal-only ECO on release 1.1, sign-off PASS and release bars
+     - +0.725 (engine), +1.721 (top)
+     - 0
+     - +0.146 (engine), +0.118 (top)
+     - 0
+     - 0
+     - 4,986,349 (die)
+     - R19_release_1_2_signoff
