@@ -32,9 +32,11 @@ release and name the release of every behaviour that differs.
 Release 1.2
 -----------
 
-Release 1.2 of ``segment_finder`` changes the top's register interface in
-the metal layers alone, on release 1.1's routed top, as a block owner makes
-a metal-only revision once the base-layer masks exist. The engine does not
+Release 1.2 of ``segment_finder`` is commit 14ba448, signed off in the
+release run R20 from a clean export without history. It changes the top's
+register interface in the metal layers alone, on release 1.1's routed top,
+as a block owner makes a metal-only revision once the base-layer masks
+exist. The engine does not
 change: its release 1.1 database is release 1.2's. Both levels pass the
 sign-off command with the release bars in run R19, the top against its own
 configuration, whose frozen section keeps the base layers and the met4 to

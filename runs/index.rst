@@ -240,3 +240,14 @@ record beside this table.
      - 0
      - 4,986,349 (die)
      - R19_release_1_2_signoff
+   * - R20
+     - 14ba448
+     - both
+     - release 1.2 from a clean export, sign-off PASS and release bars, hand-off set
+     - +0.725 (engine), +1.721 (top)
+     - 0
+     - +0.146 (engine), +0.118 (top)
+     - 0
+     - 0
+     - 4,986,349 (die)
+     - R20_release_1_2
