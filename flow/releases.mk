@@ -48,12 +48,13 @@ $(foreach release,$(RELEASES),$(eval $(call release_rules,$(release))))
 
 # SIGN-OFF OF THE LATEST RELEASE
 # A copy lies under build/, out of reach of the locked files, so the lock check of every release's own
-# configurations runs here, where the limits files are the same files.
+# configurations runs here, where the limits files are the same files. The design check goes with it,
+# since a run that judges nothing fails where no lock is in reach.
 release_configs := $(sort $(wildcard eco/*/*.toml))
 lock_name = $(subst /,_,$(basename $(1)))
 
 check-release-locks:
-	$(foreach config,$(release_configs),$(SIGNOFF) run $(config) --only lock --out $(BUILD)/signoff/$(call lock_name,$(config)) &&) true
+	$(foreach config,$(release_configs),$(SIGNOFF) run $(config) --only lock,design --out $(BUILD)/signoff/$(call lock_name,$(config)) &&) true
 
 signoff: release-$(LATEST)
 	$(call release_make,$(call release_copy,$(LATEST))) release-signoff

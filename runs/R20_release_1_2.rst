@@ -62,3 +62,9 @@ sessions gave the figures of the layout's own flat timing (func ss setup
 
 Release 1.2 is therefore commit 14ba448. Not run here: ``make signoff-1.0``
 (release 1.0 with the tree's configurations), which ran on its own (R21).
+
+After the release, a CI run in a checkout with no locked files in reach
+failed on the lock step of the release configurations: a run of the lock
+check alone judges nothing there, and such a run fails. The step now runs
+the design check with it. No layout or sign-off input changed, so the
+release stays 14ba448.
