@@ -251,3 +251,14 @@ record beside this table.
      - 0
      - 4,986,349 (die)
      - R20_release_1_2
+   * - R21
+     - e01f4b9
+     - both
+     - release 1.0 signed off from the tree with its own configurations
+     - +0.732 (engine), +2.059 (top)
+     - 0
+     - +0.149 (engine), +0.132 (top)
+     - 0
+     - 0
+     - 4,986,349 (die)
+     - R21_release_1_0_tree_signoff
