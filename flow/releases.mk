@@ -46,6 +46,43 @@ endef
 
 $(foreach release,$(RELEASES),$(eval $(call release_rules,$(release))))
 
+# POWER BASELINE OF RELEASE 2.0
+# Release 1.2 at full rate: release 1.1's engine on its passthrough run and release 1.2's top over the
+# traffic window, with the whole-run and stopped-core figures beside them, each in its copy with --only
+# power, and the split of each full-rate figure by unit and cell class. The top's configurations give the
+# engine's power as a figure, which must equal what the engine runs measured.
+baseline_configs := eco/2.0/baseline
+baseline_out := $(BUILD)/power_baseline
+baseline_engine_runs := $(baseline_configs)/fit_engine.toml:power_baseline_engine eco/1.1/fit_engine.toml:power_wholerun_engine
+baseline_top_runs := segment_finder:power_baseline_top segment_finder_whole:power_wholerun_top \
+    segment_finder_stopped:power_stopped_top
+baseline_engine_figure = python3 scripts/power_split.py --check-figure $(call release_copy,1.1)/build/signoff/$(1)/report.json \
+    $(baseline_configs)/$(2).toml
+
+power-baseline: release-1.2
+	$(foreach run,$(baseline_engine_runs),cd $(call release_copy,1.1) && $(SIGNOFF) run $(word 1,$(subst :, ,$(run))) \
+	    --only power -j $(RELEASE_THREADS) --out build/signoff/$(word 2,$(subst :, ,$(run))) && cd $(CURDIR) &&) true
+	$(call baseline_engine_figure,power_baseline_engine,segment_finder)
+	$(call baseline_engine_figure,power_wholerun_engine,segment_finder_whole)
+	$(foreach run,$(baseline_top_runs),cd $(call release_copy,1.2) && $(SIGNOFF) run $(baseline_configs)/$(word 1,$(subst :, ,$(run))).toml \
+	    --only power -j $(RELEASE_THREADS) --out build/signoff/$(word 2,$(subst :, ,$(run))) && cd $(CURDIR) &&) true
+	mkdir -p $(baseline_out)
+	python3 scripts/power_split.py $(call release_copy,1.1)/build/signoff/power_baseline_engine/power/instances.tsv \
+	    $(call release_build,1.1)/fit_engine/final/fit_engine.v --clocks clk \
+	    --title "Release 1.2's engine (1.1's) at full rate" > $(baseline_out)/engine.txt
+	python3 scripts/power_split.py $(call release_copy,1.2)/build/signoff/power_baseline_top/power/instances.tsv \
+	    $(call release_build,1.2)/segment_finder/final/segment_finder.v --clocks clk fabric_clk \
+	    --title "Release 1.2's top over the traffic window, engines apart" > $(baseline_out)/top.txt
+	python3 scripts/power_split.py $(call release_copy,1.2)/build/signoff/power_stopped_top/power/instances.tsv \
+	    $(call release_build,1.2)/segment_finder/final/segment_finder.v --clocks clk fabric_clk \
+	    --title "Release 1.2's top with the core stopped, engines apart" > $(baseline_out)/top_stopped.txt
+	python3 scripts/power_split.py --figures $(foreach run,power_baseline_engine power_wholerun_engine,$(call release_copy,1.1)/build/signoff/$(run)/report.json) \
+	    $(foreach run,power_baseline_top power_wholerun_top power_stopped_top,$(call release_copy,1.2)/build/signoff/$(run)/report.json) \
+	    > $(baseline_out)/figures.txt
+	cat $(baseline_out)/figures.txt $(baseline_out)/engine.txt $(baseline_out)/top.txt
+
+.PHONY: power-baseline
+
 # SIGN-OFF OF THE LATEST RELEASE
 # A copy lies under build/, out of reach of the locked files, so the lock check of every release's own
 # configurations runs here, where the limits files are the same files. The design check goes with it,
@@ -86,11 +123,45 @@ ci-release-hashes-bad:
 	grep -q "release 1.0: the final DEFs in $(hashes_bad) differ" $(hashes_bad)/check.log
 	@echo "the release hash check fails on changed final DEFs as it must"
 
+# From release 2.0 on the bench is locked. In a scratch tree, a patch written from a copy whose bench,
+# bench runs and model were edited must be refused with nothing written, and a hand-made release whose
+# patch edits the bench must not apply.
+bench_bad := $(BUILD)/bench_locked_bad
+eco_listing = find $(1) -type f | sort | xargs -r sha256sum
+
+ci-release-bench-bad:
+	rm -rf $(bench_bad)
+	python3 scripts/release_copy.py apply --out $(bench_bad)/tree
+	cd $(bench_bad)/tree && python3 scripts/release_copy.py apply --out $(abspath $(bench_bad))/copy 1.1 1.2
+	cp $(bench_bad)/copy/tb/fit_engine_tb.sv $(bench_bad)/fit_engine_tb.sv
+	echo "// edited" >> $(bench_bad)/copy/tb/fit_engine_tb.sv
+	echo "# edited" >> $(bench_bad)/copy/model/segment_model.py
+	python3 -c 'import json, sys; path = sys.argv[1]; design = json.load(open(path)); \
+	    design["bench"]["plusargs"].pop(); json.dump(design, open(path, "w"), indent=2)' $(bench_bad)/copy/designs/fit_engine.json
+	mkdir -p $(bench_bad)/tree/eco/2.0
+	$(call eco_listing,$(bench_bad)/tree/eco) > $(bench_bad)/eco_before.txt
+	cd $(bench_bad)/tree && python3 scripts/release_copy.py diff --edited $(abspath $(bench_bad))/copy 2.0 --before 1.1 1.2 \
+	    > $(abspath $(bench_bad))/diff.log 2>&1; test $$? -eq 1
+	grep -qF "tb/fit_engine_tb.sv is part of the locked bench" $(bench_bad)/diff.log
+	grep -qF "model/segment_model.py is part of the locked bench" $(bench_bad)/diff.log
+	grep -qF "designs/fit_engine.json changes the bench runs of a design" $(bench_bad)/diff.log
+	grep -qF "refused, nothing written" $(bench_bad)/diff.log
+	$(call eco_listing,$(bench_bad)/tree/eco) | cmp -s - $(bench_bad)/eco_before.txt
+	mkdir -p $(bench_bad)/tree/eco/9.0
+	cd $(bench_bad) && diff -u --label a/tb/fit_engine_tb.sv --label b/tb/fit_engine_tb.sv \
+	    fit_engine_tb.sv copy/tb/fit_engine_tb.sv > tree/eco/9.0/release.patch; test $$? -eq 1
+	cd $(bench_bad)/tree && python3 scripts/release_copy.py apply --out $(abspath $(bench_bad))/copy_9 1.1 1.2 9.0 \
+	    > $(abspath $(bench_bad))/apply.log 2>&1; test $$? -eq 1
+	grep -qF "eco/9.0 changes the locked bench: tb/fit_engine_tb.sv" $(bench_bad)/apply.log
+	@echo "the release copy script refuses a patch that edits the locked bench as it must"
+
+.PHONY: ci-release-bench-bad
+
 # The test command: this tree's steps, the release hash check's bad case, and each later release's
 # bench runs and bad cases in its copy.
 ci: tools-check
 	$(MAKE) release-ci
-	$(MAKE) ci-release-hashes-bad ci-releases
+	$(MAKE) ci-release-hashes-bad ci-release-bench-bad ci-releases
 	@echo "CI PASS"
 
 .PHONY: release-1.0 check-release-locks signoff signoff-1.0 handoff ci-releases ci-release-hashes-bad ci

@@ -7,6 +7,8 @@ changes. 'diff' writes a release's patch and new files from an edited copy of th
 """
 import argparse
 import filecmp
+import json
+import re
 import shutil
 import subprocess
 import sys
@@ -24,6 +26,13 @@ NEW_FILE_FOLDERS = ["constraints", "designs", "flow", "model", "rtl", "scripts",
 # Never patched: the locked limits and the tools' files, which every release shares
 LOCKED = ["signoff/fit_engine.limits.toml", "signoff/segment_finder.limits.toml"]
 SHARED = ["tools/"]
+
+# The bench, locked from release 2.0 on: every file of tb/ and model/, the bench data, and the bench runs
+# of the designs' descriptions
+BENCH_LOCKED_FROM = (2, 0)
+BENCH = ["tb/", "model/"]
+BENCH_DATA = re.compile(r"^tests/cases/[^/]+\.hex$")
+DESIGNS = re.compile(r"^designs/[^/]+\.json$")
 
 # Taken from the tree as they are: the documents describe the latest release, and eco/ holds every release
 TREE_ONLY = ["doc/", "eco/"]
@@ -89,10 +98,26 @@ def apply_release(tree, stage, release):
             shutil.copy2(file, target)
 
 
+def bench_files(stage):
+    files = {}
+    for relative in files_under(stage):
+        if relative.startswith(tuple(BENCH)) or BENCH_DATA.match(relative):
+            files[relative] = (stage / relative).read_bytes()
+        elif DESIGNS.match(relative):
+            files[relative] = json.dumps(json.loads((stage / relative).read_text()).get("bench"), sort_keys=True)
+    return files
+
+
 def build_stage(tree, releases, stage):
     copy_sources(tree, stage)
     for release in releases:
+        before = bench_files(stage) if version(release) >= BENCH_LOCKED_FROM else None
         apply_release(tree, stage, release)
+        if before is not None:
+            after = bench_files(stage)
+            changed = sorted(name for name in before.keys() | after.keys() if before.get(name) != after.get(name))
+            if changed:
+                fail(f"eco/{release} changes the locked bench: {', '.join(changed)}")
 
 
 def sync(stage, out):
@@ -134,6 +159,25 @@ def unified_diff(relative, old, new):
     return result.stdout
 
 
+def version(release):
+    try:
+        return tuple(int(part) for part in release.split("."))
+    except ValueError:
+        fail(f"{release} is not a release number")
+
+
+def bench_changes(relative, old, new):
+    """What a change of this file does to the locked bench, or None."""
+    if relative.startswith(tuple(BENCH)) or BENCH_DATA.match(relative):
+        return "is part of the locked bench"
+    if DESIGNS.match(relative):
+        old_bench = json.loads(old.read_text()).get("bench") if old else None
+        new_bench = json.loads(new.read_text()).get("bench") if new else None
+        if old_bench != new_bench:
+            return "changes the bench runs of a design, which are part of the locked bench"
+    return None
+
+
 def command_diff(arguments):
     tree = Path(arguments.tree).resolve()
     edited = Path(arguments.edited).resolve()
@@ -146,7 +190,16 @@ def command_diff(arguments):
         new_files = {name for name in files_under(edited) if not name.startswith(tuple(TREE_ONLY))}
         chunks = []
         added = set()
+        refusals = []
+        bench_locked = version(arguments.release) >= BENCH_LOCKED_FROM
         for relative in sorted(old_files | new_files):
+            old = base / relative if relative in old_files else None
+            new = edited / relative if relative in new_files else None
+            if bench_locked and (old is None or new is None or not filecmp.cmp(old, new, shallow=False)):
+                reason = bench_changes(relative, old, new)
+                if reason:
+                    refusals.append(f"{relative} {reason} from release {'.'.join(map(str, BENCH_LOCKED_FROM))} on")
+                    continue
             if relative in LOCKED or relative.startswith(tuple(SHARED)):
                 if relative not in new_files or relative not in old_files \
                         or not filecmp.cmp(base / relative, edited / relative, shallow=False):
@@ -160,10 +213,13 @@ def command_diff(arguments):
             else:
                 if relative.split("/")[0] not in NEW_FILE_FOLDERS:
                     fail(f"{relative} is new, and new files may stand only in {', '.join(NEW_FILE_FOLDERS)}")
-                target = folder / relative
-                target.parent.mkdir(parents=True, exist_ok=True)
-                shutil.copy2(edited / relative, target)
                 added.add(relative)
+        if refusals:
+            fail("refused, nothing written:\n  " + "\n  ".join(refusals))
+        for relative in sorted(added):
+            target = folder / relative
+            target.parent.mkdir(parents=True, exist_ok=True)
+            shutil.copy2(edited / relative, target)
         for name in NEW_FILE_FOLDERS:
             if not (folder / name).is_dir():
                 continue
@@ -190,7 +246,7 @@ def main():
     apply = commands.add_parser("apply")
     apply.add_argument("--tree", default=".")
     apply.add_argument("--out", required=True)
-    apply.add_argument("releases", nargs="+")
+    apply.add_argument("releases", nargs="*")
     diff = commands.add_parser("diff")
     diff.add_argument("--tree", default=".")
     diff.add_argument("--edited", required=True)
