@@ -262,3 +262,14 @@ record beside this table.
      - 0
      - 4,986,349 (die)
      - R21_release_1_0_tree_signoff
+   * - R22
+     - 411c15b
+     - both
+     - power of release 1.2 at full rate, ``--only power``, with its split
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - R22_power_baseline
