@@ -2,11 +2,12 @@
 # The tree is release 1.0, the frozen design. Each later release stands in eco/RELEASE/: the patch of
 # every file of the tree that it changes, its new files, its own sign-off configurations and the
 # hashes of its final DEFs. Its copy, build/release_RELEASE, is the tree with the patches of every
-# release up to it applied in order, and builds its layouts in build/release_RELEASE/build from those
-# of the release before. Only the tree runs the chain.
+# release up to it applied in order, and builds its layouts in build/release_RELEASE/build, from those
+# of the release before for an ECO (1.1, 1.2) or from its own RTL for a new implementation (2.0), whose
+# sign-off still compares it with the release before. Only the tree runs the chain.
 ifeq ($(RELEASE),1.0)
 
-RELEASES := 1.1 1.2
+RELEASES := 1.1 1.2 2.0
 LATEST := $(lastword $(RELEASES))
 
 release_copy = $(BUILD)/release_$(1)

@@ -1,0 +1,4 @@
+setup 0.180
+hold 0.150
+parasitics routed
+clocks propagated
