@@ -558,3 +558,77 @@ N4. It found no fault in the RTL.
      - low
      - Both notes follow release 1.2, and the release notes give it.
      - none needed
+
+Review of release 2.0
+---------------------
+
+Release 2.0 is a power revision of both levels: a new implementation from
+an RTL with clock gates, keeping release 1.2's function, registers, pins,
+outlines, clock as the chip sees it and bench. One reviewer who had not
+written the plan read the requirements, the plan, the released 1.2
+specification, integration notes, RTL, clock tree script, bench, release
+copy script and sign-off configurations, and ran no flow. It found four
+cases, P1 to P4, and checked as sound the latency (no cycle added), the
+frozen pins, the locked bench (it checks window and result data only while
+their valid bit is set), scan, IR and the chain's run time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - P1
+     - The top's tree script padded its branches against a constant engine
+       insertion of 2.05 ns, and the clock arrival script only printed. A
+       gated engine tree lands its registers later, and pads can only delay,
+       so every branch of the top would pass the 4.6 ns bound while the chip
+       balances its own tree against 1.2's arrivals.
+     - high
+     - The pads follow each corner's engine view (``max_clock_tree_path``
+       over the pin's slew). The engine's tree keeps its insertion near
+       1.2's: gated nets are built first, each gate drives its leaves
+       without a root buffer of its own, and the trees use clkbuf_8 and
+       clkbuf_16. ``check-clock-arrivals`` fails where the port registers'
+       arrival of ``clk`` passes 4.6 ns at ss or moves more than 0.15 ns from
+       1.2's at any corner.
+     - ``check-clock-arrivals`` on 2.0's final top at every corner, and its
+       bad case; the arrivals against 1.2's in the integration notes
+       (R23, R24)
+   * - P2
+     - Neither power figure was taken at full rate: the top's averaged the
+       whole workload run, 85% of it the table load with the core stopped,
+       and counted each engine at its first bench run with 18% of its
+       cycles idle.
+     - high
+     - The engine is judged on its passthrough run and the top over the
+       traffic window, in each release's own configuration. 1.2 was
+       measured again the same way as the baseline, and the goals cut it by
+       15% and 12%.
+     - the baseline R22; 2.0's sign-off with the power goals (R23, R24)
+   * - P3
+     - The change list named logic that 1.2 does not have: SRAM chip
+       selects that are already inactive without an access, fit multiplier
+       operands already zero when nothing issues, and holding registers in
+       the tangent unit, which is a pipeline that loads every stage.
+     - medium
+     - The list was written again from 1.2's RTL: gates on groups that held
+       through a multiplexer, per-stage gates on the pipeline and the
+       stations, classed as changes to what an unused register holds, and
+       the two void items named as not changes.
+     - the split by unit and cell class in R22, and the release notes'
+       table of changes and the figures that each moved (R23)
+   * - P4
+     - Clock gates inferred by synthesis could not be carried in a release's
+       patch, because the synthesis settings stand in ``tools/``, which every
+       release shares, and an inferred gate stands outside the
+       ``clock_gate`` wrapper.
+     - medium
+     - Every gate is written in the RTL through the wrapper, test enable on
+       ``scan_en``, and synthesis infers none.
+     - the floorplan checks of 2.0's layouts (every gate an sdlclkp behind
+       the wrapper, ``SCE`` on ``scan_en``, with their bad layouts); 1.0 to
+       1.2 rebuilt to their hashes in the release run (R24)

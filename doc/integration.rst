@@ -4,10 +4,13 @@ Integration notes
 ``segment_finder`` is delivered as a hard block for the chip's trigger
 path. These notes give what the chip needs around it. Ports, registers and
 reset behaviour are in the interface notes (Segment finder interface).
-The block is release 1.2. Its cells, pins, clock tree, power grid and the
-met4 to met5 masks are release 1.1's, and six nets on met1 to met3 differ
-(release notes, Release 1.2), so the figures of release 1.1's runs that
-follow stand for it where no figure of R19 is given.
+The block is release 2.0, a new implementation of release 1.2 with clock
+gates (release notes, Release 2.0). Its ports, pins, their shapes and
+order, the outlines, the grid and its feeds, the clock pin and the clock's
+arrival at the port registers are release 1.2's within the bounds given
+below; its cells, trees and wires are new. Figures of run R23 are 2.0's.
+Sections that still give a figure of an earlier run say so; those figures
+describe the same pins, grid and budgets.
 
 Outline and pins
 ----------------
@@ -21,7 +24,7 @@ specification). Signal pins are on met2 on the north edge and on met3 on the
 east and west edges. The table gives them by edge, with positions measured
 from the south-west corner of the die along the edge, as
 ``scripts/pin_table.py`` writes them from the final DEF of the release run R15.
-Releases 1.1 and 1.2 keep every pin, its shape and its order (sign-off's frozen check, R16 and R19).
+Releases 1.1, 1.2 and 2.0 keep every pin, its shape and its order (sign-off's frozen check, R16, R19 and R23; release 2.0 draws the top's pins from a list written from release 1.2's final DEF).
 
 =====  =============  =====  =====  ============================
 Edge   Pins           Count  Layer  Position along the edge (um)
@@ -85,12 +88,14 @@ from one tester clock in shift mode (Scan).
 
 The chip has to balance its own clock tree against the block's insertion,
 which ``make check-clock-arrivals`` measures from the clock pins on the
-routed layout of run R16 (release 1.1), one corner a session with that
+routed layout of run R23 (release 2.0), one corner a session with that
 corner's parasitics. Figures are the late arrivals with the 5% late derate,
 in ns. The port registers are those on the paths of ``hit_*``, ``seg_*``,
-``ahb_*`` and ``scan_*``. The latest of all ``clk`` registers are the top's
-spare flops, whose clock comes through one or two buffers from a leaf of the
-tree (Spare cells).
+``ahb_*`` and ``scan_*``. From release 2.0 the check fails where the port
+registers of ``clk`` arrive after 4.6 ns at ss, or where their mean moves
+more than 0.15 ns from release 1.2's, or their first or last arrival more
+than 0.15 ns outside 1.2's, at any corner. The spare flops take no clock
+from 2.0 (Spare cells) and are left out.
 
 .. list-table::
    :header-rows: 1
@@ -102,33 +107,36 @@ tree (Spare cells).
      - ``clk``, SRAM pins
      - ``fabric_clk``, port registers
    * - ss_100C_1v60
-     - 4.04 to 4.45 (mean 4.27)
-     - 4.02 to 5.25
-     - 2.00 to 2.16
-     - 4.02 to 4.34
-     - 1.30 to 1.31
+     - 4.25 to 4.50 (mean 4.39)
+     - 4.22 to 4.56
+     - 2.10 to 2.29
+     - 4.30 to 4.48
+     - 1.27 to 1.32
    * - tt_025C_1v80
-     - 2.22 to 2.44 (mean 2.34)
-     - 2.19 to 2.87
-     - 1.10 to 1.20
-     - 2.21 to 2.38
-     - 0.72 to 0.73
+     - 2.32 to 2.48 (mean 2.40)
+     - 2.30 to 2.49
+     - 1.16 to 1.25
+     - 2.36 to 2.46
+     - 0.70 to 0.71
    * - ff_n40C_1v95
-     - 1.46 to 1.62 (mean 1.54)
-     - 1.44 to 1.89
-     - 0.73 to 0.79
-     - 1.46 to 1.57
-     - 0.48 to 0.49
+     - 1.53 to 1.63 (mean 1.58)
+     - 1.52 to 1.64
+     - 0.77 to 0.83
+     - 1.55 to 1.62
+     - 0.47 to 0.47
 
-Release 1.0 (R15) gave 4.02 to 4.31 ns at the port registers at ss. The
-ECO's reroute of the leaf nets that took new loads moved the latest port
-register, ``u_hit_input.lane_path[1].input_valid``, to 4.45 ns, still within
-the 4.6 ns target and the 0.5 ns spread.
+Release 1.2 (R19's layout, measured the same way) gave 4.04 to 4.45 ns
+(mean 4.27) at the port registers at ss, 2.22 to 2.44 (2.34) at tt and
+1.46 to 1.62 (1.54) at ff, so 2.0's arrive 0.12, 0.06 and 0.04 ns later
+on average, and its last port register 0.05, 0.03 and 0.02 ns later.
+Release 1.0 (R15) gave 4.02 to 4.31 ns at ss.
 
-The engines' own trees add about 2.05 ns at ss to their pins' arrival, so
-their registers land with the top's. Neighbouring engines' pins lie within
-0.07 ns of each other at ff (target 0.15 ns). Clock slew is at most 0.13 ns
-at register clock pins and 0.18 ns at clock gates at tt (R16).
+The engines' own trees add 2.06 to 2.16 ns at ss to their pins' arrival
+(the engine's view, R23; 1.87 to 1.97 ns in release 1.2), so their
+registers land with the top's. Neighbouring engines' pins lie within 0.06
+ns of each other at ff (target 0.15 ns). Clock slew is at most 0.11 ns at
+register clock pins at tt, and 0.20 ns at the spare clock gates' clock pins,
+whose flops take no edge (R23).
 
 .. list-table::
    :header-rows: 1
@@ -167,7 +175,7 @@ Per-engine port budgets
 Each engine is signed off against the outside delays that its port budgets
 leave (Port budgets, in the specification). The table holds, for each engine
 position and port group, the outside delay that the engine allows and the
-one measured in the flat top of run R16 (release 1.1) at ss for setup and at ff for hold,
+one measured in the flat top of run R23 (release 2.0) at ss for setup and at ff for hold,
 counted from that engine's own mean register clock. Engine 0's ``win_in_*``
 come from the dispatcher and its ``res_in_*`` are tied off; engine 3's
 ``win_out_*`` are left open and its ``res_out_*`` feed the collector. Data
@@ -178,51 +186,53 @@ which fails when a slack is negative. All figures are in ns.
 ======  ========  ========  ========  ========  ========  ========  ========
 Engine  Group        Setup     At ss     Slack      Hold     At ff     Slack
 ======  ========  ========  ========  ========  ========  ========  ========
-0       best         6.125     1.649     4.476     0.000     0.111     0.111
+0       best         6.125     1.881     4.244     0.000     0.207     0.207
 0       res_in       7.125      tied        ..     0.000      tied        ..
-0       res_out      7.125     2.152     4.973    -0.300     0.288     0.588
-0       rst_n        6.625     3.649     2.976     0.000     0.847     0.847
-0       scan_in     34.625     2.320    32.305     0.000     0.363     0.363
-0       scan_out    34.625     0.893    33.732     0.000     0.213     0.213
-0       vote         8.125     1.226     6.899     0.000     0.022     0.022
-0       win_in       7.125     1.849     5.276     0.000     0.200     0.200
-0       win_out      7.125     1.837     5.288    -0.300     0.264     0.564
-1       best         6.125     1.801     4.324     0.000     0.144     0.144
-1       res_in       7.125     2.747     4.378     0.000     0.479     0.479
-1       res_out      7.125     1.965     5.160    -0.300     0.195     0.495
-1       rst_n        6.625     4.549     2.076     0.000     1.208     1.208
-1       scan_in     34.625     1.857    32.768     0.000     0.305     0.305
-1       scan_out    34.625     1.158    33.467     0.000     0.213     0.213
-1       vote         8.125     1.848     6.277     0.000     0.075     0.075
-1       win_in       7.125     3.218     3.907     0.000     0.497     0.497
-1       win_out      7.125     1.650     5.475    -0.300     0.171     0.471
-2       best         6.125     1.958     4.167     0.000     0.119     0.119
-2       res_in       7.125     2.550     4.575     0.000     0.390     0.390
-2       res_out      7.125     2.144     4.981    -0.300     0.306     0.606
-2       rst_n        6.625     5.195     1.430     0.000     1.438     1.438
-2       scan_in     34.625     1.620    33.005     0.000     0.198     0.198
-2       scan_out    34.625     1.008    33.617     0.000     0.099     0.099
-2       vote         8.125     1.303     6.822     0.000     0.014     0.014
-2       win_in       7.125     3.021     4.104     0.000     0.408     0.408
-2       win_out      7.125     1.829     5.296    -0.300     0.281     0.581
-3       best         6.125     1.421     4.704     0.000     0.138     0.138
-3       res_in       7.125     2.802     4.323     0.000     0.474     0.474
-3       res_out      7.125     4.692     2.433    -0.300     0.077     0.377
-3       rst_n        6.625     5.704     0.921     0.000     1.618     1.618
-3       scan_in     34.625     1.412    33.213     0.000     0.240     0.240
-3       scan_out    34.625     0.536    34.089     0.000     0.105     0.105
-3       vote         8.125     1.608     6.517     0.000     0.006     0.006
-3       win_in       7.125     3.274     3.851     0.000     0.493     0.493
+0       res_out      7.125     2.896     4.229    -0.300     0.127     0.427
+0       rst_n        6.625     3.413     3.212     0.000     0.833     0.833
+0       scan_in     34.625     2.259    32.366     0.000     0.352     0.352
+0       scan_out    34.625     0.922    33.703     0.000     0.242     0.242
+0       vote         8.125     1.597     6.528     0.000     0.064     0.064
+0       win_in       7.125     1.632     5.493     0.000     0.132     0.132
+0       win_out      7.125     2.208     4.917    -0.300     0.173     0.473
+1       best         6.125     1.999     4.126     0.000     0.128     0.128
+1       res_in       7.125     2.826     4.299     0.000     0.428     0.428
+1       res_out      7.125     3.119     4.006    -0.300     0.186     0.486
+1       rst_n        6.625     4.089     2.536     0.000     1.091     1.091
+1       scan_in     34.625     2.267    32.358     0.000     0.317     0.317
+1       scan_out    34.625     1.449    33.176     0.000     0.211     0.211
+1       vote         8.125     1.926     6.199     0.000     0.060     0.060
+1       win_in       7.125     3.162     3.963     0.000     0.430     0.430
+1       win_out      7.125     2.431     4.694    -0.300     0.232     0.532
+2       best         6.125     1.809     4.316     0.000     0.142     0.142
+2       res_in       7.125     3.061     4.064     0.000     0.485     0.485
+2       res_out      7.125     3.089     4.036    -0.300     0.225     0.525
+2       rst_n        6.625     5.170     1.455     0.000     1.464     1.464
+2       scan_in     34.625     1.921    32.704     0.000     0.240     0.240
+2       scan_out    34.625     1.032    33.593     0.000     0.077     0.077
+2       vote         8.125     1.658     6.467     0.000     0.020     0.020
+2       win_in       7.125     3.397     3.728     0.000     0.487     0.487
+2       win_out      7.125     2.401     4.724    -0.300     0.271     0.571
+3       best         6.125     2.117     4.008     0.000     0.170     0.170
+3       res_in       7.125     3.095     4.030     0.000     0.501     0.501
+3       res_out      7.125     5.641     1.484    -0.300     0.051     0.351
+3       rst_n        6.625     5.738     0.887     0.000     1.643     1.643
+3       scan_in     34.625     1.310    33.315     0.000     0.173     0.173
+3       scan_out    34.625     0.426    34.199     0.000     0.039     0.039
+3       vote         8.125     1.727     6.398     0.000     0.069     0.069
+3       win_in       7.125     3.431     3.694     0.000     0.503     0.503
 3       win_out      7.125      open        ..    -0.300      open        ..
 ======  ========  ========  ========  ========  ========  ========  ========
 
-The least setup slack is on ``rst_n`` of engine 3 (0.92 ns), whose reset runs
+The least setup slack is on ``rst_n`` of engine 3 (0.89 ns), whose reset runs
 from the synchronizer in the west section across four engines. The least
-hold slack is on ``vote_*`` (0.006 ns at engine 3), where the top's vote
+hold slack is on ``vote_*`` (0.020 ns at engine 2), where the top's vote
 units take the votes next to the engine with no outside delay, as their
-budget allows. Engine 3's ``res_out_*`` now pass the collector's quality
-compare of release 1.1 on their way to the segment register, 4.69 ns
-outside against 1.77 ns in release 1.0, with 2.43 ns of slack left.
+budget allows. Engine 3's ``res_out_*`` pass the collector's quality
+compare on their way to the segment register, 5.64 ns outside with 1.48 ns
+of slack left; the top's downsizing leaves the cells of such paths at their
+size, since the timer at the top sees the engine's own short clock-to-output
+and not its budget.
 
 Scan
 ----
@@ -379,13 +389,13 @@ Static drop and power
 
 The sign-off IR check feeds each net at the centres of its pins
 (``signoff/segment_finder.power.toml``, written by
-``scripts/power_sources.py`` from the floorplan). It runs on the workload's
-activity, with each engine at its own run's power and each SRAM at its
-Liberty power and the specification's 6 mW, so the figures are estimates.
-The typical row is the sign-off of run R16 (release 1.1). The slow and fast
-rows come from the same checks at those corners (``signoff/corners/``),
-run on the build of R16, with each engine taken at its own power at that
-corner.
+``scripts/power_sources.py`` from the floorplan). From release 2.0 power is
+taken at full rate: over the workload run's traffic window, with each engine
+at the power of its own passthrough run (a window every 24 cycles) and each
+SRAM at its Liberty power and the specification's 6 mW, so the figures are
+estimates. The typical row is the sign-off of run R23. The slow and fast rows
+come from the same checks at those corners (``eco/2.0/corners/``), run on
+the layouts of R23, with each engine taken at its own power at that corner.
 
 .. list-table::
    :header-rows: 1
@@ -395,21 +405,22 @@ corner.
      - One engine (mW)
      - Worst drop
    * - ss_100C_1v60
-     - 139.7
-     - 19.1
-     - 5.72 mV (0.36%)
+     - 133.3
+     - 16.6
+     - 5.89 mV (0.37%)
    * - tt_025C_1v80
-     - 162.2
-     - 24.2
-     - 5.91 mV (0.33%) on VPWR, 5.26 mV (0.29%) on VGND
+     - 153.0
+     - 20.8
+     - 5.48 mV (0.30%) on VPWR, 5.45 mV (0.30%) on VGND
    * - ff_n40C_1v95
-     - 178.3
-     - 27.8
-     - 6.24 mV (0.32%)
+     - 167.3
+     - 23.8
+     - 5.44 mV (0.28%)
 
-Release 1.0 (R15) gave 137.6, 159.6 and 175.5 mW. The spare flops on the
-clock tree and the timing ECO's hold buffers of release 1.1 add about 2 mW
-at tt.
+Release 1.2 measured the same way drew 175.2 mW at tt, 25.8 mW an engine
+(R22); its own sign-off, over the whole run with the core stopped for most
+of it, gave 162.2 mW (R19). Release 1.0 (R15) gave 137.6, 159.6 and 175.5
+mW over the whole run.
 
 Of each net's current the east pins carry somewhat more than the west pins,
 and the largest current on one pin is about 8 mA, far below the 65 mA DC
@@ -419,10 +430,9 @@ current. Fed from one edge only, the drop of the grid trials rose to 1.21%,
 so the chip's grid must join both edges.
 
 The worst points, the lowest VPWR and the highest VGND voltages, lie near the
-middle of the strip, farthest from both edges (runs R14 to R16; in R16 VPWR
-at ``u_engine1`` and VGND at engine 1's bank). The engines and SRAMs appear
-as one node each, since the drop inside an engine is the engine's own share
-(0.008% in R16).
+middle of the strip, farthest from both edges (runs R14 to R16 and R23; in
+R23 both at engine 1's bank). The engines and SRAMs appear as one node each,
+since the drop inside an engine is the engine's own share (0.009% in R23).
 
 The block's static IR drop is held to 2% of the supply at its own level and
 1% inside each engine, with each SRAM taken at 6 mW, so the chip's grid may
@@ -432,7 +442,17 @@ Spare cells
 -----------
 
 Release 1.1 puts spare cells into both levels for fixes in metal alone
-(specification, Spare cells). Each cluster's place below is the mean of its
+(specification, Spare cells). Release 2.0 adds them again in its own flow,
+after global placement, by the same rule, count and mix: 8 clusters and 368
+gates in each engine (2.13% of its logic cells), 49 clusters and 294 gates
+at the top (2.19%), every free point within 168.7 and 185.5 um of a cluster
+(R23). The engine's clusters lie within 8 um of the places below, and
+``build/LEVEL/global_place/spares.txt`` of the release run lists 2.0's
+places. Each cluster's flops now take their clock through a spare clock
+gate (sdlclkp_2) beside them, whose clock pin is a sink of the level's tree
+and whose enable and test enable are tied low, so the flops take no edge;
+a fix that needs a flop ties that gate's enable high as well. No 2.0 spare
+is used. The tables below give release 1.1's places. Each cluster's place below is the mean of its
 cells' centres, measured from the south-west corner of the level's die. A
 fix takes a spare of the nearest cluster: every free point of a core lies
 within 200 um of one.
@@ -553,7 +573,7 @@ Hand-off set
 ------------
 
 ``make handoff`` writes the latest release's set into
-``build/release_1.2/build/handoff/``. It stands alone:
+``build/release_2.0/build/handoff/``. It stands alone:
 with the PDK's cell and SRAM views it needs nothing of the project.
 
 .. list-table::

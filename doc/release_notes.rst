@@ -6,8 +6,10 @@ Where the releases live
 
 The tree builds release 1.0, the frozen design, exactly as released: its
 RTL, bench, model, constraints, flow, sign-off configurations and Makefile
-give final DEFs equal to those of the release run R15. Every later release is
-an ECO on the one before and stands in a folder of ``eco/``:
+give final DEFs equal to those of the release run R15. Every later release
+stands in a folder of ``eco/``. Releases 1.1 and 1.2 are ECOs on the layout
+of the release before; release 2.0 is a new implementation from its own
+RTL, whose sign-off still compares it with release 1.2. Each folder holds:
 
 - ``release.patch``, the patch of every file of the tree that the release
   changes (RTL, bench, model, constraints, flow settings and scripts, the
@@ -21,13 +23,182 @@ an ECO on the one before and stands in a folder of ``eco/``:
 - ``release.sha256``, the hashes of the final DEFs of its sign-off run.
 
 ``make`` applies the patches in order to one copy a release under
-``build/`` and runs each release's ECO there on the layouts that the release
-before it built, once each. Every layout stage of the chain runs at eight
+``build/`` and runs each release's flow there, an ECO on the layouts that
+the release before it built or, for 2.0, every stage from synthesis, once
+each. From release 2.0 on the bench is locked: the copy step refuses a
+patch that changes ``tb/``, ``model/``, the bench data or the designs' bench
+runs. Every layout stage of the chain runs at eight
 threads, whatever the command line says, and each release's final DEFs are
 checked against its hashes before the next release reads them. The locked
 limits and the tools' folder are shared by every release, and the copy step
 refuses a patch that touches them. The documents describe the latest
 release and name the release of every behaviour that differs.
+
+Release 2.0
+-----------
+
+Release 2.0 of ``segment_finder`` is a power revision of both levels. It is
+a new implementation, not an ECO: both levels run the whole flow again from
+an RTL with clock gates, in the copy ``build/release_2.0``, and nothing of
+release 1.2's layout is reused but its pins. Everything that chip
+integration sees stays: the function, the register interface (ID
+0x53460002), the ports and their budgets, the pins, their shapes and order,
+the outlines, clocks, modes, resets, the bus latencies, throughput, scan,
+spare cells, IR shares and the clock as the chip sees it. Both levels pass
+the sign-off command in run R23, with the goals below and sign-off's
+``[frozen]`` check of ports, pins, pin order and outline against release
+1.2's final DEFs (the engine's is release 1.1's).
+
+Power is judged at full rate: the engine on its passthrough run, a window
+every 24 cycles, and the top over the workload run's traffic window, with
+each engine at that power. Release 1.2 measured the same way is the
+baseline (R22): 25.798 mW an engine and 175.150 mW at the top, against the
+162.2 mW of its own sign-off, which averaged the table load with the core
+stopped.
+
+The changes
+~~~~~~~~~~~
+
+Each change was made for a figure of the baseline's split (R22); the table
+gives what it moved, at full rate at tt, from R22 to R23.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Figure it was meant to move
+     - R22
+     - R23
+   * - line fit: one gate a register group that held through a
+       multiplexer (11 gates), fit multipliers' partial products and
+       products (4)
+     - line fit, engine
+     - 5.365 mW (flops 3.004)
+     - 1.642 mW (flops 0.429)
+   * - tangent unit: one gate a pipeline stage from the slot's live bit
+       (31), and one a stage of its square root (12) and divider (10)
+     - tangent unit, engine
+     - 16.009 mW (flops 10.865, tree 3.421)
+     - 15.261 mW (flops 8.718, tree 4.162, gates 0.871)
+   * - stations: window data on the incoming valid, segment on either
+       valid
+     - both stations, engine
+     - 1.845 mW
+     - 1.833 mW
+   * - spare flops behind a spare clock gate, enable tied low
+     - spare cells, engine and top
+     - 0.762 and 2.117 mW
+     - 0.178 and 1.108 mW
+   * - top: gates on the AHB slave's access index, the window builder's
+       window registers and the vote units' leader registers (10)
+     - top's own flops
+     - 6.767 mW
+     - 6.304 mW
+   * - clock trees: gated nets built first, a gate's leaves driven by the
+       gate, clkbuf_8 and clkbuf_16 in the engine, a 0.18 ns slew aim at
+       the top, gates at their registers' centroid
+     - clock tree buffers, engine and top
+     - 5.813 and 7.047 mW; 464 and 932 buffers
+     - 5.220 and 5.652 mW; 331 and 622 buffers
+   * - downsizing after the setup repair, outside a 0.3 ns margin and off
+       the paths of a hardened block's pins
+     - engine and top logic
+     - --
+     - 1,494 and 1,556 steps down kept (route logs)
+
+The tangent unit saves least for its size: at full rate a window's 24 slots
+fill the pipeline, so most stages load in most cycles, and the gates and
+the deeper gated tree cost back 1.6 mW of the 2.1 mW saved at the flops.
+The stations save nothing at the engine's full rate either, because every
+window for any engine passes every station. The engine's tree has fewer
+but larger buffers than 1.2's: with clkbuf_4 and clkbuf_8 the engine's
+registers saw the clock at 2.69 ns on average at ss after the tree, and
+with smaller roots at 3.03 and 3.24 ns, against 2.25 ns for the tree taken
+(trials in R23), which the top's clock bound does not allow. A trial without
+downsizing, at four threads and not a release run, gave the engine 20.866
+mW and +0.601 ns of setup, so downsizing took about 0.1 mW for 0.16 ns of
+margin.
+
+Registers whose unused values change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The stage and station gates make 2,830 flops an engine hold while their
+slot or window is not valid (listed in R22 before the change). Every use
+of them is qualified by a live or valid bit, so no output that the bench or
+the chip reads differs, and the data outputs ``win_out_*`` and
+``res_out_segment`` now hold the last word while their valid is low.
+
+Function kept
+~~~~~~~~~~~~~
+
+- The locked bench passes on 2.0's RTL and on its synthesized and final
+  netlists (sign-off's bench and gate simulation, R23); ``equiv`` and
+  ``rtl`` pass at both levels.
+- 2.0's synthesized netlists are proved equal to release 1.2's RTL,
+  register by register with each clock gate read as an enable
+  (``make check-equivalence-previous``, R23). At the top every one of
+  the 3,440 flops is compared. In the engine 1,473 flops are compared in
+  full; the 2,830 listed flops are compared as loading in every cycle, so
+  their data are proved and the cycles in which they hold are not. 26
+  register bits of 1.2's RTL have no flop (product bits that synthesis
+  drops). Scan and test inputs are held at 0, and the routed netlists are
+  covered by ``equiv`` against the synthesized ones.
+- Mutants: engine 29 of 30 and 20 of 20, top 29 of 30 (one more proved equivalent) and 19 of 20 (R23). The engine's
+  survivor is the result station's gate enable with ``in_valid`` stuck at
+  1, which loads the segment register in every cycle as release 1.2 did and
+  differs only while ``res_out_valid`` is low; the locked bench cannot get a
+  test for it.
+- The bus latency simulation gives 1 to 4 and 4 to 1 cycles on the buses
+  and 90 cycles at every engine; the scan shift simulation passes all eight
+  top chains (four of 2,582 flops, four of 2,581) and both engine chains
+  (2,152 and 2,151).
+
+Timing, clock and power
+~~~~~~~~~~~~~~~~~~~~~~~
+
+=======================================  ===========  ===========
+Figure                                   1.2 (R19,    2.0 (R23)
+                                         R22)
+=======================================  ===========  ===========
+engine setup at ss, hold at ff (ns)      +0.725,      +0.442,
+                                         +0.146       +0.086
+top setup at ss, hold at ff (ns)         +1.721,      +0.748,
+                                         +0.118       +0.133
+flat setup at ss, hold at ff (ns)        +0.577,      +0.340,
+                                         +0.148       +0.138
+engine power, full rate, tt (mW)         25.798       20.773
+top power, traffic window, tt (mW)       175.150      153.045
+engine power at ss, ff (mW)              --           16.630,
+                                                      23.798
+top power at ss, ff (mW)                 --           133.324,
+                                                      167.329
+=======================================  ===========  ===========
+
+The setup margin of 0.25 ns at ss holds at each level and in the flat
+timing. ``clk`` reaches the top's 129 port registers at ss at 4.252 to
+4.502 ns (mean 4.387), against 4.039 to 4.454 ns (mean 4.271) in release
+1.2, at tt at 2.320 to 2.475 ns (1.2: 2.221 to 2.442) and at ff at 1.531
+to 1.634 ns (1.2: 1.464 to 1.615), within the 4.6 ns bound and 0.15 ns of
+release 1.2's at every corner (``make check-clock-arrivals``, R23). The
+engine's view gives 2.06 to 2.16 ns of insertion at ss (1.2: 1.87 to 1.97).
+
+Open items
+~~~~~~~~~~
+
+- The engine's RTL X-check fails on a race of the locked X-check bench,
+  which drives ``win_in_valid`` in the same step as the clock edge; the
+  window station's flop takes the new valid while its clock gate is already
+  closed. The netlist X-check passes. It is a listed miss (verification
+  notes), since the bench cannot change in 2.0.
+- The engine's mutant survivor above, and the top's two: engine 0's window
+  station valid and engine 3's ``vote_first`` without reset, neither of
+  which changed from 1.2 (verification notes, Release 2.0).
+- The hold cycles of the 2,830 listed flops an engine rest on the bench
+  alone.
+- The top's power goal holds by 1.09 mW.
+- Release 1.2's open items stand, apart from the spare flops' clock, which
+  now comes through a spare gate that an ECO opens by tying its enable
+  high.
 
 Release 1.2
 -----------

@@ -80,20 +80,26 @@ stay at the west end. The tree of ``clk`` is built in three parts:
 - For each region, a tap buffer (``clkbuf_16``) on its spine node, below
   which the tree builder makes the region's tree for the top's registers,
   clock gates and SRAM clock pins, with at most 0.2 ns of skew and an aim
-  of 0.12 ns of slew. The regions are the west section and the four engine
-  columns, each of which ends halfway across a channel. The east section
+  of 0.18 ns of slew at ss (0.12 ns up to release 1.2). The regions are
+  the west section and the four engine columns, each of which ends halfway across a channel. The east section
   joins engine 3's column. The nets behind clock gates are built first, so
   that the tap trees balance them as the gates' insertion.
 
 An engine's registers sit behind its own tree, so its clk pin must see the
 clock one engine insertion before the top's registers next to it. The
-engine's view gives that insertion as its ``max_clock_tree_path``, 2.00 to
-2.07 ns at ss for a clk slew of 0.08 to 0.22 ns (2.09 ns measured in R09).
-Every branch, feed or tap, that comes out early is held back by pads
-(``clkbuf_4``, about 0.2 ns each at ss) at its head until it lands within
-half a pad of the latest branch. The pads are cells like the trees' own, so
-the balance holds at the other corners as well. ``fabric_clk`` keeps the
-tree builder's own tree.
+engine's view gives that insertion as its ``max_clock_tree_path`` at each
+corner, over the pin's slew (release 2.0: 2.06 to 2.16 ns at ss for a clk
+slew of up to 0.22 ns in R23, against 1.87 to 1.97 ns in release 1.2). Every
+branch, feed or tap, that comes out early is held back by pads
+(``clkbuf_4``, about 0.2 ns each at ss) at its head. From release 2.0 the
+pads are computed from each corner's view: a branch takes the count of pads
+that leaves it closest to the target at its worst corner, and the target is
+never earlier than release 1.2's mean arrival at the port registers, so the
+chip keeps the clock that 1.2 gave it. Nets behind clock gates are built
+first and held while the trees above them are built, for ``fabric_clk`` as
+well. A gate of at most 24 registers within 250 um drives one buffer beside
+it instead of a tree. Spare clock gates are sinks like registers, with no
+tree behind them, since their flops never take an edge.
 
 The insertion follows from the spine's depth. Each stage of the spine drives
 about 970 um of wire, one engine pitch, and takes 0.5 to 0.6 ns at ss. A
@@ -452,9 +458,12 @@ window's hits are kept in a context queue until its fit.
 Window station
 ~~~~~~~~~~~~~~
 
-The station registers the whole window bus in every cycle and drives it on to
-the east with the target rotated right by one (bit 0 moves to bit 3), so the
-four copies need no position input. The engine takes the window when the
+The station registers the window bus and drives it on to the east with the
+target rotated right by one (bit 0 moves to bit 3), so the four copies need no
+position input. The valid and target registers load in every cycle. From
+release 2.0 the data registers load only when the incoming valid is set and
+hold the last window otherwise, so ``win_out_*`` data are defined only while
+``win_out_valid`` is set. The engine takes the window when the
 registered valid and target bit 0 are both set. A rotation rather than a shift
 keeps every bit of ``win_out_target`` driven by the bus; a shift would leave
 bit 3 constant, an output without a timing arc in the engine's views. Engine
@@ -624,6 +633,41 @@ Result station
 The station registers the result bus. In the cycle in which the engine's own
 segment is ready it inserts it; if the incoming bus is valid in that cycle
 the station raises its collision assertion and the engine's segment wins.
+From release 2.0 the segment register loads only when the incoming bus or the
+engine's own segment is valid, so ``res_out_segment`` is defined only while
+``res_out_valid`` is set.
+
+Clock gates
+-----------
+
+Release 2.0 gates the clock of every register group that does not load in
+every cycle. A gate is a sky130_fd_sc_hd__sdlclkp cell behind the
+``clock_gate`` wrapper, written in the RTL with its test enable on
+``scan_en``; synthesis infers none. A group has at least 8 flops, because a
+gate's own clock pin draws about as much as two or three flops. Every enable
+is a register, a decode of the line fit's step register or a port, so the
+gating check has most of the cycle at ss.
+
+Two kinds of group are gated:
+
+- Groups that held through a multiplexer. Their next state is the same as
+  before in every cycle, with the gate read as an enable: the line fit's
+  input, seed, threshold, side, sum, numerator, residual, deviation,
+  magnitude and segment registers, the fit multipliers' partial products
+  and products, the AHB slave's access index, the window builder's window
+  registers and the vote units' leader registers.
+- Pipeline stages and stations that loaded in every cycle. Stage n of the
+  tangent unit, its square root and its divider loads only when the slot
+  entering it is live (``slot_valid`` for stage 1, ``live_pipe[n-1]``
+  after), and the stations load as described above. These registers now
+  hold while their value is unused. A slot that is live in stage n was
+  live, and loaded, in every stage before it, and every later use is
+  qualified by ``live_pipe``, ``vote_valid`` or the bus valid, so no output
+  that the bench or the chip reads differs.
+
+The engine has 75 gates over 4,102 of its 4,303 flops and the top 93 gates
+over 2,250 of its 3,440. The registers left on the free clock are the
+control, valid and reset registers.
 
 Memories
 --------
@@ -692,6 +736,10 @@ follows 82 flops, and the ``clk`` flops follow the collector's ``seg_valid``
 flop in its chain. Single flops then move from the end of the longest chain
 to the end of the shortest, eight in all, so that the 20,652 flops make four
 chains of 2,582 and four of 2,581, and a pattern takes 2,582 shift cycles.
+
+Release 2.0 stitches the chains again from its own placement by the same
+rules and gets the same lengths: four chains of 2,582 flops and four of
+2,581, engine chains of 2,152 and 2,151 (R23).
 
 Floorplan
 ---------
@@ -843,6 +891,16 @@ Release 1.1 adds spare cells to both levels, so that a later fix can be made
 in metal alone. The spares go into the free sites of release 1.0's routed
 layouts, and every other cell stays locked in place while they are
 legalized.
+Release 2.0 places the same clusters in its own flow, after global
+placement, before the scan chains are stitched, so the spares are legalized
+with the rest. Each cluster's flops take their clock through a spare clock
+gate (sdlclkp_2) of the cluster, whose enable and test enable are tied low,
+so they take no edge and draw no clock power. The gate's clock pin is a sink
+of the level's tree like a register's, and no tree is built behind it. A fix
+that needs a flop ties the gate's enable high in metal. The figures below
+are release 1.1's; release 2.0's are 8 clusters and 368 gates (2.13%) in
+the engine and 49 and 294 (2.19%) at the top, with the farthest free point
+168.7 and 185.5 um from a cluster (R23).
 
 Each level gets about 2% of its logic cells as spare gates, tie cells aside.
 Every point of the core where a standard cell can stand (the rows outside

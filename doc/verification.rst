@@ -622,3 +622,50 @@ Survivors
 These two survivors are the project's listed weaknesses. The result station's
 valid is argued in the same way as the window station's for resets that meet
 the rules.
+
+Release 2.0
+-----------
+
+From release 2.0 the bench, its data and the bench runs are locked: 2.0's
+patch changes none of them, and the copy step refuses a patch that does
+(``make ci-release-bench-bad`` shows it refusing). What 2.0 adds is shown
+with the locked bench, the sign-off command's checks and one proof of our
+own (run R23):
+
+- Every bench run passes on 2.0's RTL, and on its synthesized and final
+  netlists from three random starts and from all ones, at both levels.
+  ``equiv`` and ``rtl`` pass at both levels.
+- Coverage: engine 99.9% of lines and 99.8% of branches, top 95.0% and
+  91.8%.
+- Mutants: engine 29 of 30 and 20 of 20, top 29 of 30 and 19 of 20. The
+  engine's survivor loads the result station's segment register in every
+  cycle, as release 1.2 did; it changes ``res_out_segment`` only while
+  ``res_out_valid`` is low, which the bench does not judge. The top's are
+  the window station's valid without reset, listed above since R14, and
+  ``vote_first`` of engine 3 without reset, drawn now that the new gate
+  enables widen the control logic. Neither register changed from 1.2, and
+  both show only with a reset that meets no clock edge, which the interface
+  notes exclude. The bench is locked, so they stay as listed weaknesses.
+- ``make check-equivalence-previous`` proves 2.0's synthesized netlists
+  equal to release 1.2's RTL register by register, with each clock gate
+  read as the enable of its flops and ``scan_en`` and ``test_mode`` held at
+  0. At the top all 3,440 flops are compared. In the engine the 2,830 flops
+  whose gates follow a live or valid bit (listed in R22 before the change,
+  and in ``flow/fit_engine/proof_cut.txt``) take their gate's clock input in
+  the checked copy of the netlist, so their data are compared and the cycles
+  in which they hold are not; the other 1,473 flops are compared in full.
+  A copy with the enable of the line fit's threshold gate tied high fails
+  the proof and names the registers, and a list that names a register which
+  held before, one that is not gated now, one gated in 1.2 already or one
+  that does not exist is refused (``ci-equivalence-previous-bad``).
+- The engine's RTL X-check is a listed miss. The X-check bench drives
+  ``win_in_valid`` in the same step as the clock edge, so the window
+  station's valid flop takes the new value while its clock gate has
+  already closed, and the station hands on data that were never loaded.
+  In silicon, and in the netlist X-check, the edge comes first, and the
+  netlist check passes. ``check-xcheck-rtl-listed`` runs it and fails
+  unless the miss is exactly that one.
+
+Not covered in 2.0: the cycles in which the 2,830 listed flops an engine
+hold rest on the bench alone, and the bench compares window and result data
+only while their valid bit is set.

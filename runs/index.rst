@@ -273,3 +273,14 @@ record beside this table.
      - -
      - -
      - R22_power_baseline
+   * - R23
+     - c795f2a
+     - both
+     - release 2.0 from RTL, sign-off PASS with ``--record``, own checks
+     - +0.442 (engine), +0.748 (top)
+     - 0
+     - +0.086 (engine), +0.133 (top)
+     - 0
+     - 0
+     - 4,986,349 (die)
+     - R23_release_2_0_signoff
