@@ -37,7 +37,9 @@ release and name the release of every behaviour that differs.
 Release 2.0
 -----------
 
-Release 2.0 of ``segment_finder`` is a power revision of both levels. It is
+Release 2.0 of ``segment_finder`` is commit acc88c1, signed off in run R23
+and again in the release run R24 from a clean export. It is a power
+revision of both levels. It is
 a new implementation, not an ECO: both levels run the whole flow again from
 an RTL with clock gates, in the copy ``build/release_2.0``, and nothing of
 release 1.2's layout is reused but its pins. Everything that chip

@@ -284,3 +284,14 @@ record beside this table.
      - 0
      - 4,986,349 (die)
      - R23_release_2_0_signoff
+   * - R24
+     - acc88c1
+     - both
+     - release 2.0 from a clean export, 1.0 to 2.0 hashes matched, sign-off PASS and release bars, hand-off set
+     - +0.442 (engine), +0.748 (top)
+     - 0
+     - +0.086 (engine), +0.133 (top)
+     - 0
+     - 0
+     - 4,986,349 (die)
+     - R24_release_2_0
