@@ -564,13 +564,15 @@ Review of release 2.0
 
 Release 2.0 is a power revision of both levels: a new implementation from
 an RTL with clock gates, keeping release 1.2's function, registers, pins,
-outlines, clock as the chip sees it and bench. One reviewer who had not
-written the plan read the requirements, the plan, the released 1.2
-specification, integration notes, RTL, clock tree script, bench, release
-copy script and sign-off configurations, and ran no flow. It found four
-cases, P1 to P4, and checked as sound the latency (no cycle added), the
-frozen pins, the locked bench (it checks window and result data only while
-their valid bit is set), scan, IR and the chain's run time.
+outlines, clock as the chip sees it and bench. The plan was reviewed
+against the requirements, the released 1.2 specification, integration
+notes, RTL, clock tree script, bench, release copy script and sign-off
+configurations, without a flow run. The review gave four cases, P1 to P4,
+and found sound the latency (no cycle added), the frozen pins, the locked
+bench (it checks window and result data only while their valid bit is set),
+scan, IR and the chain's run time. The frozen pins needed more than the
+review expected: the pin placement follows the netlist, so 2.0 draws the
+top's pins from release 1.2's DEF (R23).
 
 .. list-table::
    :header-rows: 1
