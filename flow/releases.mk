@@ -107,8 +107,10 @@ handoff: release-$(LATEST)
 	@echo "hand-off set of release $(LATEST): $(call release_build,$(LATEST))/handoff"
 
 # Each later release's bench runs and bad cases in its copy, which needs no layout
+CI_RELEASES := $(RELEASES)
+
 ci-releases: check-release-locks
-	$(foreach release,$(RELEASES),$(MAKE) release-$(release)-source && \
+	$(foreach release,$(CI_RELEASES),$(MAKE) release-$(release)-source && \
 	    $(call release_make,$(call release_copy,$(release))) release-ci &&) true
 
 # The hash check on final DEFs that differ from the committed ones must fail and name them.
@@ -124,9 +126,9 @@ ci-release-hashes-bad:
 	grep -q "release 1.0: the final DEFs in $(hashes_bad) differ" $(hashes_bad)/check.log
 	@echo "the release hash check fails on changed final DEFs as it must"
 
-# From release 2.0 on the bench is locked. In a scratch tree, a patch written from a copy whose bench,
-# bench runs and model were edited must be refused with nothing written, and a hand-made release whose
-# patch edits the bench must not apply.
+# From release 2.0 on a design release changes no bench file. In a scratch tree, a patch written from a
+# copy whose bench, bench runs and model were edited must be refused with nothing written, and a
+# hand-made release whose patch edits the bench must not apply.
 bench_bad := $(BUILD)/bench_locked_bad
 eco_listing = find $(1) -type f | sort | xargs -r sha256sum
 
@@ -143,9 +145,9 @@ ci-release-bench-bad:
 	$(call eco_listing,$(bench_bad)/tree/eco) > $(bench_bad)/eco_before.txt
 	cd $(bench_bad)/tree && python3 scripts/release_copy.py diff --edited $(abspath $(bench_bad))/copy 2.0 --before 1.1 1.2 \
 	    > $(abspath $(bench_bad))/diff.log 2>&1; test $$? -eq 1
-	grep -qF "tb/fit_engine_tb.sv is part of the locked bench" $(bench_bad)/diff.log
-	grep -qF "model/segment_model.py is part of the locked bench" $(bench_bad)/diff.log
-	grep -qF "designs/fit_engine.json changes the bench runs of a design" $(bench_bad)/diff.log
+	grep -qF "tb/fit_engine_tb.sv is part of the bench, which a design release may not change" $(bench_bad)/diff.log
+	grep -qF "model/segment_model.py is part of the bench, which a design release may not change" $(bench_bad)/diff.log
+	grep -qF "designs/fit_engine.json changes the bench runs of a design, which a design release" $(bench_bad)/diff.log
 	grep -qF "refused, nothing written" $(bench_bad)/diff.log
 	$(call eco_listing,$(bench_bad)/tree/eco) | cmp -s - $(bench_bad)/eco_before.txt
 	mkdir -p $(bench_bad)/tree/eco/9.0
@@ -153,16 +155,49 @@ ci-release-bench-bad:
 	    fit_engine_tb.sv copy/tb/fit_engine_tb.sv > tree/eco/9.0/release.patch; test $$? -eq 1
 	cd $(bench_bad)/tree && python3 scripts/release_copy.py apply --out $(abspath $(bench_bad))/copy_9 1.1 1.2 9.0 \
 	    > $(abspath $(bench_bad))/apply.log 2>&1; test $$? -eq 1
-	grep -qF "eco/9.0 changes the locked bench: tb/fit_engine_tb.sv" $(bench_bad)/apply.log
-	@echo "the release copy script refuses a patch that edits the locked bench as it must"
+	grep -qF "eco/9.0 is a design release and changes bench files: tb/fit_engine_tb.sv" $(bench_bad)/apply.log
+	@echo "the release copy script refuses a design release that edits the bench as it must"
 
-.PHONY: ci-release-bench-bad
+# A bench release changes no design file. A patch written from a copy of 2.0 whose RTL, clock
+# description and placement density were edited must be refused with nothing written, and a hand-made
+# bench release whose patch edits the RTL must not apply.
+kind_bad := $(BUILD)/bench_release_bad
+
+ci-release-kind-bad:
+	rm -rf $(kind_bad)
+	python3 scripts/release_copy.py apply --out $(kind_bad)/tree
+	cd $(kind_bad)/tree && python3 scripts/release_copy.py apply --out $(abspath $(kind_bad))/copy 1.1 1.2 2.0
+	cp $(kind_bad)/copy/rtl/result_station.sv $(kind_bad)/result_station.sv
+	echo "// edited" >> $(kind_bad)/copy/rtl/result_station.sv
+	python3 -c 'import json, sys; path = sys.argv[1]; design = json.load(open(path)); \
+	    design["clocks"][0]["target_ns"] = 12.0; json.dump(design, open(path, "w"), indent=2)' $(kind_bad)/copy/designs/fit_engine.json
+	sed -i 's/^fit_engine_density := .*/fit_engine_density := 0.55/' $(kind_bad)/copy/Makefile
+	mkdir -p $(kind_bad)/tree/eco/9.1
+	echo bench > $(kind_bad)/tree/eco/9.1/kind
+	$(call eco_listing,$(kind_bad)/tree/eco) > $(kind_bad)/eco_before.txt
+	cd $(kind_bad)/tree && python3 scripts/release_copy.py diff --edited $(abspath $(kind_bad))/copy 9.1 --before 1.1 1.2 2.0 \
+	    > $(abspath $(kind_bad))/diff.log 2>&1; test $$? -eq 1
+	grep -qF "rtl/result_station.sv is a design file, which a bench release may not change" $(kind_bad)/diff.log
+	grep -qF "designs/fit_engine.json changes the design part of a design's description" $(kind_bad)/diff.log
+	grep -qF "Makefile changes the synthesis or layout settings fit_engine_density" $(kind_bad)/diff.log
+	grep -qF "refused, nothing written" $(kind_bad)/diff.log
+	$(call eco_listing,$(kind_bad)/tree/eco) | cmp -s - $(kind_bad)/eco_before.txt
+	mkdir -p $(kind_bad)/tree/eco/9.2
+	echo bench > $(kind_bad)/tree/eco/9.2/kind
+	cd $(kind_bad) && diff -u --label a/rtl/result_station.sv --label b/rtl/result_station.sv \
+	    result_station.sv copy/rtl/result_station.sv > tree/eco/9.2/release.patch; test $$? -eq 1
+	cd $(kind_bad)/tree && python3 scripts/release_copy.py apply --out $(abspath $(kind_bad))/copy_9 1.1 1.2 2.0 9.2 \
+	    > $(abspath $(kind_bad))/apply.log 2>&1; test $$? -eq 1
+	grep -qF "eco/9.2 is a bench release and changes design files: rtl/result_station.sv" $(kind_bad)/apply.log
+	@echo "the release copy script refuses a bench release that edits a design file as it must"
+
+.PHONY: ci-release-bench-bad ci-release-kind-bad
 
 # The test command: this tree's steps, the release hash check's bad case, and each later release's
 # bench runs and bad cases in its copy.
 ci: tools-check
 	$(MAKE) release-ci
-	$(MAKE) ci-release-hashes-bad ci-release-bench-bad ci-releases
+	$(MAKE) ci-release-hashes-bad ci-release-bench-bad ci-release-kind-bad ci-releases
 	@echo "CI PASS"
 
 .PHONY: release-1.0 check-release-locks signoff signoff-1.0 handoff ci-releases ci-release-hashes-bad ci

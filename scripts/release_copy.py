@@ -27,12 +27,23 @@ NEW_FILE_FOLDERS = ["constraints", "designs", "flow", "model", "rtl", "scripts",
 LOCKED = ["signoff/fit_engine.limits.toml", "signoff/segment_finder.limits.toml"]
 SHARED = ["tools/"]
 
-# The bench, locked from release 2.0 on: every file of tb/ and model/, the bench data, and the bench runs
-# of the designs' descriptions
-BENCH_LOCKED_FROM = (2, 0)
+# RELEASE KINDS
+# From release 2.0 on, a release is a design release unless its folder holds a file named kind that
+# says bench. A design release may change no bench file: tb/, model/, the bench data and the bench runs
+# of the designs' descriptions. A bench release may change no design file: rtl/, constraints/, flow/,
+# the rest of the designs' descriptions, and the Makefile's synthesis and layout settings.
+KINDS_FROM = (2, 0)
+KIND_FILE = "kind"
+KINDS = ("design", "bench")
 BENCH = ["tb/", "model/"]
 BENCH_DATA = re.compile(r"^tests/cases/[^/]+\.hex$")
 DESIGNS = re.compile(r"^designs/[^/]+\.json$")
+DESIGN = ["rtl/", "constraints/", "flow/"]
+LAYOUT_SETTING = re.compile(r"^(?:export\s+)?(DONT_USE\w*|LEVELS|STAGES|TREE_STAGES|CORNERS|KIT|MEMORY_KIT|LIB_SLOW|"
+                            r"TECH_LEF|CELL_LEF|FLOW_HOME|PDK_ROOT|ABSTRACT_SOURCE|stage_\w+|design_files|views_\w+|"
+                            r"block_\w+|memory_\w+|\w+_(?:short|rtl|sdc|clocks|resets|test_inputs|blackboxes|blocks|"
+                            r"memories|scan_chains|density|stitch_log))\s*[:+?]?=")
+LAYOUT_RULES = re.compile(r"^define\s+(synth_rules|layout_rules|level_rules|gds_rules)\b")
 
 # Taken from the tree as they are: the documents describe the latest release, and eco/ holds every release
 TREE_ONLY = ["doc/", "eco/"]
@@ -98,26 +109,71 @@ def apply_release(tree, stage, release):
             shutil.copy2(file, target)
 
 
-def bench_files(stage):
+def release_kind(tree, release):
+    if version(release) < KINDS_FROM:
+        return None
+    marker = tree / "eco" / release / KIND_FILE
+    kind = marker.read_text().strip() if marker.is_file() else "design"
+    if kind not in KINDS:
+        fail(f"eco/{release}/{KIND_FILE} says {kind!r}, not one of {', '.join(KINDS)}")
+    return kind
+
+
+def makefile_settings(text):
+    """The Makefile's synthesis and layout settings and rules, by name."""
+    settings = {}
+    lines = text.replace("\\\n", " ").splitlines()
+    index = 0
+    while index < len(lines):
+        line = lines[index]
+        match = LAYOUT_RULES.match(line)
+        if match:
+            end = index
+            while end < len(lines) and lines[end].strip() != "endef":
+                end += 1
+            settings[match.group(1)] = "\n".join(lines[index:end + 1])
+            index = end + 1
+            continue
+        match = LAYOUT_SETTING.match(line)
+        if match:
+            settings[match.group(1)] = " ".join(line.split())
+        index += 1
+    return settings
+
+
+def guarded_files(stage, kind):
+    """What a release of this kind may not change, as comparable values by file."""
     files = {}
     for relative in files_under(stage):
-        if relative.startswith(tuple(BENCH)) or BENCH_DATA.match(relative):
-            files[relative] = (stage / relative).read_bytes()
+        path = stage / relative
+        if kind == "design" and (relative.startswith(tuple(BENCH)) or BENCH_DATA.match(relative)):
+            files[relative] = path.read_bytes()
+        elif kind == "bench" and relative.startswith(tuple(DESIGN)):
+            files[relative] = path.read_bytes()
         elif DESIGNS.match(relative):
-            files[relative] = json.dumps(json.loads((stage / relative).read_text()).get("bench"), sort_keys=True)
+            description = json.loads(path.read_text())
+            if kind == "design":
+                files[relative] = json.dumps(description.get("bench"), sort_keys=True)
+            else:
+                files[relative] = json.dumps({key: value for key, value in description.items() if key != "bench"},
+                                             sort_keys=True)
+        elif kind == "bench" and relative == "Makefile":
+            files[relative] = json.dumps(makefile_settings(path.read_text()), sort_keys=True)
     return files
 
 
 def build_stage(tree, releases, stage):
     copy_sources(tree, stage)
     for release in releases:
-        before = bench_files(stage) if version(release) >= BENCH_LOCKED_FROM else None
+        kind = release_kind(tree, release)
+        before = guarded_files(stage, kind) if kind else None
         apply_release(tree, stage, release)
-        if before is not None:
-            after = bench_files(stage)
+        if kind:
+            after = guarded_files(stage, kind)
             changed = sorted(name for name in before.keys() | after.keys() if before.get(name) != after.get(name))
             if changed:
-                fail(f"eco/{release} changes the locked bench: {', '.join(changed)}")
+                fail(f"eco/{release} is a {kind} release and changes {'design' if kind == 'bench' else 'bench'} "
+                     f"files: {', '.join(changed)}")
 
 
 def sync(stage, out):
@@ -166,15 +222,32 @@ def version(release):
         fail(f"{release} is not a release number")
 
 
-def bench_changes(relative, old, new):
-    """What a change of this file does to the locked bench, or None."""
-    if relative.startswith(tuple(BENCH)) or BENCH_DATA.match(relative):
-        return "is part of the locked bench"
-    if DESIGNS.match(relative):
-        old_bench = json.loads(old.read_text()).get("bench") if old else None
-        new_bench = json.loads(new.read_text()).get("bench") if new else None
-        if old_bench != new_bench:
-            return "changes the bench runs of a design, which are part of the locked bench"
+def kind_changes(kind, relative, old, new):
+    """Why a release of this kind may not make this change, or None."""
+    if kind == "design":
+        if relative.startswith(tuple(BENCH)) or BENCH_DATA.match(relative):
+            return "is part of the bench, which a design release may not change"
+        if DESIGNS.match(relative):
+            old_bench = json.loads(old.read_text()).get("bench") if old else None
+            new_bench = json.loads(new.read_text()).get("bench") if new else None
+            if old_bench != new_bench:
+                return "changes the bench runs of a design, which a design release may not change"
+    elif kind == "bench":
+        if relative.startswith(tuple(DESIGN)):
+            return "is a design file, which a bench release may not change"
+        if DESIGNS.match(relative):
+            def design_part(path):
+                return {key: value for key, value in json.loads(path.read_text()).items() if key != "bench"} \
+                    if path else None
+            if design_part(old) != design_part(new):
+                return "changes the design part of a design's description, which a bench release may not change"
+        if relative == "Makefile":
+            old_settings = makefile_settings(old.read_text()) if old else {}
+            new_settings = makefile_settings(new.read_text()) if new else {}
+            changed = sorted(name for name in old_settings.keys() | new_settings.keys()
+                             if old_settings.get(name) != new_settings.get(name))
+            if changed:
+                return f"changes the synthesis or layout settings {', '.join(changed)}, which a bench release may not change"
     return None
 
 
@@ -191,14 +264,14 @@ def command_diff(arguments):
         chunks = []
         added = set()
         refusals = []
-        bench_locked = version(arguments.release) >= BENCH_LOCKED_FROM
+        kind = release_kind(tree, arguments.release)
         for relative in sorted(old_files | new_files):
             old = base / relative if relative in old_files else None
             new = edited / relative if relative in new_files else None
-            if bench_locked and (old is None or new is None or not filecmp.cmp(old, new, shallow=False)):
-                reason = bench_changes(relative, old, new)
+            if kind and (old is None or new is None or not filecmp.cmp(old, new, shallow=False)):
+                reason = kind_changes(kind, relative, old, new)
                 if reason:
-                    refusals.append(f"{relative} {reason} from release {'.'.join(map(str, BENCH_LOCKED_FROM))} on")
+                    refusals.append(f"{relative} {reason}")
                     continue
             if relative in LOCKED or relative.startswith(tuple(SHARED)):
                 if relative not in new_files or relative not in old_files \
