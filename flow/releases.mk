@@ -13,6 +13,11 @@ LATEST := $(lastword $(RELEASES))
 release_copy = $(BUILD)/release_$(1)
 release_build = $(if $(filter 1.0,$(1)),$(BUILD),$(call release_copy,$(1))/build)
 release_hashes = $(if $(filter 1.0,$(1)),flow/release.sha256,eco/$(1)/release.sha256)
+
+# A bench release (2.1) changes no design file and builds the layouts of the release before again, to the
+# same hashes. It is added here, below the lines that release 2.0's patch holds as its context.
+RELEASES += 2.1
+LATEST := $(lastword $(RELEASES))
 releases_up_to = $(firstword $(2))$(if $(filter $(1),$(firstword $(2))),, $(call releases_up_to,$(1),$(wordlist 2,99,$(2))))
 previous_release = $(lastword 1.0 $(filter-out $(1),$(call releases_up_to,$(1),$(RELEASES))))
 
@@ -106,8 +111,9 @@ handoff: release-$(LATEST)
 	$(call release_make,$(call release_copy,$(LATEST))) handoff-views check-handoff-timing
 	@echo "hand-off set of release $(LATEST): $(call release_build,$(LATEST))/handoff"
 
-# Each later release's bench runs and bad cases in its copy, which needs no layout
-CI_RELEASES := $(RELEASES)
+# Each later release's bench runs and bad cases in its copy, which needs no layout. Release 2.1 has
+# 2.0's RTL with a wider bench, so its source checks stand in for 2.0's.
+CI_RELEASES := $(filter-out 2.0,$(RELEASES))
 
 ci-releases: check-release-locks
 	$(foreach release,$(CI_RELEASES),$(MAKE) release-$(release)-source && \
