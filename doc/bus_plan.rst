@@ -55,8 +55,10 @@ Pins, channels and repeaters
   engine on each side, which covers the channel wire and the neighbour's
   pin buffer.
 - The dispatcher sits in the 470 um below the r-t tables, next to engine 0's
-  west edge, and the collector in the 90 um east section next to the
-  ``seg_*`` pins, so the first and last hops are short.
+  west edge, and the collector's registers in the 90 um east section next to
+  the ``seg_*`` pins, so the first hop is short. Release 2.0 places the
+  collector's quality compare far to the west, which lengthens the last hop
+  (Measured layout).
 
 Measured layout
 ---------------
@@ -66,18 +68,19 @@ final layouts. It reads the engine's final DEF in one session, then the
 top's final database with its routed parasitics at ss for setup and at ff
 for hold, one corner a session, in the func mode. Every bit of a hop is
 traced from its source pin through the repeaters to the first pin that is
-not a repeater's, and that bit's worst path through both pins gives its
-delay and slack. The engines are found by query and ordered from west to
-east, and the stations are the registers that drive ``win_out_valid``,
-``res_out_valid`` and ``seg_valid`` and the one that feeds engine 0's
-``win_in_valid``.
+not a repeater's, or to the first sink that the database lists where its net
+branches, and that bit's worst path through both pins gives its delay and
+slack. The engines are found by query and ordered from west to east, and the
+stations are the registers that drive ``win_out_valid``, ``res_out_valid``
+and ``seg_valid`` and the one that feeds engine 0's ``win_in_valid``.
 
-The tables below are the script's output on the final databases of run R16
-(release 1.1, commit b0e2d25), as ``make check-bus-plan`` writes them into
-``build/checks/bus_plan/bus_plan.rst``: the stations' registers and places,
-then each hop's wire, repeaters, layers and channel track, then its timing.
-Registers are placed at the centre of their cells, and the engines'
-stations are moved into the top's coordinates by each engine's placement.
+The tables below are the script's output on the final databases of run R25
+(release 2.1, whose layouts are release 2.0's), as ``make check-bus-plan``
+writes them into ``build/checks/bus_plan/bus_plan.rst``: the stations'
+registers and places, then each hop's wire, repeaters, layers and channel
+track, then its timing. Registers are placed at the centre of their cells,
+and the engines' stations are moved into the top's coordinates by each
+engine's placement.
 
 .. list-table::
    :header-rows: 1
@@ -87,16 +90,16 @@ stations are moved into the top's coordinates by each engine's placement.
      - Placed at x, y (um)
    * - dispatcher
      - ``u_dispatcher.win_valid$_DFF_PP0_``
-     - 1026.0, 322.3
+     - 1034.8, 382.2
    * - window station
      - ``u_window_station.out_valid$_DFF_PN0_``
-     - u_engine0 1465.8, 412.1; u_engine1 2431.8, 412.1; u_engine2 3397.8, 412.1; u_engine3 4363.8, 412.1
+     - u_engine0 1477.1, 414.8; u_engine1 2443.1, 414.8; u_engine2 3409.1, 414.8; u_engine3 4375.1, 414.8
    * - result station
      - ``u_result_station.out_valid$_DFF_PN0_``
-     - u_engine0 1450.6, 164.6; u_engine1 2416.6, 164.6; u_engine2 3382.6, 164.6; u_engine3 4348.6, 164.6
+     - u_engine0 1504.4, 175.4; u_engine1 2470.4, 175.4; u_engine2 3436.4, 175.4; u_engine3 4402.4, 175.4
    * - collector
      - ``u_collector.seg_valid$_DFF_PP0_``
-     - 4915.3, 205.4
+     - 4917.6, 197.2
 
 .. list-table::
    :header-rows: 1
@@ -112,81 +115,81 @@ stations are moved into the top's coordinates by each engine's placement.
      - Track y (um)
    * - dispatcher to u_engine0
      - 85
-     - 22.2 to 237.7
-     - 786.8
-     - 19 (0 to 1 a bit): 8 buf_2, 7 buf_1, 4 clkbuf_1; spacing 65 um on average
-     - 157 (1 to 3 a bit): 77 buf_2, 74 clkbuf_1, 3 buf_4, 2 other kinds; spacing 149 um on average
+     - 21.5 to 210.6
+     - 695.5
+     - 13 (0 to 1 a bit): 11 buf_2, 1 clkbuf_1, 1 buf_1; spacing 78 um on average
+     - 85 (1 a bit): 79 buf_2, 4 clkbuf_1, 2 buf_1; spacing 193 um on average
      - li1, met1, met2, met3, met4
      - li1, met1, met2, met3, met4
      - 196.2 to 424.7
    * - window, u_engine0 to u_engine1
      - 85
      - 21.2
-     - 1291.7
+     - 1290.9
      - none
-     - 548 (1 to 5 a bit): 192 buf_2, 169 clkbuf_1, 112 inv_1, 6 other kinds; spacing 124 um on average
+     - 479 (1 to 6 a bit): 195 buf_2, 120 inv_1, 106 clkbuf_1, 6 other kinds; spacing 149 um on average
      - met3
      - li1, met1, met2, met3, met4
      - 196.2 to 424.7
    * - window, u_engine1 to u_engine2
      - 85
      - 21.2
-     - 1291.7
+     - 1290.9
      - none
-     - 548 (1 to 5 a bit): 192 buf_2, 169 clkbuf_1, 112 inv_1, 6 other kinds; spacing 124 um on average
+     - 479 (1 to 6 a bit): 195 buf_2, 120 inv_1, 106 clkbuf_1, 6 other kinds; spacing 149 um on average
      - met3
      - li1, met1, met2, met3, met4
      - 196.2 to 424.7
    * - window, u_engine2 to u_engine3
      - 85
      - 21.2
-     - 1291.7
+     - 1290.9
      - none
-     - 548 (1 to 5 a bit): 192 buf_2, 169 clkbuf_1, 112 inv_1, 6 other kinds; spacing 124 um on average
+     - 479 (1 to 6 a bit): 195 buf_2, 120 inv_1, 106 clkbuf_1, 6 other kinds; spacing 149 um on average
      - met3
      - li1, met1, met2, met3, met4
      - 196.2 to 424.7
    * - result, u_engine0 to u_engine1
      - 49
      - 21.2
-     - 1072.3
+     - 1087.0
      - none
-     - 252 (1 to 5 a bit): 81 buf_2, 56 clkbuf_1, 51 inv_1, 5 other kinds; spacing 140 um on average
+     - 267 (1 to 5 a bit): 91 buf_2, 87 clkbuf_1, 38 inv_1, 4 other kinds; spacing 131 um on average
      - met3
      - li1, met1, met2, met3, met4
      - 62.9 to 193.5
    * - result, u_engine1 to u_engine2
      - 49
      - 21.2
-     - 1072.3
+     - 1087.0
      - none
-     - 252 (1 to 5 a bit): 81 buf_2, 56 clkbuf_1, 51 inv_1, 5 other kinds; spacing 140 um on average
+     - 267 (1 to 5 a bit): 91 buf_2, 87 clkbuf_1, 38 inv_1, 4 other kinds; spacing 131 um on average
      - met3
      - li1, met1, met2, met3, met4
      - 62.9 to 193.5
    * - result, u_engine2 to u_engine3
      - 49
      - 21.2
-     - 1072.3
+     - 1087.0
      - none
-     - 252 (1 to 5 a bit): 81 buf_2, 56 clkbuf_1, 51 inv_1, 5 other kinds; spacing 140 um on average
+     - 267 (1 to 5 a bit): 91 buf_2, 87 clkbuf_1, 38 inv_1, 4 other kinds; spacing 131 um on average
      - met3
      - li1, met1, met2, met3, met4
      - 62.9 to 193.5
    * - u_engine3 to the collector
      - 49
-     - 12.3 to 56.5
-     - 848.9
-     - none
-     - 203 (4 to 5 a bit): 56 clkbuf_1, 51 inv_1, 48 buf_2, 4 other kinds; spacing 120 um on average
+     - 12.3 to 2019.3
+     - 2598.2
+     - 8 (0 to 5 a bit): 3 inv_4, 2 buf_4, 1 inv_2, 2 other kinds; spacing 202 um on average
+     - 218 (4 to 5 a bit): 86 clkbuf_1, 63 buf_2, 38 inv_1, 3 other kinds; spacing 112 um on average
      - li1, met1, met2, met3, met4
      - li1, met1, met2, met3, met4
-     - 69.5 to 191.6
+     - 64.2 to 539.8
    * - collector to the seg_* pins
      - 49
-     - 60.8 to 507.8
-     - 507.8
-     - 199 (2 to 5 a bit): 66 clkbuf_1, 50 buf_1, 26 dlygate4sd1_1, 6 other kinds; spacing 13 um on average
+     - 66.3 to 512.0
+     - 512.0
+     - 145 (2 to 3 a bit): 81 clkbuf_1, 52 buf_1, 7 clkbuf_2, 2 other kinds; spacing 17 um on average
      - -
      - li1, met1, met2, met3
      - -
@@ -202,67 +205,84 @@ stations are moved into the top's coordinates by each engine's placement.
      - Hold at ff, path delay (ns)
      - Hold slack (ns)
    * - dispatcher to u_engine0
-     - 1.433
-     - 0.499
-     - 8.803
-     - 0.204
-     - 0.429
+     - 1.440
+     - 0.472
+     - 8.708
+     - 0.201
+     - 0.338
    * - window, u_engine0 to u_engine1
-     - 4.951
+     - 5.314
      - 0.000
-     - 7.355
-     - 1.181
-     - 0.725
+     - 7.079
+     - 1.252
+     - 0.618
    * - window, u_engine1 to u_engine2
-     - 4.949
+     - 5.314
      - 0.000
-     - 7.543
-     - 1.180
-     - 0.633
+     - 6.847
+     - 1.252
+     - 0.675
    * - window, u_engine2 to u_engine3
-     - 4.951
+     - 5.314
      - 0.000
-     - 7.356
-     - 1.180
-     - 0.740
+     - 6.879
+     - 1.252
+     - 0.714
    * - result, u_engine0 to u_engine1
-     - 4.479
+     - 4.979
      - 0.000
-     - 7.604
-     - 1.162
-     - 0.708
+     - 6.824
+     - 1.249
+     - 0.614
    * - result, u_engine1 to u_engine2
-     - 4.478
+     - 4.979
      - 0.000
-     - 7.793
-     - 1.162
-     - 0.616
+     - 6.592
+     - 1.250
+     - 0.671
    * - result, u_engine2 to u_engine3
-     - 4.480
+     - 4.980
      - 0.000
-     - 7.606
-     - 1.162
-     - 0.723
+     - 6.624
+     - 1.250
+     - 0.710
    * - u_engine3 to the collector
-     - 4.457
-     - 0.001
-     - 4.881
-     - 1.152
-     - 0.481
+     - 6.187
+     - 1.549
+     - 3.595
+     - 1.233
+     - 0.476
    * - collector to the seg_* pins
-     - 2.594
-     - 1.906
-     - 4.063
-     - 0.532
-     - 0.371
+     - 1.620
+     - 0.983
+     - 5.193
+     - 0.412
+     - 0.248
 
 Every channel hop between engines is a straight met3 wire of 21.2 um with no
-repeater, and it adds less than 1 ps. What a hop costs lies inside the
-engines, up to five repeaters a bit. Setup slack at ss is at least 7.35 ns
-on the hops between engines, 4.88 ns on the hop into the collector, which
-passes the quality compare of release 1.1 (5.32 ns to the output hop in
-release 1.0, R14), and 4.06 ns on the output hop, so the buses do not limit
-the clock. The shortest hold slack at ff is 0.371 ns, on the output hop.
+repeater, and it adds less than 1 ps. What a hop between engines costs lies
+inside the engines, up to six repeaters a bit. Setup slack at ss is at least
+6.59 ns on the hops between engines, 3.60 ns on the hop into the collector
+and 5.19 ns on the output hop, so the buses do not limit the clock. The
+shortest hold slack at ff is 0.248 ns, on the output hop.
+
+The hop into the collector is the one that changed with release 2.0. The
+collector's registers and the data gates of 48 of its 49 bits sit next to
+the ``seg_*`` pins as before, but the quality compare (QMIN against hits
+used, bits 12 to 14, and the rejected bit 15) lies between them and the
+core's copy of QMIN, which 2.0 places at the west end beside the AHB slave
+(x = 568 to 614 um), where release 1.1 had it beside the collector. Most of
+the compare sits beside vote unit 2's bank (x = 3,200 um, y = 729 to 775
+um), its rejected-bit term between banks 0 and 1 (x = 1,910 um), and bit
+14's data gate at x = 3,711 um, 1.2 to 3.0 mm west of the registers. Bits
+12 to 15 and ``res_out_valid`` therefore branch at the top, to their data
+gate and through the timing repair's inverters towards the compare. Bit 14
+runs through five inverters and 2,019 um of wire at the top before it
+branches, 1.55 ns from the engine's pin. The hop's worst setup path runs
+from bit 15 out to the rejected-bit term and back through the compare and
+bit 14's gate into ``seg_data[14]``, with 3.60 ns of slack. Release 1.1 had
+4.88 ns on this hop, with at most 57 um of wire to the first logic (R16),
+and release 1.0 had 5.32 ns to the output hop (R14).
 
 Layers and repeaters
 ~~~~~~~~~~~~~~~~~~~~
@@ -289,9 +309,12 @@ the closed channels.
 Weaknesses of the measurement:
 
 - The hop from engine 3 to the collector stops where the engine's net first
-  reaches logic (the collector's data gate and select), so its wire at the
-  top is that first net only. Its timing still covers the whole path to the
-  collector's registers.
+  reaches logic (the collector's data gate and select) or first branches.
+  For bits 12 to 15 and the valid the sink listed first is the repeater
+  towards the quality compare, so their wire at the top counts the nets up
+  to that repeater, the branching net whole, and their track y is that
+  repeater's. Their timing still covers the worst path through that
+  repeater to the collector's registers.
 - The engines' runs are measured once, on the engine's DEF, and hold for all
   four engines, which are one hardened block placed without rotation.
 - The setup and hold figures rest on the engines' timing views for the parts
@@ -318,11 +341,13 @@ Latency
      - equal for all engines (L + 5)
 
 The figures come from the bus latency simulation (``make check-latency``) on
-the routed netlists of run R16 (release 1.1, QMIN at 0): the top's netlist with the engines' netlists,
-with the cells' functional models and no delays. It loads the r-t table over
+the routed netlists of run R25 (release 2.1, whose netlists are release
+2.0's, QMIN at 0): the top's netlist with the engines' netlists, with the
+cells' functional models and no delays. It loads the r-t table over
 AHB, clears the stop bit, sends one window to each engine, counts the
 register stages between the dispatcher's output register and each station by
 tracing the netlists, and measures the latency at the ports. The last hit of
-each window reaches ``seg_valid`` 96 cycles later at every engine. A netlist
+each window reaches ``seg_valid`` 96 cycles later at every engine, as in
+release 1.1 (R16). A netlist
 edited to hold one more register after an engine's result valid makes the
 check fail, as it must.

@@ -8,9 +8,10 @@ The block is release 2.0, a new implementation of release 1.2 with clock
 gates (release notes, Release 2.0). Its ports, pins, their shapes and
 order, the outlines, the grid and its feeds, the clock pin and the clock's
 arrival at the port registers are release 1.2's within the bounds given
-below; its cells, trees and wires are new. Figures of run R23 are 2.0's.
-Sections that still give a figure of an earlier run say so; those figures
-describe the same pins, grid and budgets.
+below; its cells, trees and wires are new. Figures of run R23 are 2.0's,
+and so are those of run R25, the sign-off of release 2.1 on the same
+layouts. Sections that still give a figure of an earlier run say so; those
+figures describe the same pins, grid and budgets.
 
 Outline and pins
 ----------------
@@ -225,28 +226,27 @@ Engine  Group        Setup     At ss     Slack      Hold     At ff     Slack
 ======  ========  ========  ========  ========  ========  ========  ========
 
 The least setup slack is on ``rst_n`` of engine 3 (0.89 ns), whose reset runs
-from the synchronizer in the west section across four engines. The least
-hold slack is on ``vote_*`` (0.020 ns at engine 2), where the top's vote
-units take the votes next to the engine with no outside delay, as their
-budget allows. Engine 3's ``res_out_*`` pass the collector's quality
-compare on their way to the segment register, 5.64 ns outside with 1.48 ns
-of slack left; the top's downsizing leaves the cells of such paths at their
-size, since the timer at the top sees the engine's own short clock-to-output
-and not its budget.
+from the synchronizer in the west section across four engines. The least hold
+slack is on ``vote_*`` (0.020 ns at engine 2), where the top's vote units
+take the votes next to the engine with no outside delay, as their budget
+allows. Engine 3's ``res_out_*`` pass the collector's quality compare on
+their way to the segment register, and 2.0 places the compare 1.2 to 3.0 mm
+west of the collector (Bus plan, Measured layout), so they take 5.64 ns
+outside and keep 1.48 ns of slack. The top's downsizing leaves the cells of
+such paths at their size, since the timer at the top sees the engine's own
+short clock-to-output and not its budget.
 
 Scan
 ----
 
 Every flop of the block is on one of eight chains, from ``scan_in[k]`` to
 ``scan_out[k]``. Each chain holds one of the engines' eight chains and a share
-of the top's flops. Release 1.0 ordered them by place. Release 1.1's ECO
-kept those chains: its nine new ``fabric_clk`` flops lead chain 7, its four
-new ``clk`` flops follow the collector's ``seg_valid`` flop in chain 6, and
-eight flops moved from the end of chain 7 or 6 to the end of another chain
-(specification, Test). Chain 7 starts with the 82 ``fabric_clk`` flops of the
-AHB slave and passes a lockup latch on ``fabric_clk`` into its ``clk`` flops.
-No chain inverts its data, the SRAMs are not scanned, and the spare cells are
-on no chain.
+of the top's flops. Release 2.0 stitches the chains again from its own
+placement, ordered by place and by the rules of release 1.1 (specification,
+Test). Chain 7 starts with the 82 ``fabric_clk`` flops of the AHB slave and
+passes a lockup latch on ``fabric_clk`` into its ``clk`` flops. No chain
+inverts its data, the SRAMs are not scanned, and the spare cells are on no
+chain.
 
 .. list-table::
    :header-rows: 1
@@ -256,37 +256,44 @@ on no chain.
      - Engine chain
      - Length (flops)
    * - 0
-     - 430
+     - 431
      - ``u_engine0`` chain 1
-     - 2,581
+     - 2,582
    * - 1
-     - 429
+     - 430
      - ``u_engine1`` chain 0
-     - 2,581
+     - 2,582
    * - 2
-     - 430
+     - 431
      - ``u_engine1`` chain 1
-     - 2,581
+     - 2,582
    * - 3
-     - 429
-     - ``u_engine2`` chain 0
-     - 2,581
-   * - 4
-     - 431
-     - ``u_engine2`` chain 1
-     - 2,582
-   * - 5
      - 430
+     - ``u_engine2`` chain 0
+     - 2,582
+   * - 4
+     - 430
+     - ``u_engine2`` chain 1
+     - 2,581
+   * - 5
+     - 429
      - ``u_engine3`` chain 0
-     - 2,582
+     - 2,581
    * - 6
-     - 431
+     - 430
      - ``u_engine3`` chain 1
-     - 2,582
+     - 2,581
    * - 7
-     - 82 on ``fabric_clk``, then 348 on ``clk``
+     - 82 on ``fabric_clk``, then 347 on ``clk``
      - ``u_engine0`` chain 0
-     - 2,582
+     - 2,581
+
+Release 1.0 also ordered the chains by place. Release 1.1's ECO kept them:
+its nine new ``fabric_clk`` flops led chain 7, its four new ``clk`` flops
+followed the collector's ``seg_valid`` flop in chain 6, and eight flops moved
+from the end of chain 7 or 6 to the end of another chain. That gave chains 0
+to 3 2,581 flops and chains 4 to 7 2,582 (R16), each with the same engine
+chain as in 2.0.
 
 In shift mode ``test_mode`` and ``scan_en`` are held at 1, and both clock
 pins must be driven from one tester clock, with the same frequency (25 MHz)
@@ -300,8 +307,10 @@ One pattern needs 2,582 shift cycles, the length of the longest chain, which
 is 103.28 us at 25 MHz (2,580 cycles in release 1.0, 4,303 in run R10).
 
 The lengths were traced and every chain was shifted in the scan shift
-simulation (``make check-scan-top``) on the routed netlists of run R16,
-against the stitch log of release 1.1's ECO.
+simulation (``make check-scan-top``) on the routed netlists of run R25
+(release 2.1, whose netlists are release 2.0's), against the stitch log of
+2.0's scan stitching. The engine alone (``make check-scan-engine``) shifts
+its two chains of 2,152 and 2,151 flops against its own stitch log (R25).
 
 Power
 -----
@@ -573,7 +582,7 @@ Hand-off set
 ------------
 
 ``make handoff`` writes the latest release's set into
-``build/release_2.0/build/handoff/``. It stands alone:
+``build/release_2.1/build/handoff/``. It stands alone:
 with the PDK's cell and SRAM views it needs nothing of the project.
 
 .. list-table::
@@ -647,8 +656,8 @@ failing on a LEF and a GDS with a fault of each kind.
 ``make check-handoff-timing`` times the set in fresh timer sessions: the two
 netlists, each corner's SPEF of both levels (the engine's once for each
 instance) and the written SDC of each mode, beside the engine's Liberty
-views and the engine alone. On the set written from the release run R17
-(release 1.1) it gave, in ns:
+views and the engine alone. On release 2.1's set, whose layouts, netlists
+and parasitics are release 2.0's, it gave in ns (run R25):
 
 .. list-table::
    :header-rows: 1
@@ -659,26 +668,30 @@ views and the engine alone. On the set written from the release run R17
      - Hold at ff
      - Hold at tt
    * - func
-     - +0.577
-     - +4.334
-     - +0.148
-     - +0.279
+     - +0.340
+     - +3.736
+     - +0.138
+     - +0.236
    * - shift
-     - +4.580
-     - +8.162
-     - +0.148
-     - +0.279
+     - +3.790
+     - +7.758
+     - +0.138
+     - +0.265
 
-Release 1.0's set (R15) gave +0.546, +4.655, +0.143 and +0.280 in func mode.
-Setup at ss and hold at ff match the project's own flat timing of the same
-layout (Flat timing) within 3 ps. The written SDC names the reference
-register for the port budgets that the top's own session chose, whose clock
-arrives a few ps later in the flat design than the one that the project's
-constraints choose there, so hold reads 3 ps longer and setup at tt 50 ps
-longer from the set. The LEF and GDS checks passed on the same set: 229 pins
-with both supplies on met5, obstructions on li1 to met5 outside the supply
-pins, and the merged GDS with 4 ``fit_engine``, 2 table SRAMs and 4 bank
-SRAMs.
+Setup at ss and hold at ff equal the project's own flat timing of the same
+layout (Flat timing). Setup at tt reads 82 ps less from the set in func mode
+(+3.818 in the flat timing check), because the written SDC names the
+reference register for the port budgets that the top's own session chose,
+whose clock arrives at another time in the flat design than the one that the
+project's constraints choose there. The LEF and GDS checks passed on the
+same set: 229 pins with both supplies on met5, obstructions on li1 to met5
+outside the supply pins, and the merged GDS with 4 ``fit_engine``, 2 table
+SRAMs and 4 bank SRAMs.
+
+The set written from the release run R17 (release 1.1) gave +0.577, +4.334,
++0.148 and +0.279 in func mode and +4.580, +8.162, +0.148 and +0.279 in
+shift mode, and release 1.0's set (R15) +0.546, +4.655, +0.143 and +0.280 in
+func mode.
 
 Estimates
 ---------

@@ -133,6 +133,21 @@ Engine ports
 Every engine output is driven from a register. ``vote_bin`` and
 ``vote_intercept`` are zero when ``vote_valid`` is low.
 
+Result bus
+~~~~~~~~~~
+
+``res_out_valid`` is high in each cycle that carries a segment, the engine's
+own or one passed on from ``res_in_*`` one cycle later. From release 2.0,
+``res_out_segment`` holds the last segment sent while ``res_out_valid`` is
+low, so the bus stays still between segments. A segment whose cycle is cut
+short by ``rst_n`` counts as sent.
+
+The segment register has no reset. After power-up ``res_out_segment`` is
+unknown until the first segment, and ``rst_n`` leaves it at the last segment
+sent before the reset. This needs ``res_in_valid`` to be low while ``rst_n``
+is low, which always holds in the top, because engine 0's result inputs are
+tied off and every other engine's come from its neighbour in the same reset.
+
 Hits and segments
 -----------------
 

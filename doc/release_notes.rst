@@ -9,7 +9,8 @@ RTL, bench, model, constraints, flow, sign-off configurations and Makefile
 give final DEFs equal to those of the release run R15. Every later release
 stands in a folder of ``eco/``. Releases 1.1 and 1.2 are ECOs on the layout
 of the release before; release 2.0 is a new implementation from its own
-RTL, whose sign-off still compares it with release 1.2. Each folder holds:
+RTL, whose sign-off still compares it with release 1.2; release 2.1 changes
+the bench and the documents on 2.0's layouts. Each folder holds:
 
 - ``release.patch``, the patch of every file of the tree that the release
   changes (RTL, bench, model, constraints, flow settings and scripts, the
@@ -24,15 +25,75 @@ RTL, whose sign-off still compares it with release 1.2. Each folder holds:
 
 ``make`` applies the patches in order to one copy a release under
 ``build/`` and runs each release's flow there, an ECO on the layouts that
-the release before it built or, for 2.0, every stage from synthesis, once
-each. From release 2.0 on the bench is locked: the copy step refuses a
-patch that changes ``tb/``, ``model/``, the bench data or the designs' bench
-runs. Every layout stage of the chain runs at eight
+the release before it built or, for 2.0 and 2.1, every stage from
+synthesis, once each. From release 2.0 on every release has a kind, which
+its folder gives: a bench release has a file ``kind`` that says ``bench``,
+and any other is a design release. The copy step refuses a design release
+whose patch changes ``tb/``, ``model/``, the bench data or the designs'
+bench runs, and a bench release whose patch changes ``rtl/``,
+``constraints/``, ``flow/``, a design's description outside its bench runs,
+or a synthesis or layout setting of the Makefile. A bench release builds the
+layouts of the release before again and must match their hashes. Every
+layout stage of the chain runs at eight
 threads, whatever the command line says, and each release's final DEFs are
 checked against its hashes before the next release reads them. The locked
 limits and the tools' folder are shared by every release, and the copy step
 refuses a patch that touches them. The documents describe the latest
 release and name the release of every behaviour that differs.
+
+Release 2.1
+-----------
+
+Release 2.1 of ``segment_finder`` is a bench and documents release on
+release 2.0's layouts. Its RTL, constraints, flow and settings are 2.0's, so
+both levels build again to 2.0's final DEFs byte for byte, and its folder
+``eco/2.1/`` holds a file ``kind`` that makes it a bench release. Both
+levels pass the sign-off command with its own configurations in run R25,
+with 2.0's power and setup margin goals. Everything that chip integration
+sees is 2.0's: layouts, netlists, pins, timing views, power and scan.
+
+What changed:
+
+- The X-check bench changes every input 10% of a period after the active
+  edge, as the benches do. With the old bench, inputs that changed in the
+  step of the edge raced the window station's clock gate in the RTL, and the
+  engine's RTL X-check failed on 2.0's RTL (R23, again in R25); it now
+  passes at both levels, and the listed miss is gone. A copy of the RTL with
+  the engine's slot counter without its reset must fail it
+  (``check-xcheck-rtl-engine-bad``).
+- The interface notes state what ``res_out_segment`` holds while
+  ``res_out_valid`` is low (Segment finder interface, Result bus), and the
+  engine bench checks it in every cycle. This catches release 2.0's engine
+  survivor, a result station that loads its segment register in every cycle.
+- The top bench's resets and QMIN runs add reset pulses asserted and
+  released between two clock edges, in functional and test mode, with
+  windows in flight in every engine. The two survivors of the top (engine
+  0's window station valid and engine 3's ``vote_first`` without reset)
+  still survive, since neither changes any port of the top in any sequence
+  (verification notes, Survivors). The QMIN hold enable's reset term and the
+  copy's reset value stay unseen for the reasons given there.
+- ``make check-scan-sdf`` writes SDF from both levels' routed databases and
+  parasitics, one timer session a level and corner, and shifts one pattern
+  through every chain of the flat netlist with the kit's timing checks on, at
+  ss with the maximum delays and at ff with the minimum, at 25 MHz in shift
+  mode. It passed in R25 with no violation and no mismatch. The smallest
+  hold margin at the lockup latch was 0.458 ns at ff, at the engines' scan
+  inputs 0.480 ns and at their outputs 0.739 ns. Its bad case bypasses chain
+  7's lockup latch and must fail at ff with the hold violation named. It runs
+  in ``make signoff``, not in CI.
+- The flat timing notes, the bus plan's tables and the integration notes'
+  scan and flat timing figures are written again from 2.0's final layouts
+  (R25), and the run record R25 gives the five worst paths of each level
+  and mode.
+- From release 2.0 on, a release's folder gives its kind, and the copy step
+  refuses a bench release that changes a design file as it refuses a design
+  release that changes the bench.
+
+The sign-off's ``[frozen]`` check refuses a start DEF equal to the final
+DEF, so 2.1's configurations compare the ports, the netlist and the clock
+tree with release 2.0's final netlists. Placement, pins, pin order and
+outline are shown equal by the DEF hashes of the release chain, which are
+2.0's.
 
 Release 2.0
 -----------

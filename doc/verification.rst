@@ -11,8 +11,10 @@ watchdog ends a run that hangs.
 
 The benches check every output in every cycle, valid or not. ``seg_data`` must
 be zero while ``seg_valid`` is low, ``vote_bin`` and ``vote_intercept`` zero
-while ``vote_valid`` is low, and ``ahb_hrdata`` zero outside the last cycle of
-an OKAY read. A valid or handshake output that is unknown fails the run.
+while ``vote_valid`` is low, ``res_out_segment`` must hold the last segment
+sent while ``res_out_valid`` is low, and ``ahb_hrdata`` must be zero outside
+the last cycle of an OKAY read. A valid or handshake output that is unknown
+fails the run.
 
 Engine bench
 ------------
@@ -38,6 +40,10 @@ which the window station holds the window, the bench expects:
    * - ``res_out_*``
      - c0 + 85
      - the file's segment, or the incoming bus when the window gives none
+   * - ``res_out_segment``
+     - every cycle with ``res_out_valid`` low
+     - the last segment sent, from the first segment of the run on, in reset
+       cycles too
    * - ``win_out_*``
      - window on ``win_in_*`` + 1
      - windows for other engines pass with the target rotated right by one
@@ -46,6 +52,13 @@ Free cycles carry windows for engines 1 to 3 and segments on ``res_in_*``,
 which must come out one cycle later. No segment is driven in the cycle before
 the engine inserts its own, because that collision never happens in the top.
 When the window gives no segment the incoming bus is passed in that cycle.
+
+The result station's segment register has no reset, so the check of the idle
+result bus starts with the first segment of a run (Segment finder interface,
+section Result bus). The segment that the reset run cuts short counts as
+sent. The bench drives ``res_in_segment`` to zero while ``res_in_valid`` is
+low, so a station that loads its register in every cycle shows zeros between
+segments and fails every run.
 
 The collision run (``test=collision``) drives exactly that case. For each of
 the first eight windows that give a segment, a passing segment stands on
@@ -190,7 +203,7 @@ Runs
        three are in the fit; nothing of them leaves, and the window in the
        first cycle after the release is processed exactly. A passing window
        and segment stand in both stations when the reset falls, and must
-       vanish at once
+       vanish at once, with the cut segment left on ``res_out_segment``
      -
    * - ``test=workload,case=workload,seed=1``
      - top: full rate and above; prints ``FIGURE cycles_per_window`` and the
@@ -237,7 +250,8 @@ Runs
        running and before the acknowledge, a write swept across the
        acknowledge, writes behind the start write, a restart inside the
        drain, a fabric reset in every cycle of a start, each reset in
-       traffic and writes in a core reset, see below
+       traffic, short pulses of each reset and writes in a core reset, see
+       below
      - Q1, Q2
    * - ``test=drops,seed=10``
      - top: floods of three-hit windows, DROPS read at 1,041, 2,681, 6,873
@@ -248,8 +262,8 @@ Runs
        cycle; must fail on the collision assertion
      -
 
-The resets run does the following, each reset at its minimum length of two
-cycles of its clock:
+The resets run does the following. Up to the short pulses at its end, each
+reset lasts its minimum length of two cycles of its clock.
 
 - ``rst_n`` alone twice while tracks arrive every 8 cycles. Segments due
   before the reset must come out, nothing in flight may come out after it, a
@@ -269,9 +283,32 @@ cycles of its clock:
   value of the stop bit.
 - ``ahb_hresetn`` asserted in the address phase, D1 and D2 of a table read
   and of a CTRL write, and during the stop request that follows. The outputs
-  must be idle after the release, the first transfer is served, table writes
-  are refused until the acknowledge has arrived, and a reference track ends
-  the run.
+  must be idle after the release, the first transfer is served, and table
+  writes are refused until the acknowledge has arrived.
+- Short pulses of ``rst_n`` (release 2.1), each asserted and released
+  between two edges of ``clk``, while a track arrives every 8 cycles, so
+  that every engine holds windows in flight. 32 pulses are played 137 cycles
+  apart, first in functional mode and then in test mode, where the core's
+  reset meets no edge at all. 137 is 9 modulo the 32-cycle round of the
+  engines and 1 modulo the track spacing, so the pulses fall in every phase
+  of every engine's windows, and 4 of each 32 cut a segment on the ``seg_*``
+  pins. The assertion moves from 0.2 to 0.7 of the cycle, and the release
+  comes at 0.85. The segment and AHB outputs must be idle 0.05 cycles after
+  the assertion, before the next edge. A track must give its segment if the
+  segment leaves before the pulse or if its first hits come in the first
+  accepting cycle or later (the fifth rising edge after the release, the
+  third in test mode), and nothing otherwise. CTRL, DROPS, QMIN, ID and the
+  acknowledge are read after each set, and a reference track ends the run.
+
+The short pulses are shorter than the minimum that the interface notes give.
+The core's reset is asserted asynchronously, and in functional mode the
+reset synchronizer stretches any pulse to two edges of ``clk``, so the block
+must then behave as after a reset of the minimum length. In test mode the
+pulse clears the core without a clock edge, as at the start of the restart
+run, and a register without its reset keeps its value into the next cycle.
+A copy of the RTL whose reset synchronizer is asserted only at an edge of
+``clk`` fails the run at the first pulse that cuts a segment, because
+``seg_valid`` stays high after the assertion.
 
 The restart run starts in test mode with ``clk`` held low. ``rst_n`` is
 asserted and released, the tables are loaded, and only then does ``clk``
@@ -375,6 +412,13 @@ in run R19:
   register takes the write of 8, and the next start loads it. The reset is
   held for the write, 8 and 7 core cycles. This sequence is the one that
   shows the stop term of the hold register's enable at the ports.
+- Short pulses (release 2.1), each asserted and released between two edges
+  of its clock, with the probe in flight. After ``rst_n`` alone, in
+  functional and in test mode, the probe is lost and the core starts again
+  with the held 3. After ``ahb_hresetn`` alone QMIN reads 0 in the first
+  cycle, the probe drains under the copy of 3 and the next start takes 0.
+  After both, the probe is lost, and a QMIN write of 5 in the first fabric
+  cycle is taken at the next start.
 - The ID reads 0x53460002 after each fabric reset of the Q1 sweep as well.
 
 We gave QMIN a run of its own rather than extending the resets and restart
@@ -395,9 +439,10 @@ does. ``make ci-qmin-hold-bad`` copies the RTL, takes the acknowledge out of
 the hold register's enable with the script in ``tests/cases/qmin_hold`` and
 runs the QMIN run on the copy in the simulator. It passes only when
 ``qmin_hold_still`` fails. That hold register takes QMIN as soon as the stop
-bit is 1, so the assertion fails 30 times in the run: after releases of
-``ahb_hresetn``, at QMIN writes between a stop write and its acknowledge, and
-at stops that follow a write made while running. No port shows this bug,
+bit is 1, so the assertion fails 32 times in the run (30 before the short
+pulses of release 2.1): after releases of ``ahb_hresetn``, at QMIN writes
+between a stop write and its acknowledge, and at stops that follow a write
+made while running. No port shows this bug,
 because a start needs the acknowledge, by which time the correct hold
 register has taken QMIN too. CI runs it after the source checks.
 
@@ -425,7 +470,7 @@ Not covered
 -----------
 
 - Scan shift. ``scan_en`` is tied to 0, and ``test_mode`` is high only in
-  the resets run, without a scan shift.
+  the resets, restart and QMIN runs, without a scan shift.
 - Metastability. The synchronizers are simulated without it, and the
   outcome of a stop bit change whose acknowledge is in flight is checked only
   for the transfer right after the change, where the old acknowledge is
@@ -433,14 +478,22 @@ Not covered
 - Transfers of the other slave that end in ERROR while the block's next
   address phase waits on the bus are followed by that address phase; the
   master never cancels it.
-- A reset without a clock edge, other than at the start of the restart run.
 - The reset term of the QMIN hold register's enable. The acknowledge
   synchronizer is cleared by the same reset, so the enable is already closed
-  while ``ahb_hresetn`` is low. The term matters only for a reset that falls
-  close to an edge of ``fabric_clk``, which a simulation without delays does
-  not show.
-- The reset value of the QMIN copy. The core takes hits only after a start,
-  and the start loads the copy, so a mutant of it would survive every run.
+  at every edge of ``fabric_clk`` while ``ahb_hresetn`` is low, and a pulse
+  between two edges meets no edge at all. The term matters only for a reset
+  that falls on the edge itself, where the outcome is a question of recovery
+  timing, which a simulation without delays does not show. Release 2.1 tried
+  it with short pulses of ``ahb_hresetn`` alone, of both resets and of
+  ``rst_n`` alone, each with the probe in flight, and with every run of the
+  bench. The mutant survived all of them, and it stays the bad case of the
+  QMIN mutant check.
+- The reset value of the QMIN copy. Every core reset also clears the windows
+  and segments in flight, and the core takes hits only after a start, which
+  loads the copy. No segment can therefore reach the collector while the
+  copy holds its reset value, whatever the order of the resets. In release
+  2.1 copies that reset to 5 or to 8, which would suppress all or half of
+  the probe, survived every run of the bench, the short pulses included.
   Up to release 1.1 the stop bit in the hold register's enable was listed
   here as well. From release 1.2 a write can change QMIN while the stop bit
   is 0 and the acknowledge 1, and the QMIN run shows that term at the
@@ -507,7 +560,8 @@ names every survivor. ``make check-qmin-mutants-bad`` gives it a change that
 no run can see, the hold register's enable without its reset term, and passes
 only when the check fails and names it. That term is still unseen in release
 1.2, because the acknowledge synchronizer is cleared by the same reset and
-closes the enable first, and the new sequences do not change that.
+closes the enable first, and the new sequences do not change that. Nor do
+the short pulses of release 2.1 (Not covered).
 
 For release 1.2 we dropped two mutants and added eight. A QMIN write that is
 never refused is now the RTL itself. A refused QMIN write that still changes
@@ -544,11 +598,11 @@ The hold register's enable is caught as follows in the QMIN run:
      - ``qmin_hold_still``
    * - without the acknowledge
      - not seen, since a start needs the acknowledge
-     - fails 30 times
+     - fails 32 times (30 before release 2.1)
    * - stop bit or acknowledge
      - the probe after the write in ``rst_n`` with the stop bit at 0 meets
        4, not the held 3
-     - fails 30 times
+     - fails 32 times (30 before release 2.1)
    * - without the stop bit
      - as above
      - fails 5 times, 4 of them at the writes behind the start write
@@ -611,7 +665,23 @@ Survivors
   without a clock edge the mutant stays hidden, because the station's target
   register keeps its reset: a valid bit left over carries target 0, which no
   engine takes, and engine 3's window output is left open. The engine bench
-  sees ``win_out_valid`` directly, and its reset run checks it.
+  sees ``win_out_valid`` directly, and its reset run checks it. The short
+  pulses of release 2.1 meet the bit in every phase of engine 0's windows,
+  in test mode without a clock edge, and the mutant survives them (R25). The
+  valid left over is cleared at the next edge, and engines 1 to 3 pass it on
+  with target 0 untaken, so no port can tell.
+- ``vote_first`` of engine 3's tangent unit without its reset (R23, mutant
+  109). After a reset without a clock edge that falls while the bit is 1,
+  vote unit 3 sees a first slot without votes. That slot takes epoch 0 and
+  clears the written vector, so the first real window takes epoch 1 and every
+  later one an epoch one later than without the mutant. The written vector is
+  still cleared once in every lap of eight epochs before any vote of the lap,
+  and a bin counts only when it was written in the current epoch of the
+  current lap, so the counts, the best bin and every segment are the same. In
+  functional mode the reset synchronizer gives the reset two edges, at which
+  the bit takes 0 from the reset tangent pipeline. The short pulses of
+  release 2.1 meet the bit in every phase of engine 3's windows, and the
+  mutant survives them (R25).
 - The fit's sum registers loaded in every cycle rather than in their two
   steps (R14, mutant 96). Their inputs change only in steps that
   no product reads between a load and its use, as long as an engine takes a
@@ -619,9 +689,11 @@ Survivors
   specification, sections Dispatcher and Data flow of the engine). Every bench
   run keeps to that rule, so no run can show the difference.
 
-These two survivors are the project's listed weaknesses. The result station's
-valid is argued in the same way as the window station's for resets that meet
-the rules.
+These survivors are the project's listed weaknesses. The two without reset
+differ from the design only in a state that no port shows, so no test of the
+top can catch them. The result station's valid is argued in the same way as
+the window station's for resets that meet the rules, and the restart run
+catches it from a start of ones.
 
 Release 2.0
 -----------
@@ -664,8 +736,86 @@ own (run R23):
   already closed, and the station hands on data that were never loaded.
   In silicon, and in the netlist X-check, the edge comes first, and the
   netlist check passes. ``check-xcheck-rtl-listed`` runs it and fails
-  unless the miss is exactly that one.
+  unless the miss is exactly that one. Release 2.1 closes it.
 
 Not covered in 2.0: the cycles in which the 2,830 listed flops an engine
 hold rest on the bench alone, and the bench compares window and result data
 only while their valid bit is set.
+
+Release 2.1
+-----------
+
+Release 2.1 keeps 2.0's RTL and layouts. It changes the benches, the X-check
+bench, the release checks that run them, the interface notes and these
+notes, and the figures below come from its sign-off (run R25).
+
+- X-check race. The X-check bench raised ``win_in_valid`` in the same step as
+  the clock edge, so in the RTL the window station's valid flop took the new
+  value after its clock gate had closed, and the engine's RTL X-check failed
+  on 2.0's RTL:
+
+  ::
+
+     X on vote_valid in cycle 335 after the resets acted (4217.5 ns)
+     XCHECK FAIL: 1 findings
+     reset x-check: FAIL: fit_engine RTL (simulator exit 1)
+
+  Every input of the X-check bench now changes 10% of a period after the
+  edge, as in the benches, and the engine's result is sampled at the same
+  point. The RTL X-check passes at both levels, and so does the netlist
+  X-check on 2.0's synthesized and final netlists of both levels.
+  ``check-xcheck-bad`` and ``check-xcheck-rtl-bad`` still fail as they must.
+  The release checks run ``check-xcheck-rtl`` in place of the listed rule,
+  and ``check-xcheck-rtl-engine-bad`` takes the reset off the engine's slot
+  counter in a copy of the RTL, on which the engine's RTL X-check must fail.
+- Result bus. The engine's survivor of R23 loaded the result station's
+  segment register in every cycle. The interface notes now state what
+  ``res_out_segment`` holds while ``res_out_valid`` is low (Segment finder
+  interface, section Result bus), and the engine bench checks it in every
+  cycle, so that mutant fails every engine run. The engines at the top pass
+  segments along the same stations, and the top bench still passes, since
+  the collector gives zero on ``seg_data`` between segments.
+- Short resets. The resets run and the QMIN run add pulses of each reset
+  that are asserted and released between two edges (Runs). They catch
+  neither survivor of the top, and the Survivors section gives the reason.
+- QMIN terms. Both terms were tried under the short pulses and stay unseen
+  (Not covered).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - R23 (release 2.0)
+     - R25 (release 2.1)
+   * - engine mutants, all modules and control logic
+     - 29 of 30, 20 of 20
+     - 30 of 30, 20 of 20
+   * - top mutants, all modules and control logic
+     - 29 of 30, 19 of 20
+     - 29 of 30, 19 of 20
+   * - engine line and branch coverage
+     - 99.9%, 99.8%
+     - 99.9%, 99.8%
+   * - top line and branch coverage
+     - 95.0%, 91.8%
+     - 95.0%, 91.8%
+   * - engine RTL X-check
+     - fails, listed
+     - passes
+
+Every bench run of both levels, the new checks included, passes on 2.0's
+synthesized and final netlists from three random starts and from all ones.
+At the top one more mutant is proved equivalent and one of the control
+draw is set aside by rule and redrawn, as in R23. The survivors are the
+window station's valid and ``vote_first`` of engine 3, both without their
+reset.
+
+By Verilator's own count the 12 top runs take 7.7 s together, against 7.5 s
+with 2.0's bench, and 4.9 s of them are the drops run. The resets run grew
+from 0.15 to 0.48 s and the QMIN run from 0.53 to 0.55 s. The four engine
+runs take under 0.1 s.
+
+Not covered in 2.1: the two survivors of the top, and the data of
+``win_out_*`` while ``win_out_valid`` is low, which the bench does not judge.
+As in 2.0, the cycles in which the 2,830 listed flops of an engine hold rest
+on the bench alone.

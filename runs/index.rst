@@ -295,3 +295,14 @@ record beside this table.
      - 0
      - 4,986,349 (die)
      - R24_release_2_0
+   * - R25
+     - 162cc52
+     - both
+     - release 2.1 on 2.0's layouts: sign-off PASS with its own configurations, bench items, scan shift with SDF delays, documents and hand-off set
+     - +0.442 (engine), +0.748 (top)
+     - 0
+     - +0.086 (engine), +0.133 (top)
+     - 0
+     - 0
+     - 4,986,349 (die)
+     - R25_release_2_1_signoff
