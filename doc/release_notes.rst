@@ -44,8 +44,9 @@ release and name the release of every behaviour that differs.
 Release 2.1
 -----------
 
-Release 2.1 of ``segment_finder`` is a bench and documents release on
-release 2.0's layouts. Its RTL, constraints, flow and settings are 2.0's, so
+Release 2.1 of ``segment_finder`` is commit 673e4c5, signed off in run R25
+and again in the release run R26 from a clean export. It is a bench and
+documents release on release 2.0's layouts. Its RTL, constraints, flow and settings are 2.0's, so
 both levels build again to 2.0's final DEFs byte for byte, and its folder
 ``eco/2.1/`` holds a file ``kind`` that makes it a bench release. Both
 levels pass the sign-off command with its own configurations in run R25,

@@ -306,3 +306,14 @@ record beside this table.
      - 0
      - 4,986,349 (die)
      - R25_release_2_1_signoff
+   * - R26
+     - 673e4c5
+     - both
+     - release 2.1 from a clean export, 1.0 to 2.1 hashes matched, sign-off PASS with the release bars, hand-off set
+     - +0.442 (engine), +0.748 (top)
+     - 0
+     - +0.086 (engine), +0.133 (top)
+     - 0
+     - 0
+     - 4,986,349 (die)
+     - R26_release_2_1
