@@ -197,13 +197,55 @@ ci-release-kind-bad:
 	grep -qF "eco/9.2 is a bench release and changes design files: rtl/result_station.sv" $(kind_bad)/apply.log
 	@echo "the release copy script refuses a bench release that edits a design file as it must"
 
-.PHONY: ci-release-bench-bad ci-release-kind-bad
+# A layout release keeps the RTL and bench of the release before. A patch written from a copy of 2.1
+# whose RTL, bench, model, bench data and bench runs were edited must be refused with nothing written,
+# and must not name the placement density, which a layout release may change. A hand-made layout release
+# whose patch edits the RTL must not apply.
+layout_bad := $(BUILD)/layout_release_bad
+
+ci-release-layout-bad:
+	rm -rf $(layout_bad)
+	python3 scripts/release_copy.py apply --out $(layout_bad)/tree
+	cd $(layout_bad)/tree && python3 scripts/release_copy.py apply --out $(abspath $(layout_bad))/copy 1.1 1.2 2.0 2.1
+	cp $(layout_bad)/copy/rtl/result_station.sv $(layout_bad)/result_station.sv
+	echo "// edited" >> $(layout_bad)/copy/rtl/result_station.sv
+	echo "// edited" >> $(layout_bad)/copy/tb/fit_engine_tb.sv
+	echo "# edited" >> $(layout_bad)/copy/model/segment_model.py
+	echo "00" >> $(layout_bad)/copy/tests/cases/engine_edges.hex
+	python3 -c 'import json, sys; path = sys.argv[1]; design = json.load(open(path)); \
+	    design["bench"]["plusargs"].pop(); json.dump(design, open(path, "w"), indent=2)' $(layout_bad)/copy/designs/fit_engine.json
+	sed -i 's/^fit_engine_density := .*/fit_engine_density := 0.55/' $(layout_bad)/copy/Makefile
+	grep -q "^fit_engine_density := 0.55$$" $(layout_bad)/copy/Makefile
+	mkdir -p $(layout_bad)/tree/eco/9.3
+	echo layout > $(layout_bad)/tree/eco/9.3/kind
+	$(call eco_listing,$(layout_bad)/tree/eco) > $(layout_bad)/eco_before.txt
+	cd $(layout_bad)/tree && python3 scripts/release_copy.py diff --edited $(abspath $(layout_bad))/copy 9.3 --before 1.1 1.2 2.0 2.1 \
+	    > $(abspath $(layout_bad))/diff.log 2>&1; test $$? -eq 1
+	grep -qF "rtl/result_station.sv is a design or bench file, which a layout release may not change" $(layout_bad)/diff.log
+	grep -qF "tb/fit_engine_tb.sv is a design or bench file, which a layout release may not change" $(layout_bad)/diff.log
+	grep -qF "model/segment_model.py is a design or bench file, which a layout release may not change" $(layout_bad)/diff.log
+	grep -qF "tests/cases/engine_edges.hex is a design or bench file, which a layout release may not change" $(layout_bad)/diff.log
+	grep -qF "designs/fit_engine.json is a design's description (its file lists and bench runs), which a layout release" \
+	    $(layout_bad)/diff.log
+	grep -qF "refused, nothing written" $(layout_bad)/diff.log
+	! grep -qF "Makefile" $(layout_bad)/diff.log
+	$(call eco_listing,$(layout_bad)/tree/eco) | cmp -s - $(layout_bad)/eco_before.txt
+	mkdir -p $(layout_bad)/tree/eco/9.4
+	echo layout > $(layout_bad)/tree/eco/9.4/kind
+	cd $(layout_bad) && diff -u --label a/rtl/result_station.sv --label b/rtl/result_station.sv \
+	    result_station.sv copy/rtl/result_station.sv > tree/eco/9.4/release.patch; test $$? -eq 1
+	cd $(layout_bad)/tree && python3 scripts/release_copy.py apply --out $(abspath $(layout_bad))/copy_9 1.1 1.2 2.0 2.1 9.4 \
+	    > $(abspath $(layout_bad))/apply.log 2>&1; test $$? -eq 1
+	grep -qF "eco/9.4 is a layout release and changes design or bench files: rtl/result_station.sv" $(layout_bad)/apply.log
+	@echo "the release copy script refuses a layout release that edits a design or bench file as it must"
+
+.PHONY: ci-release-bench-bad ci-release-kind-bad ci-release-layout-bad
 
 # The test command: this tree's steps, the release hash check's bad case, and each later release's
 # bench runs and bad cases in its copy.
 ci: tools-check
 	$(MAKE) release-ci
-	$(MAKE) ci-release-hashes-bad ci-release-bench-bad ci-release-kind-bad ci-releases
+	$(MAKE) ci-release-hashes-bad ci-release-bench-bad ci-release-kind-bad ci-release-layout-bad ci-releases
 	@echo "CI PASS"
 
 .PHONY: release-1.0 check-release-locks signoff signoff-1.0 handoff ci-releases ci-release-hashes-bad ci

@@ -29,13 +29,18 @@ SHARED = ["tools/"]
 
 # RELEASE KINDS
 # From release 2.0 on, a release is a design release unless its folder holds a file named kind that
-# says bench. A design release may change no bench file: tb/, model/, the bench data and the bench runs
-# of the designs' descriptions. A bench release may change no design file: rtl/, constraints/, flow/,
-# the rest of the designs' descriptions, and the Makefile's synthesis and layout settings.
+# says bench or layout. A design release may change no bench file: tb/, model/, the bench data and the
+# bench runs of the designs' descriptions. A bench release may change no design file: rtl/, constraints/,
+# flow/, the rest of the designs' descriptions, and the Makefile's synthesis and layout settings. A layout
+# release is laid out again from the RTL and bench of the release before, so it may change no file under
+# rtl/, tb/ or model/, no bench data and no designs' description, and keeps to layout settings, layout
+# scripts and constraints.
 KINDS_FROM = (2, 0)
 KIND_FILE = "kind"
-KINDS = ("design", "bench")
+KINDS = ("design", "bench", "layout")
+KIND_GUARDS = {"design": "bench files", "bench": "design files", "layout": "design or bench files"}
 BENCH = ["tb/", "model/"]
+LAYOUT_FIXED = ["rtl/", "tb/", "model/"]
 BENCH_DATA = re.compile(r"^tests/cases/[^/]+\.hex$")
 DESIGNS = re.compile(r"^designs/[^/]+\.json$")
 DESIGN = ["rtl/", "constraints/", "flow/"]
@@ -150,6 +155,9 @@ def guarded_files(stage, kind):
             files[relative] = path.read_bytes()
         elif kind == "bench" and relative.startswith(tuple(DESIGN)):
             files[relative] = path.read_bytes()
+        elif kind == "layout":
+            if relative.startswith(tuple(LAYOUT_FIXED)) or BENCH_DATA.match(relative) or DESIGNS.match(relative):
+                files[relative] = path.read_bytes()
         elif DESIGNS.match(relative):
             description = json.loads(path.read_text())
             if kind == "design":
@@ -172,8 +180,7 @@ def build_stage(tree, releases, stage):
             after = guarded_files(stage, kind)
             changed = sorted(name for name in before.keys() | after.keys() if before.get(name) != after.get(name))
             if changed:
-                fail(f"eco/{release} is a {kind} release and changes {'design' if kind == 'bench' else 'bench'} "
-                     f"files: {', '.join(changed)}")
+                fail(f"eco/{release} is a {kind} release and changes {KIND_GUARDS[kind]}: {', '.join(changed)}")
 
 
 def sync(stage, out):
@@ -248,6 +255,11 @@ def kind_changes(kind, relative, old, new):
                              if old_settings.get(name) != new_settings.get(name))
             if changed:
                 return f"changes the synthesis or layout settings {', '.join(changed)}, which a bench release may not change"
+    elif kind == "layout":
+        if relative.startswith(tuple(LAYOUT_FIXED)) or BENCH_DATA.match(relative):
+            return "is a design or bench file, which a layout release may not change"
+        if DESIGNS.match(relative):
+            return "is a design's description (its file lists and bench runs), which a layout release may not change"
     return None
 
 
