@@ -17,6 +17,11 @@ release_hashes = $(if $(filter 1.0,$(1)),flow/release.sha256,eco/$(1)/release.sh
 # A bench release (2.1) changes no design file and builds the layouts of the release before again, to the
 # same hashes. It is added here, below the lines that release 2.0's patch holds as its context.
 RELEASES += 2.1
+
+# A layout release (3.0) is laid out again from the RTL and bench of the release before, for another
+# outline. Releases 2.1 and 3.0 are both products, each signed off with its own checks.
+RELEASES += 3.0
+PRODUCTS := 2.1 3.0
 LATEST := $(lastword $(RELEASES))
 releases_up_to = $(firstword $(2))$(if $(filter $(1),$(firstword $(2))),, $(call releases_up_to,$(1),$(wordlist 2,99,$(2))))
 previous_release = $(lastword 1.0 $(filter-out $(1),$(call releases_up_to,$(1),$(RELEASES))))
@@ -100,22 +105,24 @@ check-release-locks:
 	$(foreach config,$(release_configs),$(SIGNOFF) run $(config) --only lock,design --out $(BUILD)/signoff/$(call lock_name,$(config)) &&) true
 
 signoff: release-$(LATEST)
-	$(call release_make,$(call release_copy,$(LATEST))) release-signoff
+	$(foreach product,$(PRODUCTS),$(call release_make,$(call release_copy,$(product))) release-signoff &&) true
 	$(MAKE) check-release-locks
 
 signoff-1.0: release-1.0
 	$(call release_make,.) release-signoff
 
-# The hand-off views of the latest release, in its copy's build folder
+# The hand-off views of each product, in its copy's build folder
 handoff: release-$(LATEST)
-	$(call release_make,$(call release_copy,$(LATEST))) handoff-views check-handoff-timing
-	@echo "hand-off set of release $(LATEST): $(call release_build,$(LATEST))/handoff"
+	$(foreach product,$(PRODUCTS),$(call release_make,$(call release_copy,$(product))) handoff-views check-handoff-timing && \
+	    echo "hand-off set of release $(product): $(call release_build,$(product))/handoff" &&) true
 
-# Each later release's bench runs and bad cases in its copy, which needs no layout. Release 2.1 has
-# 2.0's RTL with a wider bench, so its source checks stand in for 2.0's.
-CI_RELEASES := $(filter-out 2.0,$(RELEASES))
+# Each product's bench runs and bad cases in its copy, and for 3.0 the first layout steps of both
+# levels, which stand in for the tree's: release 1.0's layouts are checked by hash in the release chain.
+# Both copies prove their netlists against release 1.2's RTL, whose copy they read.
+CI_RELEASES := $(PRODUCTS)
 
 ci-releases: check-release-locks
+	$(MAKE) release-1.2-source
 	$(foreach release,$(CI_RELEASES),$(MAKE) release-$(release)-source && \
 	    $(call release_make,$(call release_copy,$(release))) release-ci &&) true
 
@@ -241,10 +248,9 @@ ci-release-layout-bad:
 
 .PHONY: ci-release-bench-bad ci-release-kind-bad ci-release-layout-bad
 
-# The test command: this tree's steps, the release hash check's bad case, and each later release's
-# bench runs and bad cases in its copy.
+# The test command: the tools, the release scripts' bad cases, and each product's source checks, bad
+# cases and first layout steps in its copy.
 ci: tools-check
-	$(MAKE) release-ci
 	$(MAKE) ci-release-hashes-bad ci-release-bench-bad ci-release-kind-bad ci-release-layout-bad ci-releases
 	@echo "CI PASS"
 
