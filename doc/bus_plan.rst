@@ -351,3 +351,241 @@ each window reaches ``seg_valid`` 96 cycles later at every engine, as in
 release 1.1 (R16). A netlist
 edited to hold one more register after an engine's result valid makes the
 check fail, as it must.
+
+Release 3.0
+-----------
+
+Release 3.0 keeps 2.1's stations, bus pins and channel tracks on the shorter
+strip. The engines stand 834.44 um apart (814.20 um of engine and a channel
+of 20.24 um), against 966.00 um in 2.1. The dispatcher now sits in the logic
+column between the stacked r-t tables and engine 0, at mid-height, and the
+collector stays in the 90 um east section beside the ``seg_*`` pins.
+
+The tables below are the output of ``make check-bus-plan`` on the final
+databases of run R27, measured as in Measured layout: the stations, each
+hop's wire, repeaters, layers and channel track, then its timing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Station
+     - Register
+     - Placed at x, y (um)
+   * - dispatcher
+     - ``u_dispatcher.win_valid$_DFF_PP0_``
+     - 723.6, 523.6
+   * - window station
+     - ``u_window_station.out_valid$_DFF_PN0_``
+     - u_engine0 1057.1, 423.0; u_engine1 1891.5, 423.0; u_engine2 2726.0, 423.0; u_engine3 3560.4, 423.0
+   * - result station
+     - ``u_result_station.out_valid$_DFF_PN0_``
+     - u_engine0 985.1, 180.9; u_engine1 1819.5, 180.9; u_engine2 2654.0, 180.9; u_engine3 3488.4, 180.9
+   * - collector
+     - ``u_collector.seg_valid$_DFF_PP0_``
+     - 4016.9, 189.0
+
+.. list-table::
+   :header-rows: 1
+
+   * - Hop
+     - Bits
+     - Wire at the top (um)
+     - Wire in all, longest bit (um)
+     - Repeaters at the top
+     - Repeaters in the engines
+     - Layers at the top
+     - Layers in the engines
+     - Track y (um)
+   * - dispatcher to u_engine0
+     - 85
+     - 20.9 to 294.7
+     - 735.0
+     - 42 (0 to 2 a bit): 27 buf_2, 8 buf_1, 2 clkbuf_1, 3 other kinds; spacing 81 um on average
+     - 123 (1 to 2 a bit): 43 buf_2, 41 buf_1, 38 clkbuf_1, 1 other kind; spacing 135 um on average
+     - li1, met1, met2, met3, met4
+     - li1, met1, met2, met3, met4
+     - 196.2 to 424.7
+   * - window, u_engine0 to u_engine1
+     - 85
+     - 20.7
+     - 1150.3
+     - none
+     - 492 (1 to 6 a bit): 179 buf_2, 123 clkbuf_1, 103 buf_1, 6 other kinds; spacing 115 um on average
+     - met3
+     - li1, met1, met2, met3, met4
+     - 196.2 to 424.7
+   * - window, u_engine1 to u_engine2
+     - 85
+     - 20.7
+     - 1150.3
+     - none
+     - 492 (1 to 6 a bit): 179 buf_2, 123 clkbuf_1, 103 buf_1, 6 other kinds; spacing 115 um on average
+     - met3
+     - li1, met1, met2, met3, met4
+     - 196.2 to 424.7
+   * - window, u_engine2 to u_engine3
+     - 85
+     - 20.7
+     - 1150.3
+     - none
+     - 492 (1 to 6 a bit): 179 buf_2, 123 clkbuf_1, 103 buf_1, 6 other kinds; spacing 115 um on average
+     - met3
+     - li1, met1, met2, met3, met4
+     - 196.2 to 424.7
+   * - result, u_engine0 to u_engine1
+     - 49
+     - 20.7
+     - 946.0
+     - none
+     - 266 (1 to 5 a bit): 61 buf_2, 55 clkbuf_1, 52 inv_1, 2 other kinds; spacing 109 um on average
+     - met3
+     - li1, met1, met2, met3, met4
+     - 62.9 to 193.5
+   * - result, u_engine1 to u_engine2
+     - 49
+     - 20.7
+     - 946.0
+     - none
+     - 266 (1 to 5 a bit): 61 buf_2, 55 clkbuf_1, 52 inv_1, 2 other kinds; spacing 109 um on average
+     - met3
+     - li1, met1, met2, met3, met4
+     - 62.9 to 193.5
+   * - result, u_engine2 to u_engine3
+     - 49
+     - 20.7
+     - 946.0
+     - none
+     - 266 (1 to 5 a bit): 61 buf_2, 55 clkbuf_1, 52 inv_1, 2 other kinds; spacing 109 um on average
+     - met3
+     - li1, met1, met2, met3, met4
+     - 62.9 to 193.5
+   * - u_engine3 to the collector
+     - 49
+     - 15.1 to 848.8
+     - 1357.5
+     - 6 (0 to 2 a bit): 5 buf_4, 1 inv_4; spacing 179 um on average
+     - 217 (4 to 5 a bit): 55 clkbuf_1, 52 inv_1, 50 buf_2, 2 other kinds; spacing 91 um on average
+     - li1, met1, met2, met3, met4
+     - li1, met1, met2, met3, met4
+     - 85.8 to 496.2
+   * - collector to the seg_* pins
+     - 49
+     - 61.7 to 304.9
+     - 304.9
+     - 100 (2 to 3 a bit): 49 buf_1, 23 clkbuf_2, 14 buf_2, 2 other kinds; spacing 22 um on average
+     - -
+     - li1, met1, met2, met3, met4
+     - -
+     - 72.4 to 209.8
+
+.. list-table::
+   :header-rows: 1
+
+   * - Hop
+     - Setup at ss, path delay (ns)
+     - of it between the pins (ns)
+     - Setup slack (ns)
+     - Hold at ff, path delay (ns)
+     - Hold slack (ns)
+   * - dispatcher to u_engine0
+     - 1.447
+     - 0.731
+     - 8.567
+     - 0.203
+     - 0.318
+   * - window, u_engine0 to u_engine1
+     - 5.389
+     - 0.000
+     - 7.074
+     - 1.299
+     - 0.686
+   * - window, u_engine1 to u_engine2
+     - 5.390
+     - 0.000
+     - 7.179
+     - 1.299
+     - 0.626
+   * - window, u_engine2 to u_engine3
+     - 5.389
+     - 0.000
+     - 7.040
+     - 1.299
+     - 0.715
+   * - result, u_engine0 to u_engine1
+     - 4.907
+     - 0.000
+     - 6.680
+     - 1.237
+     - 0.650
+   * - result, u_engine1 to u_engine2
+     - 4.907
+     - 0.000
+     - 6.785
+     - 1.237
+     - 0.590
+   * - result, u_engine2 to u_engine3
+     - 4.907
+     - 0.000
+     - 6.646
+     - 1.237
+     - 0.679
+   * - u_engine3 to the collector
+     - 4.976
+     - 0.742
+     - 5.818
+     - 1.231
+     - 0.459
+   * - collector to the seg_* pins
+     - 1.752
+     - 1.046
+     - 4.884
+     - 0.379
+     - 0.252
+
+What changed against 2.1 in R27, with 2.1's figures of R25 in parentheses:
+
+- Every channel hop is still a straight met3 wire without a repeater, now
+  20.7 um long (21.2 um). The longest bit of a hop between engines
+  runs 1,150 um on the window bus and 946 um on the result bus (1,291 and
+  1,087 um), because each engine is 131 um narrower.
+- The engines' repair still buffers those runs with up to six repeaters a
+  bit on the window bus and five on the result bus, 492 and 266 a hop
+  (479 and 267), at 115 and 109 um on average (149 and 131 um). The hops
+  between engines keep 6.65 to 7.18 ns of setup slack at ss and 0.590 to
+  0.715 ns of hold slack at ff (6.59 to 7.08 and 0.614 to 0.714 ns).
+- The first hop leaves the dispatcher at y = 523.6 um for engine 0's window
+  pins at y = 196.2 to 424.7 um, so its top wires run 20.9 to 294.7 um with
+  42 repeaters (13). It keeps 8.57 ns of setup slack (8.71 ns).
+- The hop into the collector is much shorter. Bit 14, the longest, reaches
+  its first gate at x = 3,651 um, 0.37 mm west of the collector's registers,
+  after 849 um of wire at the top (2,019 um in 2.1, where the quality compare
+  lay 1.2 to 3.0 mm west). The hop takes 0.742 ns between the pins
+  (1.549 ns) and keeps 5.82 ns of setup slack (3.60 ns).
+- The output hop has 100 repeaters (145) on wires of at most 305 um
+  (512 um). Its 4.88 ns of setup slack (5.19 ns) is now the least of all
+  hops, and its 0.252 ns of hold slack at ff (0.248 ns) the least hold
+  slack.
+
+As in 2.1 no layer or repeater is planned for the buses (Layers and
+repeaters). The register stations are unchanged, so the cycle counts of the
+bus latency simulation (``make check-latency``) on the routed netlists of
+R27 equal 2.1's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Cycles, engine 0 / 1 / 2 / 3
+     - Limit
+   * - dispatcher output register to the engine's window station
+     - 1 / 2 / 3 / 4
+     - at most 4
+   * - the engine's result station to ``seg_valid``
+     - 4 / 3 / 2 / 1
+     - at most 5
+   * - window issue to ``seg_valid``
+     - 90 / 90 / 90 / 90
+     - equal for all engines (L + 5)
+
+The last hit of each window reaches ``seg_valid`` 96 cycles later at every
+engine (R27).

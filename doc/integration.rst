@@ -702,3 +702,386 @@ slow and fast views, and is an estimate, as are the SRAMs' share of the
 power and the static drop (each SRAM taken at the specification's 6 mW).
 The top's sign-off times the engines by their Liberty views; the flat timing
 (Flat timing) times them by their netlists and parasitics.
+
+Release 3.0
+-----------
+
+Release 3.0 is the block for a strip of at most 4,100 um (specification,
+Release 3.0 outline). Its ports, port order, clocks, modes, resets and port
+budgets are release 2.1's, so the sections above hold for it except for the
+figures given here. Both levels are laid out again, and every figure
+below is of its sign-off run R27.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Die (um)
+     - Area (um2)
+     - Goal (um2)
+   * - ``fit_engine``
+     - 814.20 by 478.72
+     - 389,774
+     - at most 390,000
+   * - ``segment_finder``
+     - 4,096.76 by 998.24 (4.1:1)
+     - 4,089,550
+     - at most 4,092,784
+
+The engines stand at x = 683.56, 1,518.00, 2,352.44 and 3,186.88 um, 834.44
+um apart. The r-t tables are stacked at the west edge, table B at y = 27.40
+to 473.86 um and table A at y = 527.24 to 973.70 um, and the logic column
+between them and engine 0 runs from x = 460.82 to 683.56 um (R27).
+
+The table gives the signal pins by edge, each group in the order of its
+first pin along the edge, with positions measured from the south-west corner
+of the die, as ``scripts/pin_table.py`` writes
+them from the top's final DEF of R27. The hand-off set of release 3.0 is not
+written yet, so no LEF has been read back against these positions.
+
+=====  =============  =====  =====  ============================
+Edge   Pins           Count  Layer  Position along the edge (um)
+=====  =============  =====  =====  ============================
+west   hit_data[*]    64     met3   477.02 to 523.94
+west   hit_valid[*]   2      met3   508.98 to 509.66
+north  scan_in[*]     8      met2   470.81 to 484.15
+north  ahb_hwdata[*]  32     met2   485.99 to 630.89
+north  ahb_htrans[*]  2      met2   487.83 to 632.73
+north  ahb_hready     1      met2   489.67
+north  ahb_hsel       1      met2   491.97
+north  ahb_haddr[*]   16     met2   493.81 to 642.39
+north  ahb_hwrite     1      met2   531.99
+north  ahb_hreadyout  1      met2   537.51
+north  ahb_hresp      1      met2   539.35
+north  ahb_hrdata[*]  32     met2   541.19 to 665.39
+north  fabric_clk     1      met2   558.67
+north  ahb_hresetn    1      met2   572.01
+north  ahb_hsize[*]   3      met2   634.57 to 638.71
+north  rst_n          1      met2   644.23
+north  test_mode      1      met2   646.07
+north  scan_en        1      met2   648.37
+north  scan_out[*]    8      met2   667.23 to 680.57
+north  clk            1      met2   2048.61
+east   seg_data[*]    48     met3   72.42 to 192.10
+east   seg_valid      1      met3   209.78
+=====  =============  =====  =====  ============================
+
+Every port keeps its edge, layer and order of release 2.1. Sign-off's frozen
+check compares the ports and the pin order of both levels with 2.1's final
+DEFs, and its ``pin_order`` item found no change at either level (R27). The
+hit pins stand in the 53.38 um band between the tables (y = 473.86 to
+527.24 um). The AHB-Lite, scan, ``fabric_clk``, reset and ``test_mode`` pins
+stand over the logic column, and the chip must bring ``clk`` to x = 2,048.6
+um on the north edge, over the middle of the die. The segment pins keep
+2.1's positions on the east edge.
+
+Clocks
+~~~~~~
+
+``make check-clock-arrivals`` measured the routed top of R27 as described in
+Clocks and resets, one corner a session, with the 5% late derate, in ns.
+From release 3.0 it fails where the last port register of ``clk`` sees the
+clock after 4.502 ns at ss, where those registers spread over more than 0.30
+ns at ss, or where an engine's insertion in its view passes 2.5 ns at ss
+(specification, Release 3.0 outline), besides 2.1's targets at every corner
+(specification, Clock distribution). It passed at every corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Clock
+     - Registers
+     - First
+     - Mean
+     - Last
+     - Spread
+   * - ss_100C_1v60
+     - ``clk``
+     - 128
+     - 4.232
+     - 4.336
+     - 4.400
+     - 0.168
+   * - ss_100C_1v60
+     - ``fabric_clk``
+     - 45
+     - 1.750
+     - 1.782
+     - 1.803
+     - 0.052
+   * - tt_025C_1v80
+     - ``clk``
+     - 128
+     - 2.302
+     - 2.365
+     - 2.400
+     - 0.099
+   * - tt_025C_1v80
+     - ``fabric_clk``
+     - 45
+     - 0.950
+     - 0.967
+     - 0.974
+     - 0.024
+   * - ff_n40C_1v95
+     - ``clk``
+     - 128
+     - 1.519
+     - 1.561
+     - 1.588
+     - 0.070
+   * - ff_n40C_1v95
+     - ``fabric_clk``
+     - 45
+     - 0.631
+     - 0.642
+     - 0.648
+     - 0.017
+
+Each engine's registers see the clock at its ``clk`` pin's arrival plus the
+insertion that the engine's view gives at that pin's slew (R27):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk`` pin, engines 0 / 1 / 2 / 3
+     - View insertion
+     - Registers, engines 0 / 1 / 2 / 3
+   * - ss_100C_1v60
+     - 1.991 / 1.990 / 2.106 / 2.014
+     - 2.261 to 2.264
+     - 4.252 / 4.251 / 4.367 / 4.278
+   * - tt_025C_1v80
+     - 1.110 / 1.097 / 1.170 / 1.130
+     - 1.237 to 1.239
+     - 2.347 / 2.334 / 2.407 / 2.369
+   * - ff_n40C_1v95
+     - 0.738 / 0.727 / 0.777 / 0.753
+     - 0.821 to 0.822
+     - 1.559 / 1.548 / 1.598 / 1.575
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target of release 3.0
+     - R27
+   * - latest ``clk`` arrival at the top's port registers, at ss
+     - at most 4.502 ns
+     - 4.400 ns
+   * - spread of those arrivals, at ss
+     - at most 0.30 ns
+     - 0.168 ns
+   * - the engine's insertion (view), at ss
+     - at most 2.5 ns
+     - 2.264 ns
+   * - port registers of each clock from their mean, at every corner
+     - within 0.5 ns
+     - at most 0.104 ns (``clk`` at ss)
+   * - engines' registers from the mean at the top's port registers, at
+       every corner
+     - within 0.21 ns
+     - at most 0.085 ns (engine 1 at ss)
+   * - ``clk`` pins of neighbouring engines, at ff
+     - within 0.15 ns
+     - at most 0.050 ns (engines 1 and 2)
+   * - slew at register clock pins, at tt
+     - at most 150 ps
+     - 113 ps
+
+Release 2.1 (R23) gave 4.252 to 4.502 ns at the port registers at ss (mean
+4.387), so release 3.0's last port register sees ``clk`` 0.102 ns earlier
+and their spread is 0.082 ns narrower. The worst clock slew at ss is 0.181
+ns at a flop. At a clock gate it is 0.143, 0.200 and 0.339 ns at ff, tt and
+ss, all at one gate of vote unit 2 (``u_vote2.written_group[6].u_clock_gate``).
+The target of 150 ps holds for register clock pins, and the check does not
+judge the gates (R27).
+
+Scan
+~~~~
+
+Release 3.0 keeps 2.1's eight chains, their engine chains and the lockup
+latch of chain 7, stitched again from its own placement. The top's stitch
+log and the scan shift simulations (``make check-scan-top`` and
+``make check-scan-engine``) on the routed netlists of R27 give:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Top flops
+     - Engine chain
+     - Length (flops)
+   * - 0
+     - 431
+     - ``u_engine0`` chain 1
+     - 2,582
+   * - 1
+     - 430
+     - ``u_engine1`` chain 0
+     - 2,582
+   * - 2
+     - 431
+     - ``u_engine1`` chain 1
+     - 2,582
+   * - 3
+     - 430
+     - ``u_engine2`` chain 0
+     - 2,582
+   * - 4
+     - 430
+     - ``u_engine2`` chain 1
+     - 2,581
+   * - 5
+     - 429
+     - ``u_engine3`` chain 0
+     - 2,581
+   * - 6
+     - 430
+     - ``u_engine3`` chain 1
+     - 2,581
+   * - 7
+     - 82 on ``fabric_clk``, then 347 on ``clk``
+     - ``u_engine0`` chain 0
+     - 2,581
+
+Every chain shifted correctly, and the engine alone shifted its two chains
+of 2,152 and 2,151 flops (R27). One pattern still needs 2,582 shift cycles,
+103.28 us at 25 MHz. Chain 6 now enters engine 3's chain straight from
+``scan_in[6]`` at the west end of the north edge, and its top flops follow
+the engine.
+
+The scan shift with SDF delays (``make check-scan-sdf``) shifted one pattern
+through every chain at 40 ns with maximum delays at ss and minimum delays at
+ff, and found no violation at either corner. The smallest margins by place,
+in ns (R27):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Place
+     - Hold at ss
+     - Setup at ss
+     - Hold at ff
+     - Setup at ff
+   * - lockup latch
+     - 0.928
+     - 38.828
+     - 0.303
+     - 39.652
+   * - after the lockup latch (domain crossing)
+     - 19.161
+     - 20.544
+     - 19.691
+     - 20.281
+   * - engine input
+     - 1.772
+     - 36.634
+     - 0.597
+     - 36.582
+   * - engine output
+     - 2.233
+     - 35.784
+     - 0.738
+     - 38.716
+
+The least hold margin is again at the lockup latch at ff, 0.303 ns against
+the 0.458 ns of release 2.1 (R25). At the engines' inputs and outputs it is
+0.597 and 0.738 ns at ff (0.480 and 0.739 ns in R25).
+
+Per-engine port budgets
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make check-port-budgets`` measured every engine position and port group of
+the flat top of R27 as described in Per-engine port budgets, at ss for setup
+and at ff for hold, from each engine's own mean register clock. All figures
+are in ns.
+
+======  ========  ========  ========  ========  ========  ========  ========
+Engine  Group        Setup     At ss     Slack      Hold     At ff     Slack
+======  ========  ========  ========  ========  ========  ========  ========
+0       best         6.125     1.953     4.172     0.000     0.118     0.118
+0       res_in       7.125      tied        ..     0.000      tied        ..
+0       res_out      7.125     2.946     4.179    -0.300     0.250     0.550
+0       rst_n        6.625     3.192     3.433     0.000     0.670     0.670
+0       scan_in     34.625     2.254    32.371     0.000     0.369     0.369
+0       scan_out    34.625     1.030    33.595     0.000     0.283     0.283
+0       vote         8.125     3.125     5.000     0.000     0.376     0.376
+0       win_in       7.125     1.756     5.369     0.000     0.121     0.121
+0       win_out      7.125     2.320     4.805    -0.300     0.220     0.520
+1       best         6.125     2.027     4.098     0.000     0.197     0.197
+1       res_in       7.125     2.845     4.280     0.000     0.449     0.449
+1       res_out      7.125     2.841     4.284    -0.300     0.190     0.490
+1       rst_n        6.625     3.231     3.394     0.000     0.699     0.699
+1       scan_in     34.625     2.502    32.123     0.000     0.294     0.294
+1       scan_out    34.625     1.688    32.937     0.000     0.199     0.199
+1       vote         8.125     2.627     5.498     0.000     0.380     0.380
+1       win_in       7.125     3.323     3.802     0.000     0.509     0.509
+1       win_out      7.125     2.215     4.910    -0.300     0.159     0.459
+2       best         6.125     1.590     4.535     0.000     0.132     0.132
+2       res_in       7.125     2.734     4.391     0.000     0.391     0.391
+2       res_out      7.125     2.975     4.150    -0.300     0.281     0.581
+2       rst_n        6.625     5.735     0.890     0.000     1.326     1.326
+2       scan_in     34.625     1.401    33.224     0.000     0.219     0.219
+2       scan_out    34.625     1.010    33.615     0.000     0.130     0.130
+2       vote         8.125     2.546     5.579     0.000     0.288     0.288
+2       win_in       7.125     3.213     3.912     0.000     0.452     0.452
+2       win_out      7.125     2.348     4.777    -0.300     0.250     0.550
+3       best         6.125     1.858     4.267     0.000     0.158     0.158
+3       res_in       7.125     2.934     4.191     0.000     0.459     0.459
+3       res_out      7.125     4.209     2.916    -0.300     0.066     0.366
+3       rst_n        6.625     5.857     0.768     0.000     1.367     1.367
+3       scan_in     34.625    17.970    16.655     0.000     0.241     0.241
+3       scan_out    34.625     0.466    34.159     0.000     0.113     0.113
+3       vote         8.125     2.743     5.382     0.000     0.410     0.410
+3       win_in       7.125     3.413     3.712     0.000     0.520     0.520
+3       win_out      7.125      open        ..    -0.300      open        ..
+======  ========  ========  ========  ========  ========  ========  ========
+
+No slack is negative (R27). The least setup slack is again on ``rst_n`` of
+engine 3, 0.768 ns (0.887 ns in R23). The least hold slack is 0.113 ns on
+engine 3's ``scan_out``, and 0.118 ns on engine 0's ``best`` among the data
+groups. The votes take 2.55 to 3.13 ns outside and keep at least
+0.288 ns of hold slack (0.020 ns in R23). Engine 3's ``res_out_*`` take 4.21
+ns outside and keep 2.92 ns of slack (1.48 ns in R23), since their first
+gates at the top lie much closer to the collector (Bus plan, Release 3.0).
+Engine 3's ``scan_in`` takes 17.97 ns outside, because chain 6 enters the
+engine straight from the ``scan_in[6]`` pin. That figure holds the pin's
+input delay of 16 ns (40% of the 40 ns shift period) and about 2 ns of wire
+and repeaters from the west end, and it leaves 16.66 ns of slack.
+
+Power and IR
+~~~~~~~~~~~~
+
+Power is taken at full rate at tt as for release 2.1 (Static drop and power),
+with each engine at the power of its own passthrough run and each SRAM at its
+Liberty power and the specification's 6 mW, so the figures are estimates. The
+drop is the sign-off IR check's static drop, against 2% at the top and 1% in
+each engine. The goals of release 3.0 are 2.1's power (R23).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Power at tt (mW)
+     - Goal (mW)
+     - Worst static drop
+   * - ``fit_engine``
+     - 20.474
+     - at most 20.773
+     - 0.166 mV (0.009%)
+   * - ``segment_finder``
+     - 152.103
+     - at most 153.045
+     - 4.454 mV (0.247%)
+
+The top's worst points, on VGND and on VPWR (4.41 mV), lie at vote unit 1's
+bank, near the middle of the strip (R27). The grid and the supply pins are
+2.1's (Power), with 36 met5 pins of each net on the west and on the east
+edge at 2.1's heights. The east pins now span x = 4,091.24 to 4,096.76 um.
+The chip's grid must still join both edges.
