@@ -634,3 +634,84 @@ top's pins from release 1.2's DEF (R23).
      - the floorplan checks of 2.0's layouts (every gate an sdlclkp behind
        the wrapper, ``SCE`` on ``scan_en``, with their bad layouts); 1.0 to
        1.2 rebuilt to their hashes in the release run (R24)
+
+Review of release 3.0
+---------------------
+
+Release 3.0 is a derivative of release 2.1 for a strip at most 4,100 um
+long: the same RTL and bench, both levels floorplanned and laid out again on
+a smaller outline, with everything that the chip sees at the ports kept. The
+plan was reviewed against the requirements, the plan's section on 3.0, and
+the released layouts' floorplan, pin and settings scripts, specification and
+run records, without a flow run. The review gave five cases, D1 to D5, and
+found sound the stacked tables with the hit pins between them, the logic
+column of about 200 um, the kept station counts of both buses, the die-area
+goals, the frozen pin order and the power and IR targets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - D1
+     - The plan let neighbouring engines' ``clk`` pins differ by 0.42 ns,
+       which is the setup-side figure. With engine 2's pin 0.40 ns behind
+       engine 1's at ff, skew and 0.14 ns of on-chip variation come to
+       0.54 ns against the feedthrough hop's 0.30 ns hold tolerance.
+     - high
+     - Every clock target of the specification holds at every corner,
+       neighbouring engines' ``clk`` pins within 0.15 ns of each other at ff.
+       The clock arrival check now holds each target of the specification
+       (Clock distribution) in its own line, the neighbour rule among them.
+     - ``check-clock-arrivals`` on 3.0's final top at every corner
+       (neighbouring pins at most 0.050 ns apart at ff) and flat hold at ff
+       (R27, R28); the bad case names each bound
+   * - D2
+     - The fallback outline could not fit the strip: an engine that closes
+       only at 55% (881 um) leaves 416 um for the west section, narrower than
+       one table.
+     - high
+     - The specification gives the strip's bound for the chosen arrangement
+       (840 um with a logic column of about 100 um). Engine outlines are
+       judged at global route before any top work, 814.6 um first.
+     - the outline attempts at global route and routed (release notes,
+       Release 3.0; R27) and the top's die-area goal (4,089,550 of
+       4,092,784 um2, R27)
+   * - D3
+     - The engine's insertion was called free, but the top's arrival targets
+       bound it: engine 3's pin arrives about 2.0 ns after the root at ss,
+       so an insertion over about 2.6 ns breaks the 4.502 ns target or the
+       ff rules.
+     - medium
+     - The specification derives a bound of 2.5 ns at ss from the spine
+       (Release 3.0 outline), and the clock arrival check reads each
+       engine's insertion from its view and fails above it.
+     - ``check-clock-arrivals`` on 3.0's views and final top (2.26 ns at
+       ss) and its bad case with a bound of 1 ns (R27)
+   * - D4
+     - CI already ran past 20 minutes (21 min 31 s at six threads for 2.0),
+       2.1's was not timed, and the plan adds 3.0's engine synthesis,
+       floorplan and placement.
+     - medium
+     - 2.1's CI was timed step by step first. CI places 3.0's engine and top
+       in place of the tree's frozen 1.0, whose layouts the release chain
+       checks by hash, and runs the release source checks for the two
+       products only.
+     - the CI time table in R27; ``make ci`` in a clean clone with an empty
+       HOME (R27)
+   * - D5
+     - "Utilization as every release" contradicted the outline: the engine
+       settings held it to 47 to 56%, and at 814.6 um the layout lands near
+       59.5%. A placement density of 0.60 against 56% left the placer no
+       room to spread.
+     - medium
+     - 3.0's engine has its own window (54 to 66%) and placement density
+       (0.62), derived in the specification (Release 3.0 outline), and the
+       floorplan check holds the placed and final layouts to the window.
+     - ``engine-floorplan-check`` on 3.0's placed layout (56.3%) and
+       ``check-floorplan-final`` (59.2%), with the bad layout at 2.8% named
+       against the window (R27)

@@ -10,7 +10,9 @@ give final DEFs equal to those of the release run R15. Every later release
 stands in a folder of ``eco/``. Releases 1.1 and 1.2 are ECOs on the layout
 of the release before; release 2.0 is a new implementation from its own
 RTL, whose sign-off still compares it with release 1.2; release 2.1 changes
-the bench and the documents on 2.0's layouts. Each folder holds:
+the bench and the documents on 2.0's layouts; release 3.0 lays both levels
+out again from 2.1's RTL and bench for a shorter strip. Releases 2.1 and
+3.0 are the two products. Each folder holds:
 
 - ``release.patch``, the patch of every file of the tree that the release
   changes (RTL, bench, model, constraints, flow settings and scripts, the
@@ -25,10 +27,12 @@ the bench and the documents on 2.0's layouts. Each folder holds:
 
 ``make`` applies the patches in order to one copy a release under
 ``build/`` and runs each release's flow there, an ECO on the layouts that
-the release before it built or, for 2.0 and 2.1, every stage from
+the release before it built or, for 2.0, 2.1 and 3.0, every stage from
 synthesis, once each. From release 2.0 on every release has a kind, which
 its folder gives: a bench release has a file ``kind`` that says ``bench``,
-and any other is a design release. The copy step refuses a design release
+a layout release one that says ``layout``, and any other is a design
+release. The copy step refuses a layout release whose patch changes
+``rtl/``, ``tb/``, ``model/``, the bench data or a design's description. The copy step refuses a design release
 whose patch changes ``tb/``, ``model/``, the bench data or the designs'
 bench runs, and a bench release whose patch changes ``rtl/``,
 ``constraints/``, ``flow/``, a design's description outside its bench runs,
@@ -38,8 +42,137 @@ layout stage of the chain runs at eight
 threads, whatever the command line says, and each release's final DEFs are
 checked against its hashes before the next release reads them. The locked
 limits and the tools' folder are shared by every release, and the copy step
-refuses a patch that touches them. The documents describe the latest
-release and name the release of every behaviour that differs.
+refuses a patch that touches them. The documents describe the two products
+and name the release of every behaviour that differs.
+
+Release 3.0
+-----------
+
+Release 3.0 of ``segment_finder`` is a derivative of release 2.1 for a chip
+whose readout buffers leave the block a strip at most 4,100.0 um long at the
+same height. It has 2.1's RTL and bench byte for byte, and both levels are
+floorplanned and laid out again from synthesis in the copy
+``build/release_3.0``. Its folder ``eco/3.0/`` holds a file ``kind`` that
+makes it a layout release, which may change no RTL, bench, bench data or
+design description. Release 2.1 stays the product for the 5:1 strip, and
+``make signoff`` signs off both. Both levels pass the sign-off command with
+3.0's own configurations in run R27: a ``[frozen]`` table that keeps the
+ports and their order on every edge against 2.1's final DEFs, and goals on
+the die areas, on the power of 2.1 at full rate and on 0.25 ns of setup at
+ss in both modes.
+
+What the chip sees:
+
+- Outlines. The engine is 814.20 by 478.72 um (389,774 um2, goal 390,000), the
+  top 4,096.76 by 998.24 um (4,089,550 um2, goal 4,092,784), a 4.1:1 strip.
+- Pins. Every port stays on its edge in 2.1's order. The hit pins stand in
+  the band between the stacked r-t tables, the AHB, scan, reset,
+  ``fabric_clk`` and ``test_mode`` pins over the logic column at the west
+  end of the north edge, ``clk`` over the middle of the north edge and the
+  segment pins where they were on the east edge (integration notes,
+  Release 3.0).
+- Timing. Setup at ss +0.471 ns (engine), +1.200 ns (top) and +0.349 ns
+  flat in func mode, hold at ff +0.124, +0.142 and +0.136 ns (R27).
+- Power at full rate, tt: 20.474 mW an engine and 152.103 mW at the top,
+  under 2.1's 20.773 and 153.045 mW (R23).
+- Clock. The top's port registers see ``clk`` at 4.232 to 4.400 ns at ss
+  (2.1: 4.252 to 4.502), a spread of 0.168 ns; every engine's insertion is
+  2.26 ns at ss, under the bound of 2.5 ns, and neighbouring engines'
+  ``clk`` pins lie at most 0.050 ns apart at ff.
+- Function, registers (ID 0x53460002), modes, resets, port budgets, bus
+  latencies (90 cycles from window issue at every engine), scan and spare
+  cells are 2.1's.
+
+Engine outline
+~~~~~~~~~~~~~~
+
+The engine was settled first, each outline judged at global route with the
+congestion map and the timing at ss before any top work (run R27). Overflow
+counts the gcell edges whose use passes the capacity left by the router's
+layer adjustments (0.6, 0.45, 0.2 and 0.15 on met1 to met4); every one of
+them still had free tracks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Width (um)
+     - Density
+     - Edges over the adjusted capacity
+     - Setup at ss, global route (ns)
+     - Routed and signed off
+   * - 2.1 (reference)
+     - 945.30
+     - 0.60
+     - 77
+     - +0.301
+     - +0.442 (R23)
+   * - 1
+     - 814.60
+     - 0.70
+     - 467, at most 4 tracks, west third
+     - +0.266
+     - not routed
+   * - 2
+     - 814.60
+     - 0.62
+     - 331, at most 4 tracks, west third
+     - +0.208
+     - not routed
+   * - 3
+     - 814.20
+     - 0.70
+     - 489, at most 4 tracks, west third
+     - +0.318
+     - routed clean, +0.423 setup, +0.078 hold, insertion 2.44 ns
+   * - 4 (released)
+     - 814.20
+     - 0.62
+     - 353, at most 4 tracks, west third
+     - +0.214
+     - routed clean, +0.471 setup, +0.124 hold, insertion 2.26 ns
+
+814.6 um puts the core on no whole site, so the released width is 814.2 um.
+The congestion lies over the line fit's datapath in the west third of the
+engine, next to the window and result pins. At 0.70 the placer packed it
+into dense islands, which routed but lengthened the engine's clock tree to
+2.44 ns at ss and left the top's clock targets out of reach. At 0.62 the
+global-route estimate of setup is lower, the routed margin higher, and the
+insertion 2.26 ns. No wider outline was needed.
+
+Top
+~~~
+
+- The west section is 678.04 um wide: table B upright at the bottom and table
+  A flipped at the top, both read ports facing the 53.38 um band between
+  them and the logic column of 222.74 um, the write ports facing channels
+  along the core's south and north edges (specification, Release 3.0
+  outline).
+- A buffer stands at every write-port read data pin (dout0), in the edge
+  channels, which keep a halo of 2 um on the table's side. The first top
+  left them at up to 59 fF against their 27.6 fF limit, with the first buffer
+  340 um away.
+- The routed repair of the top aims at 0.68 ns of slew and at 85% of the
+  SRAM outputs' load limit, since sign-off read 0.789 ns at ss on a 1 mm net
+  in engine 0's vote band where the router read 0.728 ns (limit 0.75 ns), and
+  28.5 fF on a bank's dout1 where it read 24.2 fF (limit 27.6 fF).
+- The engines' ``rst_n`` pins take the reset from its synchronizer on a tree
+  of their own, split off on the built tree. On the top's reset tree engine
+  3's pin came 8.6 ns after the synchronizer's clock at ss, against the port
+  budget's 6.625 ns; now 3.3 to 4.5 ns.
+- The vote units' capture registers, at the engines' north pins, take 0.35 ns
+  of hold uncertainty in the routed repair, so that the top's part of a vote
+  path keeps the port budget's 0 ns at ff; the first top left -0.045 ns, R27
+  leaves 0.3 ns or more.
+- The top's spare clusters hold two inverters and two NAND gates each: the
+  shorter strip takes 32 clusters, and one gate of each kind gave 1.47% of
+  the logic cells against the 1.5% floor. They are now 256 gates, 1.91%.
+- The clock tree merges engine 1's spine node into the root, splits the
+  west section into two taps, keeps 0.12 ns of skew in the tap trees and
+  aims the pads at the latest branch, with misses past the target weighed
+  1.5 times (specification, Release 3.0 outline). The first routed tops had
+  their last port register at 4.63 to 4.73 ns at ss, with spreads of up to
+  0.49 ns.
 
 Release 2.1
 -----------

@@ -1015,3 +1015,180 @@ name without the library prefix and drive (``dfrtp``, ``nand2``, ``nor2``,
 ``inv``, ``mux2``, ``buf``, ``conb``) and N its index in the cluster. Tie
 nets are named ``spare_C_tie_N``. Spares carry dont_touch, so that no later
 repair sizes or removes them.
+
+Release 3.0 outline
+-------------------
+
+Release 3.0 is a derivative of release 2.1 for a chip whose readout buffers
+leave the block a strip at most 4,100.0 um long at the same height of
+998.24 um (4.1:1). The RTL, the bench, the ports and their order on each
+edge, the clocks, the modes, the port budgets and the bus latencies are
+2.1's. Both levels are floorplanned and laid out again. Release 2.1 stays the
+product for the 5:1 strip, and the figures in the sections above are its
+own.
+
+Engine width
+~~~~~~~~~~~~
+
+The engine keeps its height of 478.72 um, so the vote band, the banks and
+the north channel above it keep theirs. Its width follows from its cells, its
+routing and its pins:
+
+- Cells. The synthesized netlist with every flop in its scan form takes
+  195,515 um2. At a core of 805.00 by 467.84 um it fills 51.9% before
+  placement. Taps, port buffers and diodes, spares and the first repair bring
+  the placed layout to 56.3%, and the tree and the routed repair to 59.2%
+  (run R27).
+- Routing. Both buses cross the engine from west to east, 134 bits each way,
+  one met3 track for each bit on a four-track step, so they take 134 of the
+  688 met3 tracks of the core's height at any width. The rest of the routing
+  grows with the logic. On met1 to met4 in this kit a final utilization of
+  68% has routed clean and 74% has not, so we hold the final layout to 66%.
+- Pins. The 134 pins on each side edge need 364 um at the four-track step, well
+  inside the height. The 74 north pins take up to eight met2 tracks each,
+  272 um, well inside any width considered.
+
+The cells alone would allow a narrower engine, so the routing and the
+strip set the width. We take 814.2 um, the largest multiple of the site
+(0.46 um) under the 814.6 um of the die-area goal of 390,000 um2, which
+gives 389,770 um2. The widths tried at global route and their figures are
+in the release notes (Release 3.0) and run R27.
+
+Utilization window and placement density
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 50% at RTL freeze fixed the outline of the 5:1 product, which release
+2.1 keeps. Release 3.0's engine has its own window, which the floorplan check
+applies to the placed and to the final layout:
+
+- At most 66%, two points under the 68% that routed clean on met1 to met4.
+- At least 54%. Below that the same cells would need an engine over
+  840 um wide, past the strip's bound (next section).
+
+Global placement runs at a target density of 0.62, six points over the
+placed utilization of 56%, which leaves the placer room to spread the line
+fit's datapath. At 0.70 the placer packed the datapath into dense islands
+with empty corners between them, the routed setup margin at ss came out
+0.05 ns lower (+0.423 against +0.471 ns) and the engine's clock insertion
+0.18 ns longer (2.44 against 2.26 ns at ss), which the top's clock targets
+cannot absorb (Clock distribution in release 3.0).
+
+The strip's bound
+~~~~~~~~~~~~~~~~~
+
+The top is the west section, four engines, three channels, the east section
+of 90 um and two core margins of 5.52 um long. The channels are 20.24 um
+once the engines' places are rounded to the met4 pitch. The west section must hold a
+table (455.3 um) with its 10 um halo. With a logic column of about 100 um
+beside the tables, four engines fit 4,100 um only at 840 um each or less,
+and with no column at 865 um or less. At 814.2 um the length is 4,096.76 um
+and the west section 678.04 um:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Length (um)
+   * - margins, west and east
+     - 2 x 5.52
+   * - west section
+     - 678.04
+   * - four engines
+     - 4 x 814.20
+   * - three channels
+     - 3 x 20.24
+   * - east section and rounding to the site
+     - 90.16
+   * - die
+     - 4,096.76
+
+The die is 4,096.76 by 998.24 um, 4,089,550 um2 against the goal of
+4,092,784 um2.
+
+West section
+~~~~~~~~~~~~
+
+The two tables side by side need 911 um and a gap, so they cannot stay as in
+2.1. We arrange the section along the data flow: hits enter on the west edge,
+address the tables' read ports, and the window builder and dispatcher send
+windows into engine 0's west edge. AHB-Lite loads and reads the tables
+through their write ports.
+
+- The tables stand one above the other on the core's west edge. Table B, at
+  the bottom, keeps its orientation (N) and table A, at the top, is flipped
+  (FS). Both read ports (dout1 and addr1[2:0] on the north face, addr1[9:3],
+  csb1 and clk1 on the east face) then look into the band between the tables
+  and into the column east of them.
+- The band between the tables is 53.38 um high. It carries the 66 hit pins on
+  met3, spread over it in 2.1's order, and the tables' read wires. Global
+  placement keeps out of it.
+- The write ports' south face (din0, dout0, addr0[2:0], wmask0) looks into a
+  channel along the core's south edge for table B (21.96 um) and along the
+  north edge for table A (19.10 um). Their west-face pins (addr0[9:3], csb0,
+  web0, clk0) face the core margin, as table A's did in 2.1. Each channel
+  keeps a halo of 2 um on the table's side, so that its rows hold a buffer at
+  each dout0 pin. Without them the repair put the first buffer 340 um away
+  in the column and left the pins at up to 59 fF against their 27.6 fF
+  limit. A row piece needs 14 um of height to keep its taps, so table B's
+  channel is 18 um or more.
+- The logic column between the tables and engine 0 is 222.74 um wide. The
+  hit input, window builder, queue, dispatcher and AHB slave are placed in
+  it, the AHB slave at the top under the AHB pins. The AHB, scan,
+  ``fabric_clk``, reset and ``test_mode`` pins stand over the column on the
+  north edge, in 2.1's order, and ``clk`` over the middle of the north edge.
+
+Routes that cross the section are the hits (band), the tables' read data and
+addresses (band and column), the write ports' wires (edge channels, up to
+340 um to the column), the windows from the dispatcher into engine 0's west
+edge (column), and the spine of ``clk`` and the met5 straps above. The
+stacked tables keep every read wire within the band and the column. In the
+routed top of run R27 the section holds 67 of the 848 gcell edges whose use
+passes the router's adjusted capacity, none by more than 3 tracks and all
+with free tracks, and the detailed route is clean.
+The other arrangement that fits, tables stacked beside engine 0 with the
+logic at the west edge, would send every window and every read between the
+tables, through the same band.
+
+Clock distribution in release 3.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree keeps its three parts (Clock distribution), with these changes for
+the shorter strip:
+
+- Engine 1's ``clk`` pin stands 116 um west of the root, so the spine merges
+  a node within 150 um of the root into it (100 um in 2.1). A node of its
+  own there put a third stage ahead of engine 0 and the west section.
+- The west section's logic fills a column the height of the core, so its
+  sinks are split at their median height into two regions, each with a tap
+  at the middle of its sinks on the west spine node.
+- The tap trees keep 0.12 ns of skew, against 0.2 ns in 2.1, so that the port
+  registers stay within 0.30 ns of each other with the pads' balance of
+  about 0.1 ns.
+- The pads aim at the latest branch, since release 3.0 is a chip of its own,
+  and a miss past the target counts 1.5 times one short of it when the count
+  of pads is chosen, because the chip bounds the latest arrival.
+
+Engine 3's ``clk`` pin is two spine stages from the root and arrives about
+2.0 ns after it at ss. The top's port registers must see the clock no later
+than 4.502 ns at ss (2.1's last, R23), with a mean of about 4.35 ns for a
+spread of 0.30 ns, and each engine's registers must lie within 0.21 ns of
+that mean. So the engine's own insertion must stay under
+4.35 + 0.21 - 2.0, about 2.56 ns, and we bound it at 2.5 ns to keep half a
+pad for the balance. The clock arrival check reads the insertion from each
+corner's engine view at the pin's slew and fails above the bound.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target of release 3.0
+   * - latest ``clk`` arrival at the top's port registers, at ss
+     - at most 4.502 ns
+   * - spread of those arrivals, at ss
+     - at most 0.30 ns
+   * - the engine's insertion (view), at ss
+     - at most 2.5 ns
+   * - every target of Clock distribution
+     - at every corner
+
+The measured figures are in the integration notes (Release 3.0).
