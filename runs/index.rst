@@ -317,3 +317,14 @@ record beside this table.
      - 0
      - 4,986,349 (die)
      - R26_release_2_1
+   * - R27
+     - ca169b7
+     - both
+     - release 3.0 on the 4,100 um strip: engine outline attempts at global route, both levels laid out, sign-off PASS with 3.0's configurations, own checks
+     - +0.471 (engine), +1.200 (top)
+     - 0
+     - +0.124 (engine), +0.142 (top)
+     - 0
+     - 0
+     - 389,774 (engine die), 4,089,550 (top die)
+     - R27_release_3_0_signoff
