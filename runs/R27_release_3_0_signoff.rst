@@ -237,7 +237,7 @@ tools and release script bad cases (five)             4
 lock and design of every release's configurations     18
 1.2's copy, for the proofs (no checks)                1
 2.1's copy: source checks and bad cases               417
-3.0's copy: first layout steps and checks            150
+3.0's copy: first layout steps and checks             150
 total                                                 590
 ====================================================  =======
 
