@@ -819,3 +819,21 @@ Not covered in 2.1: the two survivors of the top, and the data of
 ``win_out_*`` while ``win_out_valid`` is low, which the bench does not judge.
 As in 2.0, the cycles in which the 2,830 listed flops of an engine hold rest
 on the bench alone.
+
+Release 3.0
+-----------
+
+Release 3.0 has 2.1's RTL and bench byte for byte, which the release copy
+script holds a layout release to, so its bench runs, coverage and mutants
+give 2.1's figures: engine 30 of 30 and 20 of 20 mutants caught, top 29 of 30
+and 19 of 20 with the same two survivors, coverage 99.9% and 99.8% of the
+engine's lines and branches and 95.0% and 91.8% of the top's (sign-off run
+R27). CI runs them once, in 2.1's copy. On 3.0's own netlists and layouts
+run R27 repeats every check that reads them: the bench on the synthesized
+and final netlists (sign-off's gatesim), the scan shift of every chain with
+and without SDF delays, the RTL and netlist X-checks, the bus latency
+simulation (90 cycles from window issue at every engine) and the proof of
+both levels' synthesized netlists against release 1.2's RTL. All passed, and
+each bad case failed as it must. The scan SDF bad case now keeps the space
+that ends an escaped name when it bypasses the lockup latch, since 3.0's
+latch takes its data from a register whose name is escaped.
