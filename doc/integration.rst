@@ -581,8 +581,13 @@ added, removed, resized or moved, 3 nets rerouted), ``routing`` and ``lvs``
 Hand-off set
 ------------
 
-``make handoff`` writes the latest release's set into
-``build/release_2.1/build/handoff/``. It stands alone:
+``make handoff`` writes each product's set, release 2.1's into
+``build/release_2.1/build/handoff/`` and release 3.0's into
+``build/release_3.0/build/handoff/``, with the same files. In the release run
+R28 both sets passed the GDS check (4 ``fit_engine``, 2 table and 4 bank
+SRAMs; 3.0's die 4,096.76 by 998.24 um) and the LEF check (229 pins), and
+3.0's set timed flat at +0.349 ns of setup at ss and +0.136 ns of hold at ff
+in func mode, +3.713 and +0.136 in shift mode. Each set stands alone:
 with the PDK's cell and SRAM views it needs nothing of the project.
 
 .. list-table::

@@ -48,7 +48,9 @@ and name the release of every behaviour that differs.
 Release 3.0
 -----------
 
-Release 3.0 of ``segment_finder`` is a derivative of release 2.1 for a chip
+Release 3.0 of ``segment_finder`` is commit 2df0796, signed off in run R27
+and again, with release 2.1, in the release run R28 from a clean export. It
+is a derivative of release 2.1 for a chip
 whose readout buffers leave the block a strip at most 4,100.0 um long at the
 same height. It has 2.1's RTL and bench byte for byte, and both levels are
 floorplanned and laid out again from synthesis in the copy

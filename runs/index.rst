@@ -328,3 +328,14 @@ record beside this table.
      - 0
      - 389,774 (engine die), 4,089,550 (top die)
      - R27_release_3_0_signoff
+   * - R28
+     - 2df0796
+     - both
+     - release run from a clean export: 1.0 to 3.0 hashes matched, 2.1 and 3.0 sign-off PASS with the release bars, own checks, both hand-off sets
+     - 2.1: +0.442, +0.748; 3.0: +0.471, +1.200 (engine, top)
+     - 0
+     - 2.1: +0.086, +0.133; 3.0: +0.124, +0.142
+     - 0
+     - 0
+     - 4,986,349 and 4,089,550 (top dies)
+     - R28_release_3_0
