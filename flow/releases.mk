@@ -160,7 +160,7 @@ ci-release-bench-bad:
 	    > $(abspath $(bench_bad))/diff.log 2>&1; test $$? -eq 1
 	grep -qF "tb/fit_engine_tb.sv is part of the bench, which a design release may not change" $(bench_bad)/diff.log
 	grep -qF "model/segment_model.py is part of the bench, which a design release may not change" $(bench_bad)/diff.log
-	grep -qF "designs/fit_engine.json changes the bench runs of a design, which a design release" $(bench_bad)/diff.log
+	grep -qF "designs/fit_engine.json changes the bench runs of a design beyond their clock period option" $(bench_bad)/diff.log
 	grep -qF "refused, nothing written" $(bench_bad)/diff.log
 	$(call eco_listing,$(bench_bad)/tree/eco) | cmp -s - $(bench_bad)/eco_before.txt
 	mkdir -p $(bench_bad)/tree/eco/9.0
@@ -246,12 +246,50 @@ ci-release-layout-bad:
 	grep -qF "eco/9.4 is a layout release and changes design or bench files: rtl/result_station.sv" $(layout_bad)/apply.log
 	@echo "the release copy script refuses a layout release that edits a design or bench file as it must"
 
-.PHONY: ci-release-bench-bad ci-release-kind-bad ci-release-layout-bad
+# A design release for another clock period runs every bench run at that period, and changes nothing
+# else of the bench runs. A copy of 2.1 whose runs all gain +period_ns=8.333 gives a patch; one whose top
+# runs also lose a run must be refused for the top's description alone, with nothing written, and a
+# hand-made release whose patch changes a run's seed beside its period must not apply.
+period_bad := $(BUILD)/period_release_bad
+add_period = python3 -c 'import json, sys; path = sys.argv[1]; design = json.load(open(path)); \
+    design["bench"]["plusargs"] = [run + " +period_ns=8.333" for run in design["bench"]["plusargs"]]; \
+    json.dump(design, open(path, "w"), indent=2)'
+
+ci-release-period-bad:
+	rm -rf $(period_bad)
+	python3 scripts/release_copy.py apply --out $(period_bad)/tree
+	cd $(period_bad)/tree && python3 scripts/release_copy.py apply --out $(abspath $(period_bad))/copy 1.1 1.2 2.0 2.1
+	$(foreach level,$(LEVELS),$(add_period) $(period_bad)/copy/designs/$(level).json &&) true
+	mkdir -p $(period_bad)/tree/eco/9.5
+	cd $(period_bad)/tree && python3 scripts/release_copy.py diff --edited $(abspath $(period_bad))/copy 9.5 --before 1.1 1.2 2.0 2.1 \
+	    > $(abspath $(period_bad))/diff_good.log 2>&1
+	grep -qF "+period_ns=8.333" $(period_bad)/tree/eco/9.5/release.patch
+	cd $(period_bad)/tree && python3 scripts/release_copy.py apply --out $(abspath $(period_bad))/copy_95 1.1 1.2 2.0 2.1 9.5 \
+	    > $(abspath $(period_bad))/apply_good.log 2>&1
+	python3 -c 'import json, sys; path = sys.argv[1]; design = json.load(open(path)); \
+	    design["bench"]["plusargs"].pop(); json.dump(design, open(path, "w"), indent=2)' $(period_bad)/copy/designs/segment_finder.json
+	mkdir -p $(period_bad)/tree/eco/9.6
+	$(call eco_listing,$(period_bad)/tree/eco) > $(period_bad)/eco_before.txt
+	cd $(period_bad)/tree && python3 scripts/release_copy.py diff --edited $(abspath $(period_bad))/copy 9.6 --before 1.1 1.2 2.0 2.1 \
+	    > $(abspath $(period_bad))/diff.log 2>&1; test $$? -eq 1
+	grep -qF "designs/segment_finder.json changes the bench runs of a design beyond their clock period option" $(period_bad)/diff.log
+	! grep -qF "designs/fit_engine.json" $(period_bad)/diff.log
+	grep -qF "refused, nothing written" $(period_bad)/diff.log
+	$(call eco_listing,$(period_bad)/tree/eco) | cmp -s - $(period_bad)/eco_before.txt
+	mkdir -p $(period_bad)/tree/eco/9.7
+	sed 's/+seed=2 +period_ns=8.333/+seed=3 +period_ns=8.333/' $(period_bad)/tree/eco/9.5/release.patch > $(period_bad)/tree/eco/9.7/release.patch
+	! cmp -s $(period_bad)/tree/eco/9.5/release.patch $(period_bad)/tree/eco/9.7/release.patch
+	cd $(period_bad)/tree && python3 scripts/release_copy.py apply --out $(abspath $(period_bad))/copy_97 1.1 1.2 2.0 2.1 9.7 \
+	    > $(abspath $(period_bad))/apply.log 2>&1; test $$? -eq 1
+	grep -qF "eco/9.7 is a design release and changes bench files: designs/" $(period_bad)/apply.log
+	@echo "the release copy script takes a design release's clock period option and refuses any other bench run change as it must"
+
+.PHONY: ci-release-bench-bad ci-release-kind-bad ci-release-layout-bad ci-release-period-bad
 
 # The test command: the tools, the release scripts' bad cases, and each product's source checks, bad
 # cases and first layout steps in its copy.
 ci: tools-check
-	$(MAKE) ci-release-hashes-bad ci-release-bench-bad ci-release-kind-bad ci-release-layout-bad ci-releases
+	$(MAKE) ci-release-hashes-bad ci-release-bench-bad ci-release-kind-bad ci-release-layout-bad ci-release-period-bad ci-releases
 	@echo "CI PASS"
 
 .PHONY: release-1.0 check-release-locks signoff signoff-1.0 handoff ci-releases ci-release-hashes-bad ci

@@ -30,7 +30,7 @@ SHARED = ["tools/"]
 # RELEASE KINDS
 # From release 2.0 on, a release is a design release unless its folder holds a file named kind that
 # says bench or layout. A design release may change no bench file: tb/, model/, the bench data and the
-# bench runs of the designs' descriptions. A bench release may change no design file: rtl/, constraints/,
+# bench runs of the designs' descriptions, whose clock period option (+period_ns) alone it may set. A bench release may change no design file: rtl/, constraints/,
 # flow/, the rest of the designs' descriptions, and the Makefile's synthesis and layout settings. A layout
 # release is laid out again from the RTL and bench of the release before, so it may change no file under
 # rtl/, tb/ or model/, no bench data and no designs' description, and keeps to layout settings, layout
@@ -146,6 +146,20 @@ def makefile_settings(text):
     return settings
 
 
+# A design release for another clock period (4.0) runs the benches at that period: it may add or change
+# the benches' own +period_ns option in the runs of a design's description, and nothing else of them.
+PERIOD_OPTION = re.compile(r"^\+period_ns=[0-9]+(?:\.[0-9]+)?$")
+
+
+def bench_without_period(bench):
+    """A design's bench runs with the clock period option taken out of each run."""
+    if not isinstance(bench, dict) or not isinstance(bench.get("plusargs"), list):
+        return bench
+    runs = [" ".join(word for word in str(run).split() if not PERIOD_OPTION.match(word))
+            for run in bench["plusargs"]]
+    return {**bench, "plusargs": runs}
+
+
 def guarded_files(stage, kind):
     """What a release of this kind may not change, as comparable values by file."""
     files = {}
@@ -161,7 +175,7 @@ def guarded_files(stage, kind):
         elif DESIGNS.match(relative):
             description = json.loads(path.read_text())
             if kind == "design":
-                files[relative] = json.dumps(description.get("bench"), sort_keys=True)
+                files[relative] = json.dumps(bench_without_period(description.get("bench")), sort_keys=True)
             else:
                 files[relative] = json.dumps({key: value for key, value in description.items() if key != "bench"},
                                              sort_keys=True)
@@ -235,10 +249,11 @@ def kind_changes(kind, relative, old, new):
         if relative.startswith(tuple(BENCH)) or BENCH_DATA.match(relative):
             return "is part of the bench, which a design release may not change"
         if DESIGNS.match(relative):
-            old_bench = json.loads(old.read_text()).get("bench") if old else None
-            new_bench = json.loads(new.read_text()).get("bench") if new else None
+            old_bench = bench_without_period(json.loads(old.read_text()).get("bench")) if old else None
+            new_bench = bench_without_period(json.loads(new.read_text()).get("bench")) if new else None
             if old_bench != new_bench:
-                return "changes the bench runs of a design, which a design release may not change"
+                return ("changes the bench runs of a design beyond their clock period option, which a design "
+                        "release may not change")
     elif kind == "bench":
         if relative.startswith(tuple(DESIGN)):
             return "is a design file, which a bench release may not change"
