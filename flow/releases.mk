@@ -22,9 +22,17 @@ RELEASES += 2.1
 # outline. Releases 2.1 and 3.0 are both products, each signed off with its own checks.
 RELEASES += 3.0
 PRODUCTS := 2.1 3.0
+
+# A speed grade (4.0, 120 MHz) is a design release on the product that it grades: its copy is release
+# 2.1's with 4.0's patch, and skips 3.0, which is a product of its own. The three products are each
+# signed off with their own checks.
+RELEASES += 4.0
+release_base_4.0 := 2.1
+PRODUCTS += 4.0
 LATEST := $(lastword $(RELEASES))
 releases_up_to = $(firstword $(2))$(if $(filter $(1),$(firstword $(2))),, $(call releases_up_to,$(1),$(wordlist 2,99,$(2))))
 previous_release = $(lastword 1.0 $(filter-out $(1),$(call releases_up_to,$(1),$(RELEASES))))
+release_lineage = $(if $(release_base_$(1)),$(call release_lineage,$(release_base_$(1))) $(1),$(call releases_up_to,$(1),$(RELEASES)))
 
 # Every stage of the chain runs at the release runs' thread count, in a make that sees none of this
 # one's flags, exports or command-line variables, so that each release's layout repeats exactly.
@@ -46,7 +54,7 @@ release-1.0:
 
 define release_rules
 release-$(1)-source:
-	python3 scripts/release_copy.py apply --out $(call release_copy,$(1)) $(call releases_up_to,$(1),$(RELEASES))
+	python3 scripts/release_copy.py apply --out $(call release_copy,$(1)) $(call release_lineage,$(1))
 
 release-$(1): release-$(call previous_release,$(1)) release-$(1)-source
 	$(call release_make,$(call release_copy,$(1))) release-layout
@@ -98,7 +106,8 @@ power-baseline: release-1.2
 # A copy lies under build/, out of reach of the locked files, so the lock check of every release's own
 # configurations runs here, where the limits files are the same files. The design check goes with it,
 # since a run that judges nothing fails where no lock is in reach.
-release_configs := $(sort $(wildcard eco/*/*.toml))
+# A release's own locked limits files (4.0) are read through its configurations and are no configurations themselves.
+release_configs := $(filter-out %.limits.toml,$(sort $(wildcard eco/*/*.toml)))
 lock_name = $(subst /,_,$(basename $(1)))
 
 check-release-locks:
@@ -116,13 +125,15 @@ handoff: release-$(LATEST)
 	$(foreach product,$(PRODUCTS),$(call release_make,$(call release_copy,$(product))) handoff-views check-handoff-timing && \
 	    echo "hand-off set of release $(product): $(call release_build,$(product))/handoff" &&) true
 
-# Each product's bench runs and bad cases in its copy, and for 3.0 the first layout steps of both
-# levels, which stand in for the tree's: release 1.0's layouts are checked by hash in the release chain.
-# Both copies prove their netlists against release 1.2's RTL, whose copy they read.
-CI_RELEASES := $(PRODUCTS)
+# Every release file of 2.1 and 3.0 is locked, so those two products drop in CI to the lock and design
+# checks of their configurations (check-release-locks). Release 4.0 runs its bench runs, coverage,
+# mutants and bad cases in its copy, and the first layout steps of both levels, which stand in for the
+# tree's: release 1.0's layouts are checked by hash in the release chain. 4.0 proves its netlists against
+# release 2.1's RTL, whose copy it reads.
+CI_RELEASES := 4.0
 
 ci-releases: check-release-locks
-	$(MAKE) release-1.2-source
+	$(MAKE) release-2.1-source
 	$(foreach release,$(CI_RELEASES),$(MAKE) release-$(release)-source && \
 	    $(call release_make,$(call release_copy,$(release))) release-ci &&) true
 

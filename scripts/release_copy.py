@@ -20,8 +20,9 @@ from pathlib import Path
 SOURCES = ["Makefile", "constraints", "designs", "doc", "eco", "flow", "model", "rtl", "scripts", "signoff",
            "tb", "tests", "tools", "runs/signoff.csv"]
 
-# Folders of a release's new files, which stand in eco/RELEASE/ at the paths they take in the copy
-NEW_FILE_FOLDERS = ["constraints", "designs", "flow", "model", "rtl", "scripts", "tb", "tests"]
+# Folders of a release's new files, which stand in eco/RELEASE/ at the paths they take in the copy.
+# signoff/ takes a release's own list of open items (signoff/pending).
+NEW_FILE_FOLDERS = ["constraints", "designs", "flow", "model", "rtl", "scripts", "signoff", "tb", "tests"]
 
 # Never patched: the locked limits and the tools' files, which every release shares
 LOCKED = ["signoff/fit_engine.limits.toml", "signoff/segment_finder.limits.toml"]
