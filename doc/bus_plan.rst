@@ -589,3 +589,197 @@ R27 equal 2.1's:
 
 The last hit of each window reaches ``seg_valid`` 96 cycles later at every
 engine (R27).
+
+Release 4.0
+-----------
+
+Release 4.0 keeps 2.1's outline, stations, bus pins and channel tracks, so
+the engines stand 966.00 um apart as in 2.1, and only the timing changes:
+every hop now has the 8.333 ns period less the 0.375 ns uncertainty, against
+12.125 ns in 2.1. The tables below are the output of ``make check-bus-plan``
+on the final databases of run R29, measured as in Measured layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Station
+     - Register
+     - Placed at x, y (um)
+   * - dispatcher
+     - ``u_dispatcher.win_valid$_DFF_PP0_``
+     - 1034.8, 428.4
+   * - window station
+     - ``u_window_station.out_valid$_DFF_PN0_``
+     - u_engine0 1510.4, 420.2; u_engine1 2476.4, 420.2; u_engine2 3442.4, 420.2; u_engine3 4408.4, 420.2
+   * - result station
+     - ``u_result_station.out_valid$_DFF_PN0_``
+     - u_engine0 1271.7, 167.3; u_engine1 2237.7, 167.3; u_engine2 3203.7, 167.3; u_engine3 4169.7, 167.3
+   * - collector
+     - ``u_collector.seg_valid$_DFF_PP0_``
+     - 4919.5, 205.4
+
+.. list-table::
+   :header-rows: 1
+
+   * - Hop
+     - Bits
+     - Wire at the top (um)
+     - Wire in all, longest bit (um)
+     - Repeaters at the top
+     - Repeaters in the engines
+     - Layers at the top
+     - Layers in the engines
+     - Track y (um)
+   * - dispatcher to u_engine0
+     - 85
+     - 24.0 to 191.3
+     - 676.4
+     - 16 (0 to 1 a bit): 9 buf_1, 6 buf_2, 1 clkbuf_1; spacing 67 um on average
+     - 108 (1 to 2 a bit): 81 buf_2, 23 clkbuf_1, 3 clkbuf_4, 1 other kind; spacing 187 um on average
+     - li1, met1, met2, met3, met4
+     - li1, met1, met2, met3, met4
+     - 196.2 to 424.7
+   * - window, u_engine0 to u_engine1
+     - 85
+     - 21.2 to 22.2
+     - 1277.8
+     - none
+     - 488 (1 to 5 a bit): 192 buf_2, 120 inv_1, 109 clkbuf_1, 5 other kinds; spacing 145 um on average
+     - met3
+     - li1, met1, met2, met3, met4
+     - 196.2 to 424.7
+   * - window, u_engine1 to u_engine2
+     - 85
+     - 21.2 to 22.2
+     - 1277.8
+     - none
+     - 488 (1 to 5 a bit): 192 buf_2, 120 inv_1, 109 clkbuf_1, 5 other kinds; spacing 145 um on average
+     - met3
+     - li1, met1, met2, met3, met4
+     - 196.2 to 424.7
+   * - window, u_engine2 to u_engine3
+     - 85
+     - 21.2 to 22.2
+     - 1277.8
+     - none
+     - 488 (1 to 5 a bit): 192 buf_2, 120 inv_1, 109 clkbuf_1, 5 other kinds; spacing 145 um on average
+     - met3
+     - li1, met1, met2, met3, met4
+     - 196.2 to 424.7
+   * - result, u_engine0 to u_engine1
+     - 49
+     - 21.6 to 22.2
+     - 1065.6
+     - none
+     - 281 (1 to 6 a bit): 88 buf_2, 80 clkbuf_1, 48 inv_1, 7 other kinds; spacing 132 um on average
+     - met3
+     - li1, met1, met2, met3, met4
+     - 62.9 to 193.5
+   * - result, u_engine1 to u_engine2
+     - 49
+     - 21.6 to 22.2
+     - 1065.6
+     - none
+     - 281 (1 to 6 a bit): 88 buf_2, 80 clkbuf_1, 48 inv_1, 7 other kinds; spacing 132 um on average
+     - met3
+     - li1, met1, met2, met3, met4
+     - 62.9 to 193.5
+   * - result, u_engine2 to u_engine3
+     - 49
+     - 21.6 to 22.2
+     - 1065.6
+     - none
+     - 281 (1 to 6 a bit): 88 buf_2, 80 clkbuf_1, 48 inv_1, 7 other kinds; spacing 132 um on average
+     - met3
+     - li1, met1, met2, met3, met4
+     - 62.9 to 193.5
+   * - u_engine3 to the collector
+     - 49
+     - 12.3 to 489.8
+     - 1253.3
+     - 5 (0 to 2 a bit): 2 buf_2, 2 inv_2, 1 inv_4; spacing 49 um on average
+     - 232 (4 to 6 a bit): 78 clkbuf_1, 53 buf_2, 48 inv_1, 6 other kinds; spacing 108 um on average
+     - li1, met1, met2, met3, met4
+     - li1, met1, met2, met3, met4
+     - 69.5 to 305.8
+   * - collector to the seg_* pins
+     - 49
+     - 62.4 to 93.3
+     - 93.3
+     - 87 (1 to 2 a bit): 69 buf_1, 15 buf_2, 3 clkbuf_1; spacing 24 um on average
+     - -
+     - li1, met1, met2, met3
+     - -
+     - 72.4 to 209.8
+
+.. list-table::
+   :header-rows: 1
+
+   * - Hop
+     - Setup at ss, path delay (ns)
+     - of it between the pins (ns)
+     - Setup slack (ns)
+     - Hold at ff, path delay (ns)
+     - Hold slack (ns)
+   * - dispatcher to u_engine0
+     - 1.482
+     - 0.543
+     - 4.582
+     - 0.205
+     - 0.346
+   * - window, u_engine0 to u_engine1
+     - 5.362
+     - 0.000
+     - 3.246
+     - 1.331
+     - 0.678
+   * - window, u_engine1 to u_engine2
+     - 5.360
+     - 0.000
+     - 3.419
+     - 1.331
+     - 0.586
+   * - window, u_engine2 to u_engine3
+     - 5.355
+     - 0.000
+     - 3.264
+     - 1.330
+     - 0.687
+   * - result, u_engine0 to u_engine1
+     - 4.928
+     - 0.000
+     - 2.318
+     - 1.295
+     - 0.680
+   * - result, u_engine1 to u_engine2
+     - 4.926
+     - 0.000
+     - 2.491
+     - 1.294
+     - 0.588
+   * - result, u_engine2 to u_engine3
+     - 4.922
+     - 0.000
+     - 2.336
+     - 1.293
+     - 0.688
+   * - u_engine3 to the collector
+     - 4.805
+     - 0.374
+     - 1.534
+     - 1.280
+     - 0.427
+   * - collector to the seg_* pins
+     - 1.444
+     - 0.724
+     - 1.161
+     - 0.326
+     - 0.178
+
+As in 2.1 no layer or repeater is planned for the buses. Every hop keeps
+positive setup and hold slack at 8.333 ns, and the register stations are
+unchanged, so the bus latency simulation (``make check-latency``) on the
+routed netlists of R29 gives 2.1's cycles: 1 to 4 cycles from the
+dispatcher to the engines' window stations, 4 to 1 from their result
+stations to ``seg_valid``, 90 cycles from window issue and 96 from the last
+hit at every engine.

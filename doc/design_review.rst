@@ -715,3 +715,67 @@ goals, the frozen pin order and the power and IR targets.
      - ``engine-floorplan-check`` on 3.0's placed layout (56.3%) and
        ``check-floorplan-final`` (59.2%), with the bad layout at 2.8% named
        against the window (R27)
+
+Review of release 4.0
+---------------------
+
+Release 4.0 is a 120 MHz speed grade of release 2.1: the same function
+cycle by cycle, the same pins and outlines, ``clk`` at 8.333 ns, with both
+levels synthesized and laid out again. The plan was reviewed against the
+requirements, the plan's section on 4.0, the two limits files of 4.0 and the
+kit's Liberty, without a flow run. The review gave two cases, G1 and G2, and
+found sound the 2.96 ns left inside the block for hit and segment paths, the
+half-cycle SRAM read with about 2.7 ns of slack at 8.333 ns, the 8.333 ns
+bounds and the 2% margin, and both limits files.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - G1
+     - The locked bench runs the core clock at 12.5 ns unless told
+       otherwise, so 4.0's power, traffic window, IR drop and the resets in
+       each cycle of a stop handshake would see 80 MHz, and read up to a
+       third low.
+     - high
+     - Every run of the top and engine benches in 4.0 passes the benches'
+       own ``+period_ns=8.333``: sign-off's bench, gate and mutant runs, the
+       workload and the engine's passthrough, and the project's own bench
+       runs (the QMIN mutant check's ahb run at 8.334 ns, whose 1 ps steps
+       the simulator needs, verification notes, Release 4.0). The release copy script lets a design release change that
+       option in the designs' bench runs and refuses any other bench change.
+       The locked top bench sets ``fabric_clk`` to 1.6 times the core period
+       and has no option for it, so its runs toggle ``fabric_clk`` at 13.34
+       to 13.38 ns and not at 20 ns. The top's bench clock item, its power
+       and its IR drop therefore stay open in release 4.0's pending list
+       until a bench release gives the fabric clock an option of its own.
+     - ``ci-release-period-bad`` (a period-only copy gives a patch that
+       applies, a copy that also drops a run is refused); the engine's power
+       at 8.333 ns, 32.928 mW, and its IR drop, signed off (R29); the top's
+       power from sign-off's own power files as an estimate, with the
+       traffic window against the cycle count times 8.333 ns (R29); the
+       top's three pending rows
+   * - G2
+     - Hand changes that move registers would take the tangent unit, line
+       fit or window builder out of the register-by-register proof against
+       2.1, and a sign computed a stage early would lose votes near R = H
+       that the locked bench seldom sees.
+     - medium
+     - Release 4.0 needs no hand change: synthesized for 8.333 ns, 2.1's
+       RTL meets the period at both levels, so every register is kept. Both
+       levels' synthesized netlists are proved equal to 2.1's RTL register by
+       register, with every register compared in every cycle. The engine's
+       synthesized netlist also runs side by side with 2.1's RTL from reset,
+       on directed windows at the tangent unit's and the line fit's hazards
+       and 20,000 random cycles, and every output is compared in each cycle
+       in which its valid is high.
+     - ``check-equivalence-previous`` (engine equal in 1,195 s, top equal,
+       R29); ``check-engine-compare`` (R near H 600 times, 64 of them at
+       R = H, a negative radicand 48, a zero divisor 32, slopes at both ends;
+       15,197 windows, 10,329 segments and 3,813 votes compared) and its bad
+       case with two planted differences, in ``make signoff``

@@ -1090,3 +1090,187 @@ bank, near the middle of the strip (R27). The grid and the supply pins are
 2.1's (Power), with 36 met5 pins of each net on the west and on the east
 edge at 2.1's heights. The east pins now span x = 4,091.24 to 4,096.76 um.
 The chip's grid must still join both edges.
+
+Release 4.0
+-----------
+
+Release 4.0 is the 120 MHz grade of release 2.1 for the same slot on the
+chip (specification, Release 4.0 timing). Its outline, pins, port order,
+modes and resets are 2.1's, and clk is 8.333 ns in mode ``func``. Both
+levels are laid out again, and every figure below is of run R29.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The top is 4,995.14 by 998.24 um and the engine 945.30 by 478.72 um, as in
+2.1. Sign-off's frozen check compared the top's final DEF with 2.1's and
+found its ports, pin shapes, pin order and outline unchanged, so the
+sections above hold for the chip's floorplan. The engine keeps 2.1's ports
+and outline, and its pins follow its own floorplan.
+
+Budgets at 8.333 ns
+~~~~~~~~~~~~~~~~~~~
+
+The chip's side of every port is 2.1's: hits and segments 5.0 ns outside,
+AHB-Lite 11 ns of the 20 ns ``fabric_clk`` period, scan 40% of its clock's
+period, and the same driver and load. Inside the block this leaves 2.958 ns
+for the hit and segment paths. Every ``set_max_delay`` bound (the reset from
+``rst_n`` and both crossing directions) is 8.333 ns.
+
+Clocks
+~~~~~~
+
+``make check-clock-arrivals`` measured the routed top, one corner a session,
+with the 5% late derate, in ns. It holds every target of the specification
+at every corner, the port registers within 0.15 ns of 2.1's first, mean and
+last (R23) and within 0.30 ns of each other at ss, and the engine's
+insertion in its view to 2.5 ns at ss. It passed at every corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Port registers of ``clk``
+     - First
+     - Mean
+     - Last
+     - Spread
+     - Engine insertion (view)
+     - Engines' ``clk`` pins
+   * - ss_100C_1v60
+     - 129
+     - 4.444
+     - 4.504
+     - 4.584
+     - 0.140
+     - 2.315 to 2.321
+     - 2.039 to 2.189
+   * - tt_025C_1v80
+     - 129
+     - 2.432
+     - 2.474
+     - 2.548
+     - 0.116
+     - 1.252 to 1.254
+     - 1.125 to 1.217
+   * - ff_n40C_1v95
+     - 129
+     - 1.611
+     - 1.641
+     - 1.698
+     - 0.086
+     - 0.837 to 0.838
+     - 0.743 to 0.805
+
+Each engine's registers see the clock at its pin's arrival plus the view's
+insertion, 4.358 to 4.504 ns at ss, within 0.15 ns of the port registers'
+mean. Neighbouring engines' ``clk`` pins lie at most 0.062 ns apart at ff.
+The worst clock slew at a register is 0.111 ns at tt. The ``fabric_clk`` port
+registers see their clock at 0.958 to 1.020 ns at ss.
+
+Reset
+~~~~~
+
+In test mode ``rst_n`` reaches the farthest flop, in the collector at the
+east edge, 6.56 ns after the pin at ss through the test-mode multiplexer and
+17 buffers and inverters (mostly buf_6 to buf_12), with 2.16 ns of slack
+against the 8.333 ns bound (2.1: 8.17 ns through 19 small buffers). The synchronized
+reset leaves its synchronizer on two trees: the top's flops, and the four
+engines' ``rst_n`` pins on a tree of their own, which reach engine 3's
+farthest flop 5.45 ns after the synchronizer's clock at ss with 2.25 ns of
+recovery slack (flat timing).
+
+Scan
+~~~~
+
+The chains keep 2.1's rules and lengths: four top chains of 2,582 flops and
+four of 2,581, each engine chain of 2,152 and 2,151 flops, the lockup latch
+after the 82 ``fabric_clk`` flops of chain 7. Every chain shifted correctly
+in ``check-scan-top`` and ``check-scan-engine``. The scan shift with SDF
+delays (``make check-scan-sdf``) shifted one pattern at 40 ns at ss and ff with
+no timing violation, and the least hold margin is again at the lockup latch
+at ff, 0.437 ns (2.1: 0.458 ns).
+
+Per-engine port budgets
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make check-port-budgets`` measured every engine position and port group of
+the flat top, on sign-off's own extraction of both levels, as described in
+Per-engine port budgets, against the budgets of release 4.0 (specification,
+Release 4.0 timing). All figures are in ns.
+
+======  ========  ========  ========  ========  ========  ========  ========
+Engine  Group        Setup     At ss     Slack      Hold     At ff     Slack
+======  ========  ========  ========  ========  ========  ========  ========
+0       best         3.458     2.231     1.227     0.000     0.158     0.158
+0       res_in       4.258      tied        ..     0.000      tied        ..
+0       res_out      4.658     3.110     1.548    -0.300     0.241     0.541
+0       rst_n        4.458     2.340     2.118     0.000     0.517     0.517
+0       scan_in     34.625     1.677    32.948     0.000     0.314     0.314
+0       scan_out    34.625     0.887    33.738     0.000     0.217     0.217
+0       vote         3.958     2.490     1.468     0.000     0.211     0.211
+0       win_in       4.658     1.781     2.877     0.000     0.148     0.148
+0       win_out      4.258     2.263     1.995    -0.300     0.202     0.502
+1       best         3.458     1.762     1.696     0.000     0.148     0.148
+1       res_in       4.258     2.849     1.409     0.000     0.483     0.483
+1       res_out      4.658     2.939     1.719    -0.300     0.148     0.448
+1       rst_n        4.458     2.456     2.002     0.000     0.553     0.553
+1       scan_in     34.625     2.548    32.077     0.000     0.486     0.486
+1       scan_out    34.625     1.984    32.641     0.000     0.338     0.338
+1       vote         3.958     2.887     1.071     0.000     0.358     0.358
+1       win_in       4.658     3.227     1.431     0.000     0.511     0.511
+1       win_out      4.258     2.092     2.166    -0.300     0.109     0.409
+2       best         3.458     1.558     1.900     0.000     0.113     0.113
+2       res_in       4.258     2.669     1.589     0.000     0.395     0.395
+2       res_out      4.658     3.086     1.572    -0.300     0.251     0.551
+2       rst_n        4.458     2.480     1.978     0.000     0.545     0.545
+2       scan_in     34.625     1.827    32.798     0.000     0.175     0.175
+2       scan_out    34.625     1.108    33.517     0.000     0.083     0.083
+2       vote         3.958     2.239     1.719     0.000     0.320     0.320
+2       win_in       4.658     3.047     1.611     0.000     0.423     0.423
+2       win_out      4.258     2.239     2.019    -0.300     0.213     0.513
+3       best         3.458     1.741     1.717     0.000     0.160     0.160
+3       res_in       4.258     2.889     1.369     0.000     0.472     0.472
+3       res_out      4.658     4.169     0.489    -0.300     0.045     0.345
+3       rst_n        4.458     3.188     1.270     0.000     0.704     0.704
+3       scan_in     34.625     1.469    33.156     0.000     0.254     0.254
+3       scan_out    34.625     0.849    33.776     0.000     0.067     0.067
+3       vote         3.958     2.130     1.828     0.000     0.300     0.300
+3       win_in       4.658     3.267     1.391     0.000     0.500     0.500
+3       win_out      4.258      open        ..    -0.300      open        ..
+======  ========  ========  ========  ========  ========  ========  ========
+
+No slack is negative. The least setup slack is on ``res_out_*`` of engine 3
+(0.489 ns), which pass the collector's quality compare on their way to the
+segment register. The least hold slack is on ``scan_out`` of engine 3
+(0.067 ns) and ``win_out_*`` of engine 1 (0.409 ns against its -0.30 ns
+budget). The vote captures keep at least 0.113 ns on ``best_*`` and 0.211 ns
+on ``vote_*`` at ff, since the routed repair gives their clock pins 0.35 ns of
+hold uncertainty, as in 3.0.
+
+Power and IR
+~~~~~~~~~~~~
+
+Each engine draws 32.928 mW at full rate at tt on its passthrough run at
+8.333 ns (internal 21.126, switching 11.801, clock 9.930 mW), against
+20.773 mW in 2.1, and its static IR drop at that power is 0.013% (0.242 mV).
+The top's power is not signed off: the locked bench runs ``fabric_clk`` at
+13.352 ns in the workload run, and sign-off computes power only at the
+20 ns of mode ``func`` (release notes, Release 4.0). Sign-off's own power
+files of R29, with the activity of that run over the traffic window
+(36,602 to 42,965 ns, the cycles 4,392 to 5,156 of the workload, which 2.1's
+run at 12.5 ns covers at 54,895 to 64,425 ns), give 52.116 mW for the top's
+own cells, 25.976 mW of it in the SRAMs, and 183.8 mW with four engines
+(2.1: 153.045 mW). The ``fabric_clk`` domain runs 1.5 times as often there as
+on the chip, so this estimate is high by the AHB side's clock power. The top's
+IR drop at full rate is not computed.
+
+Hand-off set
+~~~~~~~~~~~~
+
+``make handoff`` writes 4.0's set in ``build/release_4.0/build/handoff/``, in
+the same form as 2.1's. Its GDS and LEF checks passed, and the flat timing of
+the set, on the router's extraction that the set carries, gave +0.260 ns of
+setup at ss and +0.132 ns of hold at ff in mode ``func``, and +2.118 ns of
+setup in mode ``shift`` (R29). On sign-off's extraction the flat setup is
++0.319 ns (Flat timing of release 4.0).

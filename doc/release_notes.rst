@@ -11,8 +11,9 @@ stands in a folder of ``eco/``. Releases 1.1 and 1.2 are ECOs on the layout
 of the release before; release 2.0 is a new implementation from its own
 RTL, whose sign-off still compares it with release 1.2; release 2.1 changes
 the bench and the documents on 2.0's layouts; release 3.0 lays both levels
-out again from 2.1's RTL and bench for a shorter strip. Releases 2.1 and
-3.0 are the two products. Each folder holds:
+out again from 2.1's RTL and bench for a shorter strip; release 4.0
+synthesizes and lays out 2.1's RTL again for 8.333 ns, on 2.1's copy.
+Releases 2.1, 3.0 and 4.0 are the three products. Each folder holds:
 
 - ``release.patch``, the patch of every file of the tree that the release
   changes (RTL, bench, model, constraints, flow settings and scripts, the
@@ -34,7 +35,7 @@ a layout release one that says ``layout``, and any other is a design
 release. The copy step refuses a layout release whose patch changes
 ``rtl/``, ``tb/``, ``model/``, the bench data or a design's description. The copy step refuses a design release
 whose patch changes ``tb/``, ``model/``, the bench data or the designs'
-bench runs, and a bench release whose patch changes ``rtl/``,
+bench runs beyond the benches' clock period option (``+period_ns``), and a bench release whose patch changes ``rtl/``,
 ``constraints/``, ``flow/``, a design's description outside its bench runs,
 or a synthesis or layout setting of the Makefile. A bench release builds the
 layouts of the release before again and must match their hashes. Every
@@ -42,8 +43,141 @@ layout stage of the chain runs at eight
 threads, whatever the command line says, and each release's final DEFs are
 checked against its hashes before the next release reads them. The locked
 limits and the tools' folder are shared by every release, and the copy step
-refuses a patch that touches them. The documents describe the two products
+refuses a patch that touches them. The documents describe the three products
 and name the release of every behaviour that differs.
+
+Release 4.0
+-----------
+
+Release 4.0 of ``segment_finder`` is a 120 MHz speed grade of release 2.1
+for a chip that runs the trigger core at three times the bunch clock:
+``clk`` at 8.333 ns in mode ``func``, everything else that the chip sees
+unchanged, so that it drops into 2.1's slot. The four engines take one
+window every 6 cycles, one every two bunch crossings. It has 2.1's RTL and
+bench byte for byte, and both levels are synthesized and laid out again for
+the new period in the copy ``build/release_4.0``, which is 2.1's copy with
+4.0's patch (it skips 3.0). Its folder ``eco/4.0/`` makes it a design
+release, which may change the RTL, constraints, flow and layout settings
+and, of the bench, only the benches' clock period option in the designs'
+bench runs. Its configurations include only 4.0's locked limits
+(``eco/4.0/*.limits.toml``), keep the top's ports, pins, pin order and
+outline against 2.1's final DEF with a ``[frozen]`` table and the engine's
+ports and outline against 2.1's, and set 0.17 ns of setup at ss (2% of the
+period) as goals in both modes. Releases 2.1 and 3.0 stay products of their
+own, and ``make signoff`` signs off all three. Release 4.0 was laid out and
+signed off in run R29.
+
+What the chip sees:
+
+- Outlines and pins are 2.1's: the engine 945.30 by 478.72 um, the top
+  4,995.14 by 998.24 um, every top pin in 2.1's shape, place and order
+  (sign-off's frozen check, R29).
+- Timing. Setup at ss +0.385 ns (engine), +0.260 ns (top) and +0.319 ns flat
+  in func mode, +0.406, +2.156 and +2.155 ns in shift mode; hold at ff
+  +0.104, +0.153 and +0.115 ns (R29).
+- Budgets. Hits and segments keep 5.0 ns outside and AHB-Lite 11 ns of 20.
+  Every bound of the reset and of both crossing directions is 8.333 ns.
+- Clock. The top's port registers see ``clk`` at 4.444 to 4.584 ns at ss,
+  a spread of 0.140 ns, mean 4.504 ns (2.1: 4.252 to 4.502, mean 4.387);
+  every engine's insertion is 2.32 ns at ss, its registers lie within
+  0.15 ns of the mean, and neighbouring engines' ``clk`` pins at most
+  0.062 ns apart at ff.
+- Power at full rate, tt: 32.928 mW an engine, signed off (2.1: 20.773 mW).
+  The top's is not signed off (see below); sign-off's own power files give
+  52.116 mW for its own cells with the fabric clock at 13.35 ns, 183.8 mW
+  with four engines (2.1: 153.045 mW, R23).
+- Function, registers (ID 0x53460002), modes, resets, latencies in cycles
+  (90 cycles from window issue at every engine), scan chains and spare
+  cells are 2.1's.
+
+Timing at 8.333 ns
+~~~~~~~~~~~~~~~~~~
+
+Release 2.1's netlists, synthesized for 12.5 ns and placed at 8.333 ns,
+missed by 2.918 ns in the engine (line fit multipliers, tangent unit
+squares) and by 1.516 ns at the top (vote leader sums, window builder mask).
+Synthesized for 8.333 ns, the same RTL gets carry networks on those paths
+(specification, Release 4.0 timing). At placement the engine then missed by
+0.048 ns on a line fit multiplier with ideal clocks, and the top's data paths
+met, so no RTL change was needed, and ``FIT_MULTIPLIERS`` stays 2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Worst setup path at ss, placed, ideal clocks
+     - Engine
+     - Top
+   * - 2.1's synthesis (12.5 ns)
+     - -2.918 ns, ``u_line_fit.shared[0].u_multiplier.high_partial[30]``
+     - -1.516 ns, ``u_vote3.leader_sum[22]``
+   * - 4.0's synthesis (8.333 ns)
+     - -0.048 ns, ``u_line_fit.shared[0].u_multiplier.low_partial[21]``
+     - data paths met; the reset and scan enable trees into engine 3
+       (-0.24 and -0.05 ns) wait for the tree
+   * - 4.0 routed, sign-off
+     - +0.385 ns, tangent unit
+     - +0.260 ns
+
+The engine's port budgets were derived again so that the parts of
+neighbouring engines and the top add up to the period (specification,
+Release 4.0 timing), and its synthesized netlist grew from 14,972 to 19,357
+cells.
+
+Layout rounds
+~~~~~~~~~~~~~
+
+Each round was judged with the clock arrival check, the port budget check
+and sign-off's timing and electrical checks (run R29):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Change
+     - Result
+   * - 1
+     - 2.1's flow at 8.333 ns with the new engine budgets
+     - sign-off setup +0.297 ns; four antenna diode pins at 0.7512 ns of
+       slew against 0.75; ``rst_n`` of engine 3 4.631 ns outside against
+       4.458; port registers 4.340 to 4.635 ns, a spread of 0.334 ns
+   * - 2
+     - routed repair aimed at 0.62 ns of slew; the engines' ``rst_n`` on a
+       tree of their own from the reset's root, with a layout bound of
+       4.1 ns from the synchronizer
+     - slews clean; ``rst_n`` 2.42 to 3.31 ns outside
+   * - 3
+     - tap trees at 0.12 ns of skew; the west section split in two regions;
+       pads weigh an overshoot 1.5 times
+     - spread 0.228 ns, but the last port register at 4.673 ns: the last
+       engine's column came 2.9 ns below its spine node and set the target
+       at 4.570 ns
+   * - 4
+     - taps at the middle of their sinks (all regions), then the east
+       section as a region of its own
+     - later still (targets of 4.973 and 4.732 ns), both taken back
+   * - 5
+     - tap trees may take clkbuf_16
+     - target 4.438 ns, mean 4.421 ns, but one window queue slot's gated
+       registers at 4.68 ns
+   * - 6 (released)
+     - gated trees with clkbuf_4 to clkbuf_16 at 0.12 ns of skew; the
+       routed repair aims the scan outputs 0.3 ns tighter and gives the vote
+       capture clocks 0.35 ns of hold uncertainty (as 3.0)
+     - every clock target at every corner, port budgets met, flat margin
+       +0.319 ns, sign-off setup +0.385 and +0.260 ns
+
+Open in release 4.0
+~~~~~~~~~~~~~~~~~~~
+
+The locked top bench sets ``fabric_clk`` to 1.6 times the core period and
+has no option for it, so at 8.333 ns its runs toggle ``fabric_clk`` at 13.34
+to 13.38 ns and not at 20 ns. Sign-off's bench check fails on that clock
+item, its power check refuses the workload, and with no power figure its IR
+drop check cannot run. The three items stand in 4.0's pending list
+(``signoff/pending`` of the copy), so the top's sign-off ends SIGNOFF OPEN and
+not PASS, and ``make signoff`` runs it without the release bars, which the
+engine takes. A bench release that gives the fabric clock an option of its
+own would close them (verification notes, Release 4.0).
 
 Release 3.0
 -----------

@@ -1192,3 +1192,183 @@ corner's engine view at the pin's slew and fails above the bound.
      - at every corner
 
 The measured figures are in the integration notes (Release 3.0).
+
+Release 4.0 timing
+------------------
+
+Release 4.0 is a 120 MHz speed grade of release 2.1 for a chip that runs the
+trigger core at three times the bunch clock. ``clk`` is 8.333 ns in mode
+``func`` with the same uncertainties (0.375 ns setup, 0.05 ns hold), and the
+engines still take one window every 6 cycles, now one every two bunch
+crossings. The RTL, the bench, every latency in cycles, the outlines, the
+top's pins and their order, ``fabric_clk``, the AHB budget, scan and the
+memories are 2.1's. Both levels are synthesized and laid out again for the
+new period. Release 2.1 stays the 80 MHz product, and the figures in the
+sections above are its own.
+
+Arithmetic at 8.333 ns
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.1's netlists were synthesized for 12.5 ns, where the synthesis
+builds ripple chains of full adders (0.9 ns each at ss). Placed and timed at
+8.333 ns they miss by 2.92 ns in the engine (line fit multipliers, tangent
+unit squares and products) and by 1.52 ns at the top (vote leader sums,
+window builder mask). Synthesized for 8.333 ns, the same RTL gets carry
+networks on these paths. At placement, with scan, clock gates, the 5%
+derates and the uncertainty in and the clocks still ideal, the engine then
+misses by 0.05 ns on one line fit multiplier and the top's data paths meet,
+and the tree and the routed repair close both with margin. No stage needs a
+change by hand, so every unit keeps 2.1's RTL, registers and latencies. The
+engine's synthesized netlist grows from 14,972 to 19,357 cells. The worst
+paths before and after are in run R29.
+
+``FIT_MULTIPLIERS`` stays 2. The line fit's multiplier paths are the
+engine's worst at placement and keep their margin after the routed repair,
+so a third multiplier would add area and gain nothing.
+
+SRAM reads
+~~~~~~~~~~
+
+The r-t lookup and the vote loop's D stage read an SRAM at the falling edge
+and capture the data at the next rising edge, so they get half a period,
+4.167 ns. The read takes at most 0.484 ns in the macros' typical view, 0.532
+ns with the 10% derate. With the capture flop's setup of about 0.47 ns at ss
+and the 0.375 ns uncertainty, 2.8 ns are left for the wire and the capture
+logic, which hold a few gates. The address and controls are sampled at a
+rising edge a whole period after their registers, with 0.113 ns of setup
+after the derate.
+
+Vote loop
+~~~~~~~~~
+
+The vote loop's C stage (forwarding from the three younger slots, the epoch
+and written-bit tests, the count and the intercept sum, and the best-bin
+compare) keeps one cycle, 7.958 ns after the uncertainty. Less the leader
+registers' clock-to-output and setup, about 0.9 ns at ss, 7.0 ns are left
+for the logic, which the synthesis for 8.333 ns reaches with carry networks
+on the 24-bit sum. The loop keeps its four stages, so the latencies are
+2.1's.
+
+Port budgets
+~~~~~~~~~~~~
+
+The top's own budgets stay as the chip sees them:
+
+- Hits and segments keep 5.0 ns outside, so 8.333 - 5.0 - 0.375 = 2.958 ns
+  are left inside for each, against 7.125 ns at 12.5 ns.
+- AHB-Lite keeps 11 ns of the 20 ns ``fabric_clk`` period.
+- Every ``set_max_delay`` bound, the reset and both crossing directions,
+  becomes one core period, 8.333 ns, so that the Gray-coded drop count never
+  skews by more than one source period.
+
+The engine's budgets are set again so that the parts of neighbouring engines
+and of the top add up to the 7.958 ns that the uncertainty leaves. Each
+group gets an inside budget at ss, counted from the mean clock arrival at the
+engine's registers, and the outside delay is the rest:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Inside (ns)
+     - Outside (ns)
+     - Other part of the path
+   * - ``win_in_*``
+     - 3.3
+     - 4.658
+     - previous engine's ``win_out_*`` (3.7) and the channel
+   * - ``win_out_*``
+     - 3.7
+     - 4.258
+     - channel and next engine's ``win_in_*`` (3.3)
+   * - ``res_in_*``
+     - 3.7
+     - 4.258
+     - previous engine's ``res_out_*`` (3.3) and the channel
+   * - ``res_out_*``
+     - 3.3
+     - 4.658
+     - channel and next engine's ``res_in_*`` (3.7), or the collector
+   * - ``vote_*``
+     - 4.0
+     - 3.958
+     - the vote unit's capture beside the engine
+   * - ``best_*``
+     - 4.5
+     - 3.458
+     - the vote unit's leader registers
+   * - ``rst_n``
+     - 3.5
+     - 4.458
+     - the reset from the synchronizer along the strip
+   * - ``scan_in``, ``scan_out`` (func)
+     - 5.0
+     - 2.958
+     - none in func, held by ``scan_en``
+
+A hop's two inside parts add up to 7.0 ns and leave 0.958 ns for the
+channel of about 20 um and the skew between neighbouring engines. In 2.1's
+flat top the measured outside parts were at most 3.43 ns on ``win_in_*``,
+3.10 ns on ``res_in_*`` and 2.12 ns on ``best_*`` (integration notes, Per-engine
+port budgets), which the new outside parts keep. The feedthrough outputs keep
+their hold budget of -0.30 ns. The port budget check holds every group at
+every engine of the flat top to these figures.
+
+Reset distribution
+~~~~~~~~~~~~~~~~~~
+
+The core reset runs from the synchronizer in the west section to every flop
+of the top and into each engine's ``rst_n``, and in test mode from the pin
+itself. In 2.1 it reached the collector in 8.17 ns at ss through 19 small
+buffers along the strip, within 12.5 ns but not within 8.333 ns. Release
+4.0 bounds the pin's paths at 8.333 ns and gives each engine's ``rst_n``
+4.458 ns outside, so the layout buffers the reset again with the strip's
+length in view (its delay to the farthest flop is in the integration notes,
+Release 4.0).
+
+Utilization window and placement density
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The engine keeps 2.1's outline, 945.30 by 478.72 um with a core of 437,945
+um2. Synthesized for 8.333 ns with every flop in its scan form, its netlist
+takes 212,021 um2, 48.4% of the core before placement, against 195,515 um2
+(44.6%) in 2.1. Release 4.0 therefore has its own window, which the floorplan check
+applies to the placed and to the final layout:
+
+- At least 50%: the netlist, the taps (1.7 points) and the port buffers
+  already fill that much, so a layout under it has lost logic.
+- At most 60%. Repair, the tree and the routed repair add 7 to 9 points on
+  this engine, and 68% is the most that has routed clean on met1 to met4 in
+  this kit.
+
+Global placement keeps 2.1's target density of 0.60, about 8 points over the
+placed utilization, which leaves the placer room to spread the line fit's
+and the tangent unit's datapaths.
+
+Clock targets
+~~~~~~~~~~~~~
+
+The chip sees ``clk`` as 2.1 gave it, so every target of Clock distribution
+holds at every corner, and the port registers' arrivals stay within
+0.15 ns of 2.1's first, mean and last (R23). Engine 3's ``clk`` pin is two
+spine stages from the root as in 2.1, so the engine's own insertion keeps the
+bound of 2.5 ns at ss derived for release 3.0 (Clock distribution in release
+3.0).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target of release 4.0
+   * - latest ``clk`` arrival at the top's port registers, at ss
+     - at most 4.6 ns, and within 0.15 ns of 2.1's 4.502 ns
+   * - spread of those arrivals, at ss
+     - at most 0.30 ns
+   * - each engine's registers against the port registers' mean
+     - within 0.21 ns
+   * - neighbouring engines' ``clk`` pins, at ff
+     - within 0.15 ns
+   * - the engine's insertion (view), at ss
+     - at most 2.5 ns
+
+The measured figures are in the integration notes (Release 4.0).

@@ -837,3 +837,67 @@ both levels' synthesized netlists against release 1.2's RTL. All passed, and
 each bad case failed as it must. The scan SDF bad case now keeps the space
 that ends an escaped name when it bypasses the lockup latch, since 3.0's
 latch takes its data from a register whose name is escaped.
+
+Release 4.0
+-----------
+
+Release 4.0 has 2.1's RTL and bench byte for byte. Every run of the top and
+engine benches passes the benches' own ``+period_ns=8.333``: sign-off's
+bench, gate and mutant runs through the designs' bench runs, the workload
+and the engine's passthrough for power, and the project's own bench runs
+(the collision, HREADY and QMIN hold bad cases and the QMIN mutant check,
+whose ahb run alone takes 8.334 ns, as below).
+The release copy script lets a design release change that option in the
+designs' bench runs and refuses any other change to them
+(``ci-release-period-bad``). The bus latency and X-check benches have no
+period option and count cycles only, so they run at 12.5 ns.
+
+The locked top bench sets ``fabric_clk`` to 1.6 times the core period (with
+a drift of 0.07 to 0.35% by seed) and has no option for it. At 8.333 ns its
+runs toggle ``fabric_clk`` at 13.34 to 13.38 ns, not at the 20 ns of the
+design, so the ratio of the clocks stays 1.6 as in 2.1 and the resets in
+each cycle of a stop handshake cover 3 to 5 core cycles, as at 80 MHz,
+where 20 ns would give 5 to 7. Sign-off's bench check fails on the
+``fabric_clk`` item, and its power check refuses the workload for the same
+reason, which also leaves the IR drop check without a power figure. The
+three items stand in release 4.0's pending list, and the top's sign-off
+ends SIGNOFF OPEN. A bench release that gives the fabric clock an option of
+its own would close them.
+
+At 8.333 ns the simulator (not sign-off's Verilator) fails one locked bench
+run, ``test=ahb,case=random_2,seed=8``: its check that some transfer meets
+the falling edge of the synchronized acknowledge as the last one refused is
+not reached in 16 rounds (0 of them, against 6 in Verilator). The half
+period, 4.1665 ns, lies between the bench's 1 ps time steps, and the
+bench's own model of the core edges, which adds the real period, then
+drifts from the simulated edges. At 8.332 and 8.334 ns the run passes in
+the simulator with 5 and 3 such transfers. The run stays in as a listed
+miss; sign-off's bench check passes it. The QMIN mutant check needs that
+run, since it alone catches the four address decode mutants, and a run that
+passes without a bug, so there the ahb run takes 8.334 ns, with every cycle
+count and the clocks' ratio unchanged, and the QMIN run 8.333 ns.
+
+On 4.0's own netlists and layouts run R29 repeats every check that reads
+them: the bench on the synthesized and final netlists (sign-off's gatesim),
+the scan shift of every chain with and without SDF delays, the RTL and
+netlist X-checks, the bus latency simulation (90 cycles from window issue
+at every engine) and the proof of both levels' synthesized netlists
+against release 2.1's RTL, register by register with every register
+compared in every cycle (the engine in 1,195 s, against 218 s for 2.1's
+netlist against 1.2's RTL, since the carry networks of the 8.333 ns
+synthesis are further from the RTL's form).
+
+The engine's synthesized netlist also runs side by side with 2.1's engine
+RTL (``check-engine-compare``), from reset, on 188 directed windows and then
+20,000 random cycles at full rate. The directed windows reach the tangent
+unit's hazards: R within a few LSB of H (600 slots, 64 of them at R = H), a
+zero divisor (32), a negative radicand (48) and slopes at both ends of the
+range (bins 0 and 255), and the line fit's sums and counts at the ends of
+their ranges. Every output is compared in each cycle in which its valid is
+high, and every valid in every cycle: 15,197 windows, 10,329 segments and
+3,813 votes agreed. The check fails as it must on two planted differences in
+copies of the reference (a slot with a negative radicand that votes, and a
+hit of radius 16 that counts as light). A negative radicand needs hits 16 or
+17 tubes apart, which the window builder never sends, and a zero divisor
+comes only from R = H. A change at the R = H comparison itself changed no
+output in these runs.
