@@ -339,3 +339,14 @@ record beside this table.
      - 0
      - 4,986,349 and 4,089,550 (top dies)
      - R28_release_3_0
+   * - R29
+     - c0fb780
+     - both
+     - release 4.0 at 8.333 ns: both levels synthesized and laid out again, engine sign-off PASS, top SIGNOFF OPEN on its three listed items, own checks
+     - +0.385 (engine), +0.260 (top), +0.319 (flat)
+     - 0
+     - +0.104, +0.153, +0.115
+     - 0
+     - 0
+     - 452,534 (engine die), 4,986,349 (top die)
+     - R29_release_4_0_signoff
