@@ -224,7 +224,6 @@ release-4.0-source                           1
 4.0-engine-compare                           3
 4.0-proof-against-2.1-bad                   28
 4.0-placed-early-signoff-floorplan          71
-=====================================  =======
 total                                      519
 =====================================  =======
 
