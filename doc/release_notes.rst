@@ -64,8 +64,9 @@ bench runs. Its configurations include only 4.0's locked limits
 outline against 2.1's final DEF with a ``[frozen]`` table and the engine's
 ports and outline against 2.1's, and set 0.17 ns of setup at ss (2% of the
 period) as goals in both modes. Releases 2.1 and 3.0 stay products of their
-own, and ``make signoff`` signs off all three. Release 4.0 was laid out and
-signed off in run R29.
+own, and ``make signoff`` signs off all three. Release 4.0 is commit
+c0fb780, laid out and signed off in run R29 and again, with 2.1 and 3.0, in
+the release run R30 from a clean export.
 
 What the chip sees:
 

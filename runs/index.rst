@@ -350,3 +350,14 @@ record beside this table.
      - 0
      - 452,534 (engine die), 4,986,349 (top die)
      - R29_release_4_0_signoff
+   * - R30
+     - c0fb780
+     - both
+     - release run from a clean export: 1.0 to 4.0 hashes matched, 2.1 and 3.0 sign-off PASS and 4.0's engine PASS with the release bars, 4.0's top OPEN on its three listed items, own checks, three hand-off sets
+     - 4.0: +0.385, +0.260 (engine, top), flat +0.319
+     - 0
+     - 4.0: +0.104, +0.153
+     - 0
+     - 0
+     - 4,986,349 (top die)
+     - R30_release_4_0
