@@ -45,8 +45,10 @@ failed as they must over the three products):
   measures, floorplan and spare cell checks passed.
 
 2.1 and 3.0 gave their figures of R28 (flat +0.340 and +0.349 ns in func).
-The lock and design checks of every release configuration passed from the
-tree.
+The design checks of every release configuration passed from the tree. The
+lock check ran there too but had no locked files in reach of the export, so
+it compared nothing (N/A lock); with the locked files in reach, its limits item fails every
+configuration (README, Open items; R31).
 
 ``make handoff`` wrote the three sets, each with GDS and LEF checks PASS.
 4.0's set gave a flat +0.260 ns of setup at ss and +0.132 ns of hold at ff in
@@ -54,4 +56,5 @@ mode func on its own (the router's) parasitics.
 
 ``.ci/run`` in a clean clone of 4255cad (the later commits add documents and
 records only) with an empty HOME at eight threads, beside this run: CI PASS in
-590 s.
+590 s, with no locked files in reach of the clone. With them in reach, CI
+fails on the lock check after 15 s (R31).
