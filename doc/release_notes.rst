@@ -66,7 +66,10 @@ ports and outline against 2.1's, and set 0.17 ns of setup at ss (2% of the
 period) as goals in both modes. Releases 2.1 and 3.0 stay products of their
 own, and ``make signoff`` signs off all three. Release 4.0 is commit
 c0fb780, laid out and signed off in run R29 and again, with 2.1 and 3.0, in
-the release run R30 from a clean export.
+the release run R30 from a clean export. The tree's lock check of the
+release configurations changed in 8c71c34 (below), and the release run R31
+of that commit, with the locked files in reach, gave R30's hashes and
+verdicts again.
 
 What the chip sees:
 
@@ -179,6 +182,15 @@ drop check cannot run. The three items stand in 4.0's pending list
 not PASS, and ``make signoff`` runs it without the release bars, which the
 engine takes. A bench release that gives the fabric clock an option of its
 own would close them (verification notes, Release 4.0).
+
+Sign-off's lock check asks every configuration of a design to include every
+locked limits file of that design's name. With 4.0's limits locked beside the
+tree's, every configuration fails it (R31): those at 12.5 ns on 4.0's limits,
+4.0's on the tree's, and sign-off takes no pending row on the lock. The tree
+now runs sign-off's lock comparison once, its design check on each release
+configuration, and an own check that each configuration includes exactly its
+own release's limits file, which stands in for that item (README, Open
+items).
 
 Release 3.0
 -----------

@@ -47,8 +47,8 @@ failed as they must over the three products):
 2.1 and 3.0 gave their figures of R28 (flat +0.340 and +0.349 ns in func).
 The design checks of every release configuration passed from the tree. The
 lock check ran there too but had no locked files in reach of the export, so
-it compared nothing (N/A lock); with the locked files in reach, its limits item fails every
-configuration (README, Open items; R31).
+it compared nothing (N/A lock); with the locked files in reach, its limits
+item fails every configuration (README, Open items; R31).
 
 ``make handoff`` wrote the three sets, each with GDS and LEF checks PASS.
 4.0's set gave a flat +0.260 ns of setup at ss and +0.132 ns of hold at ff in

@@ -361,3 +361,14 @@ record beside this table.
      - 0
      - 4,986,349 (top die)
      - R30_release_4_0
+   * - R31
+     - 8c71c34
+     - both
+     - lock check with the locked files in reach (open item, own limits include check in its place), CI, release run from a clean export: hashes matched, sign-off and own checks as R30, three hand-off sets
+     - 4.0: +0.385, +0.260 (engine, top), flat +0.319
+     - 0
+     - 4.0: +0.104, +0.153
+     - 0
+     - 0
+     - 4,986,349 (top die)
+     - R31_release_4_0_lock
