@@ -103,38 +103,19 @@ power-baseline: release-1.2
 .PHONY: power-baseline
 
 # SIGN-OFF OF THE LATEST RELEASE
-# A copy lies under build/, out of reach of the locked files, so the lock comparison and the design
-# check of every release's own configurations run here, where the limits files are the same files.
-# Sign-off's lock comparison runs once for the tree (signoff lock: every locked file equal, the pending
-# rows allowed). Its per-configuration lock check is not run: its limits item asks each configuration of
-# a design to include every locked limits file of that name, so the configurations at 12.5 ns fail on
-# 4.0's limits at 8.333 ns and 4.0's fail on the tree's, and sign-off refuses a pending row on the lock
-# (README, Open items). The own check of the limits includes stands in for that item, with a bad case.
-# A release's own locked limits files (4.0) are read through its configurations and are no configurations themselves.
-release_configs := $(filter-out %.limits.toml,$(sort $(wildcard eco/*/*.toml)))
+# A copy lies under build/, out of reach of the locked files, so sign-off's lock comparison and its lock
+# and design checks of every configuration of every release run here, where the limits files are the
+# same files: the tree's configurations, each release's own and those of its power and corner runs.
+# Included parts (a release's locked limits, the top's power feed, the baseline's common part) are no
+# configurations themselves.
+config_parts := %.limits.toml %.power.toml %/top_common.toml
+release_configs := $(filter-out $(config_parts),$(sort $(wildcard signoff/*.toml signoff/corners/*.toml eco/*/*.toml \
+    eco/*/corners/*.toml eco/*/baseline/*.toml eco/*/tests/*/*.toml)))
 lock_name = $(subst /,_,$(basename $(1)))
 
-check-release-locks: check-limits-includes
+check-release-locks:
 	$(SIGNOFF) lock
-	$(foreach config,$(release_configs),$(SIGNOFF) run $(config) --only design --out $(BUILD)/signoff/$(call lock_name,$(config)) &&) true
-
-check-limits-includes:
-	python3 scripts/check_limits_includes.py
-
-# Bad case: a copy of the configurations in which 4.0's engine takes the tree's limits instead of its own.
-limits_bad := $(BUILD)/limits_includes_bad
-
-ci-limits-includes-bad:
-	rm -rf $(limits_bad)
-	mkdir -p $(limits_bad)
-	find signoff eco -name '*.toml' -exec cp --parents {} $(limits_bad) \;
-	sed -i 's#^include = "eco/4.0/fit_engine.limits.toml"#include = "signoff/fit_engine.limits.toml"#' \
-	    $(limits_bad)/eco/4.0/fit_engine.toml
-	! cmp -s eco/4.0/fit_engine.toml $(limits_bad)/eco/4.0/fit_engine.toml
-	python3 scripts/check_limits_includes.py --root $(limits_bad) > $(limits_bad)/check.log 2>&1; test $$? -eq 1
-	grep -qxF "FAIL eco/4.0/fit_engine.toml includes signoff/fit_engine.limits.toml, not exactly its release's limits eco/4.0/fit_engine.limits.toml" $(limits_bad)/check.log
-	grep -qxF "FAIL eco/4.0/fit_engine.limits.toml is included by no configuration" $(limits_bad)/check.log
-	@echo "the limits includes check fails on a release configuration that takes the tree's limits as it must"
+	$(foreach config,$(release_configs),$(SIGNOFF) run $(config) --only lock,design --out $(BUILD)/signoff/lock_$(call lock_name,$(config)) &&) true
 
 signoff: release-$(LATEST)
 	$(foreach product,$(PRODUCTS),$(call release_make,$(call release_copy,$(product))) release-signoff &&) true
@@ -148,17 +129,14 @@ handoff: release-$(LATEST)
 	$(foreach product,$(PRODUCTS),$(call release_make,$(call release_copy,$(product))) handoff-views check-handoff-timing && \
 	    echo "hand-off set of release $(product): $(call release_build,$(product))/handoff" &&) true
 
-# Every release file of 2.1 and 3.0 is locked, so those two products drop in CI to the lock comparison,
-# the limits include check and the design checks of their configurations (check-release-locks). Release 4.0 runs its bench runs, coverage,
+# Every release file of 2.1 and 3.0 is locked, so those two products drop in CI to sign-off's lock and
+# design checks of their configurations (check-release-locks). Release 4.0 runs its bench runs, coverage,
 # mutants and bad cases in its copy, and the first layout steps of both levels, which stand in for the
 # tree's: release 1.0's layouts are checked by hash in the release chain. 4.0 proves its netlists against
 # release 2.1's RTL, whose copy it reads.
-CI_RELEASES := 4.0
-
 ci-releases: check-release-locks
-	$(MAKE) release-2.1-source
-	$(foreach release,$(CI_RELEASES),$(MAKE) release-$(release)-source && \
-	    $(call release_make,$(call release_copy,$(release))) release-ci &&) true
+	$(MAKE) release-2.1-source release-4.0-source
+	$(call release_make,$(call release_copy,4.0)) release-ci
 
 # The hash check on final DEFs that differ from the committed ones must fail and name them.
 hashes_bad := $(BUILD)/hashes_bad
@@ -324,9 +302,9 @@ ci-release-period-bad:
 # cases and first layout steps in its copy.
 ci: tools-check
 	$(MAKE) ci-release-hashes-bad ci-release-bench-bad ci-release-kind-bad ci-release-layout-bad ci-release-period-bad \
-	    ci-limits-includes-bad ci-releases
+	    ci-releases
 	@echo "CI PASS"
 
-.PHONY: release-1.0 check-release-locks check-limits-includes ci-limits-includes-bad signoff signoff-1.0 handoff ci-releases ci-release-hashes-bad ci
+.PHONY: release-1.0 check-release-locks signoff signoff-1.0 handoff ci-releases ci-release-hashes-bad ci
 
 endif
