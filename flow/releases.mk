@@ -29,6 +29,12 @@ PRODUCTS := 2.1 3.0
 RELEASES += 4.0
 release_base_4.0 := 2.1
 PRODUCTS += 4.0
+
+# A bench release on the speed grade (4.1) signs the grade off at its own clocks on 4.0's layouts and
+# takes 4.0's place as the 120 MHz product, as 2.1 took 2.0's. 4.0 is still built and checked by hash.
+RELEASES += 4.1
+release_base_4.1 := 4.0
+PRODUCTS := $(filter-out 4.0,$(PRODUCTS)) 4.1
 LATEST := $(lastword $(RELEASES))
 releases_up_to = $(firstword $(2))$(if $(filter $(1),$(firstword $(2))),, $(call releases_up_to,$(1),$(wordlist 2,99,$(2))))
 previous_release = $(lastword 1.0 $(filter-out $(1),$(call releases_up_to,$(1),$(RELEASES))))
@@ -130,13 +136,15 @@ handoff: release-$(LATEST)
 	    echo "hand-off set of release $(product): $(call release_build,$(product))/handoff" &&) true
 
 # Every release file of 2.1 and 3.0 is locked, so those two products drop in CI to sign-off's lock and
-# design checks of their configurations (check-release-locks). Release 4.0 runs its bench runs, coverage,
-# mutants and bad cases in its copy, and the first layout steps of both levels, which stand in for the
-# tree's: release 1.0's layouts are checked by hash in the release chain. 4.0 proves its netlists against
-# release 2.1's RTL, whose copy it reads.
+# design checks of their configurations (check-release-locks). Release 4.1 runs its bench runs, coverage,
+# mutants and bench bad cases in its copy, and release 4.0, whose layouts 4.1 keeps, the first layout
+# steps of both levels with the layout checks' bad cases, which stand in for the tree's: release 1.0's
+# layouts are checked by hash in the release chain. Both prove the engine's netlist against release 2.1's
+# RTL, whose copy they read.
 ci-releases: check-release-locks
-	$(MAKE) release-2.1-source release-4.0-source
-	$(call release_make,$(call release_copy,4.0)) release-ci
+	$(MAKE) release-2.1-source release-4.0-source release-4.1-source
+	$(call release_make,$(call release_copy,4.1)) release-ci
+	$(call release_make,$(call release_copy,4.0)) release-ci-layout
 
 # The hash check on final DEFs that differ from the committed ones must fail and name them.
 hashes_bad := $(BUILD)/hashes_bad
