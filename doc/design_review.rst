@@ -779,3 +779,118 @@ bounds and the 2% margin, and both limits files.
        R = H, a negative radicand 48, a zero divisor 32, slopes at both ends;
        15,197 windows, 10,329 segments and 3,813 votes compared) and its bad
        case with two planted differences, in ``make signoff``
+
+Faults of the 4.0 plan found by 4.0's sign-off
+----------------------------------------------
+
+Two faults of the 4.0 plan came to light in 4.0's own sign-off and its
+release runs rather than in the review. The plan of release 4.1 carries the
+fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - G3
+     - The fix of G1 kept the fabric clock at 20 ns, but the locked top
+       bench ties it to 1.6 times the core period, so at 8.333 ns every run
+       toggled it at 13.34 to 13.38 ns. Sign-off's bench check failed on
+       the clock, the power check refused the workload, the IR drop check
+       had no power, and the resets in each cycle of a stop handshake ran at
+       a clock ratio of 1.6 instead of 2.4. The top of 4.0 ended SIGNOFF OPEN
+       on three items (R29).
+     - high
+     - Release 4.1, a bench release on 4.0's layouts: the top bench takes
+       ``+fabric_period_ns``, every 4.1 run passes 8.333 and 20 ns, the
+       X-check and bus latency benches take the same options, every clock
+       edge lies on the bench's 100 fs step, and the resets run sweeps every
+       core cycle of a stop handshake at the ratio of 2.4 (verification
+       notes, Release 4.1).
+     - 4.1's sign-off of both levels with no pending row, the bench's
+       ``clock/fabric_clk`` at 20.01 to 20.07 ns, the top's power at full
+       rate (218.6 mW) and IR drop (0.451%) signed off (R33), and with the
+       release bars in R34; the sweep's 96 resets over 16 positions, bounded
+       at 11 core cycles for a stop and 9 for a run, and
+       ``ci-handshake-bad``; ``ci-edges-bad`` for the edge check
+   * - G4
+     - Release 4.0's locked limits had the tree's file names. Sign-off's
+       lock item asks each configuration to include every locked limits file
+       of its name, so with both ``signoff/fit_engine.limits.toml``
+       (12.5 ns) and ``eco/4.0/fit_engine.limits.toml`` (8.333 ns) locked,
+       every configuration of every release failed it from the tree, none
+       could include both, and a pending row on the lock was refused (R31).
+     - medium
+     - The grade's locked limits are renamed
+       ``eco/4.0/fit_engine_120mhz.limits.toml`` and
+       ``segment_finder_120mhz.limits.toml``, and the grade's configurations
+       take those names. The own include check and its open item went.
+     - sign-off's lock and design checks of all 34 configurations from the
+       tree (``check-release-locks``, in CI); release 1.0's own sign-off from
+       the tree, PASS at both levels (R32)
+
+Review of release 4.1
+---------------------
+
+The plan of release 4.1 was reviewed against the requirements, the plan,
+and 4.0's configurations, patch, release copy script, Makefile, verification
+and interface notes and run records, without a flow run. The review gave
+three cases, H1 to H3. It found sound that the renamed limits equal 4.0's,
+that a fabric option of 20 ns with the bench's drift stays within sign-off's
+tolerance, that the chain builds 4.1 from 4.0's copy after its hash check and
+that no layout reads a sign-off configuration, that the bench kind guards
+every design file, and that 4.0's layouts already meet the 0.17 ns goals.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - H1
+     - A run writes to ``build/signoff/NAME/``, so the renamed configurations
+       would move the engine's report away from the path that the top's
+       configuration reads (levels check, engine power), and the own checks'
+       paths to sign-off's extraction and timing reports, the release step's
+       verdict, the record rows and 4.0's pending rows would name folders
+       and configurations that no longer exist.
+     - high
+     - Each run of 4.0 and 4.1 keeps its level's folder with ``--out``
+       (``build/signoff/fit_engine`` and ``build/signoff/segment_finder``),
+       so every reader keeps its path. The record rows are written again
+       under the new names with ``--record`` in 4.1's copy (the top's
+       traffic window moved to 54,836 to 61,260 ns), and 4.0's rows and
+       pending rows take the new names in 4.0. 4.1's patch removes 4.0's
+       pending list.
+     - both levels SIGNOFF PASS with the engine's report read from its kept
+       folder (R33); ``make signoff`` from a clean export, both levels of
+       4.1 with the release bars and the record check, and every own check
+       on the kept paths (R34)
+   * - H2
+     - 4.0's estimate of the top's power, 183.8 mW, was the top's own table
+       (52.116 mW) and four engines at 32.928 mW, without the six SRAMs'
+       stated 36 mW that 2.1's 153.045 mW holds, so 4.1's signed-off figure
+       would have read as a rise caused by the bench.
+     - medium
+     - The estimate is restated like for like at 219.8 mW in 4.0's
+       documents (README, release notes, integration notes, R29's record),
+       with 4.1's figure beside it.
+     - sign-off's power check of 4.1 at full rate, 218.6 mW (R33); the
+       README's table
+   * - H3
+     - Without the own include check nothing checks a configuration's
+       includes where the locked files are out of reach: in a clean export
+       sign-off's lock item compares nothing, so a configuration of 4.1 that
+       took the 12.5 ns limits would pass there.
+     - low
+     - None. The lock item is sign-off's own, CI has the locked files in
+       reach, and the project keeps no copy of a sign-off check.
+     - sign-off's lock check of every configuration in CI
+       (``check-release-locks``)

@@ -1260,10 +1260,12 @@ The top's power is not signed off: the locked bench runs ``fabric_clk`` at
 files of R29, with the activity of that run over the traffic window
 (36,602 to 42,965 ns, the cycles 4,392 to 5,156 of the workload, which 2.1's
 run at 12.5 ns covers at 54,895 to 64,425 ns), give 52.116 mW for the top's
-own cells, 25.976 mW of it in the SRAMs, and 183.8 mW with four engines
-(2.1: 153.045 mW). The ``fabric_clk`` domain runs 1.5 times as often there as
-on the chip, so this estimate is high by the AHB side's clock power. The top's
-IR drop at full rate is not computed.
+own cells, 25.976 mW of it in the SRAMs, and 219.8 mW with the six SRAMs'
+stated 6 mW each and four engines, like for like with 2.1's 153.045 mW,
+which holds the same 36 mW term. The 183.8 mW first given here left that
+term out. The ``fabric_clk`` domain runs 1.5 times as often there as on the
+chip, so this estimate is high by the AHB side's clock power. The top's IR
+drop at full rate is not computed; release 4.1 signs both off (below).
 
 Hand-off set
 ~~~~~~~~~~~~
@@ -1274,3 +1276,60 @@ the set, on the router's extraction that the set carries, gave +0.260 ns of
 setup at ss and +0.132 ns of hold at ff in mode ``func``, and +2.118 ns of
 setup in mode ``shift`` (R29). On sign-off's extraction the flat setup is
 +0.319 ns (Flat timing of release 4.0).
+
+Release 4.1
+-----------
+
+Release 4.1 is release 4.0's layout with a bench that runs ``fabric_clk``
+at 20 ns beside ``clk`` at 8.333 ns. Its final DEFs are 4.0's byte for byte,
+so every section of release 4.0 above holds for it, and its sign-off (run
+R33) adds the top's power and IR drop at full rate.
+
+Power and IR at 120 MHz
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, tt, workload's traffic window
+     - 2.1 (R23)
+     - 4.0 estimate (R29)
+     - 4.1 (R33)
+   * - traffic window
+     - 54,895 to 64,425 ns
+     - 36,602 to 42,965 ns, ``fabric_clk`` at 13.35 ns
+     - 54,836 to 61,260 ns, ``fabric_clk`` at 20.03 ns
+   * - top with four engines and six SRAMs
+     - 153.045 mW
+     - 219.8 mW
+     - 218.6 mW
+   * - of it, the four engines
+     - 83.092 mW
+     - 131.712 mW
+     - 131.728 mW
+   * - static IR drop, VPWR
+     - 0.30%
+     - not run
+     - 0.451% (8.12 mV, at engine 1)
+   * - static IR drop, VGND
+     - 0.30%
+     - not run
+     - 0.380% (6.84 mV, at vote unit 1's bank)
+
+The traffic window starts later in 4.1 than in 4.0, since the table load
+runs on the AHB side at 20 ns. It spans 771 core cycles, against 764 in 4.0
+and 762 in 2.1, since the window ends after the bench's read of DROPS,
+which takes more core cycles with the fabric at 20 ns. 4.1's figure lies 1.2 mW below 4.0's estimate,
+which ran the AHB side at 13.35 ns; the difference is not split further.
+Each engine counts
+with its own signed-off 32.932 mW (4.0's 32.928 mW, with the engine bench's
+clock now exactly at 8.333 ns), and its own static drop at that power is
+0.013%. The SRAMs' power rests on the specification's 6 mW each and their
+Liberty, so the top's figure is an estimate in that term (Open items in the
+README).
+
+Hand-off set
+~~~~~~~~~~~~
+
+``make handoff`` writes 4.1's set in ``build/release_4.1/build/handoff/``, in
+the same form as 4.0's, from the same layouts.

@@ -12,8 +12,10 @@ of the release before; release 2.0 is a new implementation from its own
 RTL, whose sign-off still compares it with release 1.2; release 2.1 changes
 the bench and the documents on 2.0's layouts; release 3.0 lays both levels
 out again from 2.1's RTL and bench for a shorter strip; release 4.0
-synthesizes and lays out 2.1's RTL again for 8.333 ns, on 2.1's copy.
-Releases 2.1, 3.0 and 4.0 are the three products. Each folder holds:
+synthesizes and lays out 2.1's RTL again for 8.333 ns, on 2.1's copy;
+release 4.1 changes the bench on 4.0's layouts, so that the 120 MHz grade
+is signed off at its own clocks. Releases 2.1, 3.0 and 4.1 are the three
+products. Each folder holds:
 
 - ``release.patch``, the patch of every file of the tree that the release
   changes (RTL, bench, model, constraints, flow settings and scripts, the
@@ -45,6 +47,74 @@ checked against its hashes before the next release reads them. The locked
 limits and the tools' folder are shared by every release, and the copy step
 refuses a patch that touches them. The documents describe the three products
 and name the release of every behaviour that differs.
+
+Release 4.1
+-----------
+
+Release 4.1 of ``segment_finder`` (commit 25743bb) is the 120 MHz grade of release 4.0
+signed off at its own clocks: ``clk`` at 8.333 ns and ``fabric_clk`` at
+20 ns in every bench run. It is a bench release on 4.0's layouts, built in
+the chain from 4.0's copy, and its final DEFs are 4.0's byte for byte
+(``eco/4.1/release.sha256`` equals 4.0's). It stands in 4.0's place as the
+120 MHz product, as 2.1 took 2.0's, and ``make signoff`` signs off 2.1, 3.0
+and 4.1; 4.0 is still built and checked by hash, and its records stand.
+
+- Its patch changes the benches, the bench runs, the checks that run them
+  and the run table's figures, and no file that reaches a layout. The top
+  bench takes the fabric clock's period as an option of its own
+  (``+fabric_period_ns``), every top bench run passes 8.333 and 20 ns, the
+  X-check and bus latency benches take the same two options, and every
+  clock edge lands on the bench's time step (verification notes, Release
+  4.1).
+- Its configurations, ``eco/4.1/fit_engine_120mhz.toml`` and
+  ``segment_finder_120mhz.toml``, include the grade's locked limits and no
+  other, freeze the ports, netlist and clock tree against 4.0's final
+  netlists, and keep 4.0's goals of 0.17 ns of setup at ss in both modes.
+  4.1 has no pending list: its patch removes 4.0's.
+- Both levels passed the whole sign-off with these configurations in run
+  R33 (the figures written to the run table there), and with the release
+  bars and the record check in the release run R34.
+
+What the chip sees is release 4.0's layout, with these figures now signed
+off (R33):
+
+- Power at full rate, tt, over the workload's traffic window (54,836 to
+  61,260 ns, ``fabric_clk`` at 20.03 ns): 218.6 mW for the top with four
+  engines at 32.932 mW each and the six SRAMs at their stated 6 mW (2.1:
+  153.045 mW). Release 4.0's estimate taken like for like is 219.8 mW
+  (below). The engine's 32.932 mW is 4.0's 32.928 mW with the engine
+  bench's clock at exactly 8.333 ns instead of 8.334 ns.
+- Static IR drop at that power: 0.451% on VPWR (8.12 mV, at engine 1) and
+  0.380% on VGND, within the top's 2% (2.1: 0.30%); each engine at its own
+  32.932 mW, 0.013%.
+- Timing as 4.0: setup at ss +0.385 ns (engine), +0.260 ns (top) and
+  +0.319 ns flat in func mode, +0.406, +2.156 and +2.155 ns in shift mode;
+  hold at ff +0.104, +0.153 and +0.115 ns.
+- Throughput 5.92 cycles per window; latencies in cycles as 2.1's (90 from
+  window issue and 96 from the last hit at all four engines, bus latency
+  simulation at 8.333 and 20 ns).
+
+The lock
+~~~~~~~~
+
+Release 4.0's locked limits first had the tree's file names,
+``eco/4.0/fit_engine.limits.toml`` beside ``signoff/fit_engine.limits.toml``.
+Sign-off's lock item asks each configuration to include every locked limits
+file of its name, so from the tree every configuration of every release
+failed it (R31), and the project had let an own check of the includes stand
+in for it. The item did what its notes say; the names were wrong. The
+grade's limits are now locked as ``eco/4.0/fit_engine_120mhz.limits.toml``
+and ``segment_finder_120mhz.limits.toml``, with the same content, and 4.0's
+and 4.1's configurations take those names (commit 89c50a2). Each run keeps
+its level's folder with ``--out`` (``build/signoff/fit_engine`` and
+``build/signoff/segment_finder``), so the top's report of the engine, the
+own checks' paths to sign-off's extraction and timing reports and the worst
+path tables read the same paths as before. 4.0's pending rows and record
+rows take the new names in 4.0. Sign-off's lock check of all 34
+configurations of the tree and the releases (their own and those of their power,
+corner and trial runs) passes from the tree, in CI, and the own include check went.
+Release 1.0's own sign-off from the tree, which that item had failed,
+passed at both levels in run R32.
 
 Release 4.0
 -----------
@@ -88,8 +158,10 @@ What the chip sees:
   0.062 ns apart at ff.
 - Power at full rate, tt: 32.928 mW an engine, signed off (2.1: 20.773 mW).
   The top's is not signed off (see below); sign-off's own power files give
-  52.116 mW for its own cells with the fabric clock at 13.35 ns, 183.8 mW
-  with four engines (2.1: 153.045 mW, R23).
+  52.116 mW for its own cells with the fabric clock at 13.35 ns, and 219.8 mW
+  with the six SRAMs' stated 36 mW and four engines, like for like with
+  2.1's 153.045 mW (R23). The 183.8 mW first given here left out the SRAMs'
+  36 mW; release 4.1 signs the top's power off at 218.6 mW (R33).
 - Function, registers (ID 0x53460002), modes, resets, latencies in cycles
   (90 cycles from window issue at every engine), scan chains and spare
   cells are 2.1's.

@@ -75,7 +75,8 @@ Top bench
 ---------
 
 The bench runs ``clk`` at the ``period_ns`` it is given and ``fabric_clk`` at
-1.6 times that, 0.07% to 0.35% slow, with a start phase taken from
+its own ``fabric_period_ns`` (release 4.1; 1.6 times ``period_ns`` when the
+option is not given), 0.07% to 0.35% slow, with a start phase taken from
 ``seed``. The phase between the clocks therefore sweeps through the whole
 period during a run. Inputs change 10% of a period after the rising edge,
 ``ahb_hwdata`` only at 45% of the first data cycle with junk before it, and
@@ -901,3 +902,134 @@ hit of radius 16 that counts as light). A negative radicand needs hits 16 or
 17 tubes apart, which the window builder never sends, and a zero divisor
 comes only from R = H. A change at the R = H comparison itself changed no
 output in these runs.
+
+Release 4.1
+-----------
+
+Release 4.1 gives the benches the grade's own clocks on 4.0's RTL and
+layouts. Every run of the top bench passes ``+period_ns=8.333
++fabric_period_ns=20``: sign-off's bench, gate and mutant runs through the
+designs' bench runs, the workload for power, and the project's own bench
+runs and bad cases. Sign-off's bench check reads ``fabric_clk`` at 20.01 to
+20.07 ns across the runs' seeds, with ``clk`` at 8.333 ns. The engine bench
+has ``clk`` alone and runs at 8.333 ns as in 4.0, now with the same exact
+edges (below), so sign-off reads its runs at 8.333 ns instead of 4.0's
+8.334 ns. The X-check and bus
+latency benches take the same two options, and their scripts pass them as
+``--period-ns`` and ``--fabric-period-ns``. Each of those benches prints the
+periods that it applied, and its script fails when they differ from what
+it asked for, so a misspelt option cannot fall back to 12.5 ns unseen.
+
+Clock edges
+~~~~~~~~~~~
+
+At 8.333 ns the half period, 4.1665 ns, does not fit a 1 ps time step. The
+bench modules therefore run at a time precision of 100 fs, and the RTL keeps
+its 1 ps. Each clock's period and phase are rounded to whole steps once,
+and edge n of each clock is awaited at its absolute time, phase + n times
+half the period, so no rounding adds up over a run. The top bench checks
+every edge of both clocks against its own model of the edges, and that
+model, which the bench's acknowledge edge counts use, works in the same
+whole steps. The X-check and bus latency benches refuse a period that is
+not a whole number of picoseconds. ``ci-edges-bad`` runs a copy of the top
+bench at a 1 ps step, which fails on the first edge::
+
+    4.2 ns, cycle 0: clk edge at 41670 steps, the bench expects 41665
+
+Exact edges did not by themselves make the simulator agree with sign-off's
+Verilator on the locked ahb run. Two calls drew several random numbers in
+their arguments, and the two simulators evaluate arguments in opposite
+orders, so their stimulus parted from the table load on. Each draw now
+stands on a line of its own, in the order that Verilator took, so sign-off's
+random sequences are unchanged. The locked run ``test=ahb,case=random_2,
+seed=8`` now passes in both at 8.333 ns, with the same edge counts
+(acknowledge falling 8 times at the first accepted transfer and 4 times at
+the last refused one, rising 8 and 7 times), and the QMIN mutant check runs
+both of its runs at 8.333 ns. Release 4.0's listed miss stays in 4.0's
+record.
+
+Resets at the clocks' ratio
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With ``fabric_clk`` at 20 ns the fabric cycle is 2.4 core cycles (2.407
+with the bench's drift). A stop handshake, counted from the fabric edge that
+takes the CTRL write to the synchronized acknowledge in the fabric, takes 5
+core edges for a stop (two synchronizer stages and three stopped cycles) or
+3 for a run request, and then 2 fabric edges. The bench bounds it at
+5 + ceil(2F/P) + 1 = 11 core cycles for a stop and 9 for a run, and fails
+when a measured handshake is longer. Without resets the resets run measured
+at most 8 cycles for a run (49 handshakes) and 8 to 10 for a stop (17).
+
+The resets run ends with a sweep of 16 reset positions, the bound and 5
+cycles of margin. Position 0 lies halfway between the write edge and the
+next core edge, and position N at a random 0.2 to 0.7 of the cycle after
+core edge N. Each position is played for a run request and a stop request,
+and for ``rst_n`` alone, ``ahb_hresetn`` alone and both, 96 resets in all,
+each held for exactly its minimum length (two cycles of its clock) while a
+track arrives every 8 cycles. The traffic, the reset positions within the
+cycle and the delay of the CTRL write are drawn from the seed, so each reset
+meets a different state of the engines and of the window path. After each
+release:
+
+- three STATUS reads (the second one cycle behind the first), then CTRL,
+  QMIN and ID, the first in the first fabric cycle after the release. After
+  ``ahb_hresetn`` alone and after both resets it went out in that cycle
+  every time; after ``rst_n`` alone in 30 of 32 cases, and twice right
+  behind the CTRL write, which still held the bus;
+- every segment must match a track; after ``rst_n`` no track from before the
+  fifth core edge after the release may give one, and with the stop bit at
+  0 every track from then on must;
+- with the stop bit at 1 (after both resets, or ``rst_n`` during a stop)
+  nothing may come out, and after ``ahb_hresetn`` during a stop every track
+  that came before the write must give its segment;
+- DROPS reads 0.
+
+``ci-handshake-bad`` runs the resets run on a copy of the RTL whose stop
+control leaves reset with the stop history of a running core, so that its
+acknowledge drops for two cycles after a core reset while stopped. The
+sweep fails on it (16 STATUS reads that disagree with the acknowledge); the
+resets run without the sweep passes on that copy at 4.1's clocks.
+
+The existing parts of the resets and QMIN runs (each reset alone and both,
+in traffic, at their minimum lengths, the short pulses between two edges,
+``rst_n`` after a run request) run at 4.1's clocks unchanged. The QMIN hold
+bad case fails 28 times on ``qmin_hold_still`` at the ratio of 2.4, against
+32 at 1.6. No assertion of any bench failed at 4.1's clocks, so 4.1 has no
+listed bench miss.
+
+Results
+~~~~~~~
+
+The figures below come from R33 (4.1's sign-off in its copy) and from the
+runs of the bench bad cases there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 4.0 (R29), ``fabric_clk`` at 13.34 to 13.38 ns
+     - 4.1 (R33), ``fabric_clk`` at 20.01 to 20.07 ns
+   * - sign-off's bench check of the top
+     - 15 of 16 items, ``clock/fabric_clk`` open
+     - 16 of 16
+   * - top line and branch coverage
+     - 95.0%, 91.8%
+     - 95.0%, 91.8%
+   * - top mutants, all modules and control logic
+     - 29 of 30, 19 of 20
+     - 29 of 30, 19 of 20 (the same two survivors)
+   * - QMIN mutants
+     - 34 of 34, the ahb run at 8.334 ns
+     - 34 of 34, both runs at 8.333 ns
+   * - RTL X-check of the top: core cycles, fabric cycles, transfers
+     - 418, 261, 15 (12.5 and 20 ns)
+     - 457, 190, 14
+   * - bus latency on the final netlists
+     - 90 cycles from window issue and 96 from the last hit at every
+       engine (12.5 and 20 ns)
+     - the same, at 8.333 and 20 ns
+
+The X-check at 8.333 ns has more core cycles and one status poll fewer,
+since the acknowledge arrives in fewer fabric cycles. In sign-off's
+Verilator the twelve top runs take 11.3 s in all, the drops run 5.6 s of
+it.

@@ -193,6 +193,10 @@ Not run or not met
 - The top's power and IR drop at full rate are not signed off (above). The
   estimate sums sign-off's own power table of the top, 52.116 mW, with four
   engines at 32.928 mW, with ``fabric_clk`` at 13.352 ns.
+  Correction (release 4.1): that sum leaves out the six SRAMs' stated
+  6 mW each, which 2.1's 153.045 mW holds; like for like the estimate is
+  219.8 mW, and the 183.8 mW in the table above is low by those 36 mW.
+  Release 4.1 signs the top's power off at 218.6 mW (R33).
 - The simulator fails the locked ahb run at 8.333 ns on its acknowledge edge
   count (verification notes, Release 4.0).
 

@@ -372,3 +372,25 @@ record beside this table.
      - 0
      - 4,986,349 (top die)
      - R31_release_4_0_lock
+   * - R32
+     - 89c50a2
+     - both
+     - release 1.0's own sign-off from the tree (``make signoff-1.0``) with the locked files in reach: lock item passed, both levels PASS with the release bars, own checks
+     - +0.732 (engine), +2.059 (top), flat +0.546
+     - 0
+     - +0.149, +0.132, +0.140
+     - 0
+     - 0
+     - 4,986,349 (top die)
+     - R32_release_1_0_signoff
+   * - R33
+     - 25743bb
+     - both
+     - release 4.1 on 4.0's layouts, bench at 8.333 and 20 ns: both levels PASS with the records written, top power and IR at full rate, own checks at the grade's clocks
+     - +0.385 (engine), +0.260 (top), flat +0.319
+     - 0
+     - +0.104, +0.153, +0.115
+     - 0
+     - 0
+     - 452,534 (engine die), 4,986,349 (top die)
+     - R33_release_4_1_signoff
