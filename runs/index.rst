@@ -394,3 +394,14 @@ record beside this table.
      - 0
      - 452,534 (engine die), 4,986,349 (top die)
      - R33_release_4_1_signoff
+   * - R34
+     - 28d0cff
+     - both
+     - release run from a clean export with the locked files in reach: 1.0 to 4.1 hashes matched, 2.1, 3.0 and 4.1 sign-off PASS with the release bars (4.1's record check included), own checks, lock check of 34 configurations, three hand-off sets
+     - 4.1: +0.385, +0.260 (engine, top), flat +0.319
+     - 0
+     - 4.1: +0.104, +0.153
+     - 0
+     - 0
+     - 4,986,349 (top die)
+     - R34_release_4_1
