@@ -567,7 +567,7 @@ an RTL with clock gates, keeping release 1.2's function, registers, pins,
 outlines, clock as the chip sees it and bench. The plan was reviewed
 against the requirements, the released 1.2 specification, integration
 notes, RTL, clock tree script, bench, release copy script and sign-off
-configurations, without a flow run. The review gave four cases, P1 to P4,
+configurations, without a flow run. The review gave four cases, E1 to E4,
 and found sound the latency (no cycle added), the frozen pins, the locked
 bench (it checks window and result data only while their valid bit is set),
 scan, IR and the chain's run time. The frozen pins needed more than the
@@ -583,7 +583,7 @@ top's pins from release 1.2's DEF (R23).
      - Severity
      - Fix
      - Test or run
-   * - P1
+   * - E1
      - The top's tree script padded its branches against a constant engine
        insertion of 2.05 ns, and the clock arrival script only printed. A
        gated engine tree lands its registers later, and pads can only delay,
@@ -600,7 +600,7 @@ top's pins from release 1.2's DEF (R23).
      - ``check-clock-arrivals`` on 2.0's final top at every corner, and its
        bad case; the arrivals against 1.2's in the integration notes
        (R23, R24)
-   * - P2
+   * - E2
      - Neither power figure was taken at full rate: the top's averaged the
        whole workload run, 85% of it the table load with the core stopped,
        and counted each engine at its first bench run with 18% of its
@@ -611,7 +611,7 @@ top's pins from release 1.2's DEF (R23).
        measured again the same way as the baseline, and the goals cut it by
        15% and 12%.
      - the baseline R22; 2.0's sign-off with the power goals (R23, R24)
-   * - P3
+   * - E3
      - The change list named logic that 1.2 does not have: SRAM chip
        selects that are already inactive without an access, fit multiplier
        operands already zero when nothing issues, and holding registers in
@@ -623,7 +623,7 @@ top's pins from release 1.2's DEF (R23).
        the two void items named as not changes.
      - the split by unit and cell class in R22, and the release notes'
        table of changes and the figures that each moved (R23)
-   * - P4
+   * - E4
      - Clock gates inferred by synthesis could not be carried in a release's
        patch, because the synthesis settings stand in ``tools/``, which every
        release shares, and an inferred gate stands outside the
@@ -880,10 +880,10 @@ every design file, and that 4.0's layouts already meet the 0.17 ns goals.
        would have read as a rise caused by the bench.
      - medium
      - The estimate is restated like for like at 219.8 mW in 4.0's
-       documents (README, release notes, integration notes, R29's record),
-       with 4.1's figure beside it.
+       documents (release notes, integration notes, R29's record), with
+       4.1's figure beside it.
      - sign-off's power check of 4.1 at full rate, 218.6 mW (R33); the
-       README's table
+       release notes, Targets and results of the products
    * - H3
      - Without the own include check nothing checks a configuration's
        includes where the locked files are out of reach: in a clean export

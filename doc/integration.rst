@@ -1325,8 +1325,8 @@ Each engine counts
 with its own signed-off 32.932 mW (4.0's 32.928 mW, with the engine bench's
 clock now exactly at 8.333 ns), and its own static drop at that power is
 0.013%. The SRAMs' power rests on the specification's 6 mW each and their
-Liberty, so the top's figure is an estimate in that term (Open items in the
-README).
+Liberty, so the top's figure is an estimate in that term (Estimates, above; Release
+notes, Open items of the products).
 
 Hand-off set
 ~~~~~~~~~~~~

@@ -28,10 +28,13 @@ products. Each folder holds:
   ``[frozen]`` table, and add the ECO's own goals;
 - ``release.sha256``, the hashes of the final DEFs of its sign-off run.
 
-``make`` applies the patches in order to one copy a release under
-``build/`` and runs each release's flow there, an ECO on the layouts that
-the release before it built or, for 2.0, 2.1 and 3.0, every stage from
-synthesis, once each. From release 2.0 on every release has a kind, which
+``make`` applies the patches of the releases in order to copies of the tree,
+``build/release_1.1`` and so on (``scripts/release_copy.py``), and runs each
+release's flow in its copy: for 1.1 and 1.2 an ECO on the layouts of the
+release before, which the tree or the previous copy has built, for 2.0,
+2.1, 3.0, 4.0 and 4.1 every stage from synthesis. Release 4.0's copy is
+2.1's with 4.0's patch, since it grades 2.1, and 4.1's is 4.0's with 4.1's
+patch. From release 2.0 on every release has a kind, which
 its folder gives: a bench release has a file ``kind`` that says ``bench``,
 a layout release one that says ``layout``, and any other is a design
 release. The copy step refuses a layout release whose patch changes
@@ -47,6 +50,299 @@ checked against its hashes before the next release reads them. The locked
 limits and the tools' folder are shared by every release, and the copy step
 refuses a patch that touches them. The documents describe the three products
 and name the release of every behaviour that differs.
+
+The releases in order
+---------------------
+
+- Release 1.0 is commit bfc244b, signed off in the release run R15. The
+  tree's sources (``rtl/``, ``tb/``, ``model/``, ``constraints/``,
+  ``designs/``, ``flow/``, ``signoff/`` and the Makefile) build it exactly
+  as released: its final DEFs equal those of R15, whose hashes stand in
+  ``flow/release.sha256``.
+- Release 1.1 adds the segment quality threshold QMIN (interface notes,
+  Registers) and spare cells in both levels, by an ECO on release 1.0's
+  routed layouts. It was released as commit a6decc9 (run R17) and stands in
+  ``eco/1.1/``: ``release.patch`` changes every file of the tree that the
+  release changed, the new files (the ECO's scripts, its patch netlist, the
+  spare-cell stages and trial, its tests) stand at the paths they take, and
+  ``fit_engine.toml`` and ``segment_finder.toml`` are its own sign-off
+  configurations, with the locked limits, a ``[frozen]`` table against
+  release 1.0's routed layouts and the ECO's own goals. ``release.sha256``
+  holds the hashes of R16's final DEFs.
+- Release 1.2 lets QMIN be written at any time and gives ID revision 2
+  (interface notes, Registers), by a metal-only ECO on release 1.1's routed
+  top: no cell added, removed, resized or moved, met4 and above unchanged.
+  It stands in ``eco/1.2/`` in the same form, with the list of spares that
+  it took, and its engine is release 1.1's. Release 1.2 is commit 14ba448,
+  signed off in the release run R20 from a clean export without history,
+  which rebuilt 1.0, 1.1 and 1.2 to their committed hashes.
+- Release 2.0 is a power revision of both levels and a new implementation,
+  not an ECO: its RTL gates the clock of every register group that does not
+  load in every cycle (specification, Clock gates), and both levels run the
+  whole flow again from that RTL in its copy. It keeps release 1.2's
+  function, registers, pins, outlines, clock arrivals at the pins, scan and
+  spare cells, and its bench is 1.2's, locked. It stands in ``eco/2.0/`` in
+  the same form, with its own configurations, whose goals hold the power at
+  full rate 15% (engine) and 12% (top) below release 1.2's (R22). Both
+  levels were signed off in run R23. Release 2.0 is commit acc88c1, signed
+  off again in the release run R24 from a clean export without history,
+  which rebuilt 1.0, 1.1, 1.2 and 2.0 to their committed hashes.
+- Release 2.1 is a bench and documents release on 2.0's layouts: its patch
+  changes the benches, the bench runs and the checks that run them, and no
+  file that reaches a layout, so its final DEFs are 2.0's byte for byte
+  (``eco/2.1/release.sha256``). The X-check bench drives its inputs after
+  the clock edge, the engine bench checks the idle result bus, the top bench
+  adds resets asserted and released between clock edges, and
+  ``check-scan-sdf`` shifts every scan chain of the flat netlist with SDF
+  delays at ss and ff. The documents of the layouts (flat timing, bus plan,
+  integration notes) are written again from 2.0's final layouts. It stands in
+  ``eco/2.1/`` with a file ``kind`` that makes it a bench release, and was
+  signed off in run R25. Release 2.1 is commit 673e4c5, signed off again in
+  the release run R26 from a clean export without history, which rebuilt
+  1.0, 1.1, 1.2, 2.0 and 2.1 to their committed hashes.
+- Release 3.0 is a derivative of 2.1 for a strip at most 4,100 um long:
+  2.1's RTL and bench byte for byte, both levels floorplanned and laid out
+  again from synthesis on smaller outlines (engine 814.20 by 478.72 um, top
+  4,096.76 by 998.24 um), with the r-t tables stacked at the west edge. The
+  ports, their edges and order, clocks, modes, port budgets, bus latencies,
+  scan and spare cells are 2.1's. It stands in ``eco/3.0/`` with a file
+  ``kind`` that makes it a layout release, which may change no RTL, bench,
+  bench data or design description, and was signed off in run R27
+  (specification, Release 3.0 outline; Release 3.0 below).
+  Release 3.0 is commit 2df0796, signed off again with 2.1 in the release
+  run R28 from a clean export without history, which rebuilt 1.0 to 3.0 to
+  their committed hashes.
+- Release 4.0 is a 120 MHz speed grade of 2.1: ``clk`` at 8.333 ns, 2.1's
+  RTL and bench byte for byte, both levels synthesized and laid out again
+  for the new period on 2.1's outlines, with 2.1's pins, budgets at the
+  ports, latencies in cycles, scan and spare cells. Every bench run passes
+  the benches' clock option at 8.333 ns. It stands in ``eco/4.0/`` as a
+  design release on 2.1's copy, with its own locked limits, and was laid out
+  and signed off in run R29 (specification, Release 4.0 timing;
+  Release 4.0 below). Its engine passes the whole sign-off; its top ends
+  SIGNOFF OPEN on three listed items that the locked bench's fabric clock
+  leaves open (Release 4.0, Open in release 4.0). Release 4.0's layouts and configurations are
+  commit c0fb780; the tree's lock check changed in 8c71c34, and the release
+  run R31 of that commit from a clean export without history, with the
+  locked files in reach, rebuilt 1.0 to 4.0 to their committed hashes and
+  signed off 4.0 again with 2.1 and 3.0. Its locked limits and its
+  configurations now carry the grade's names, ``fit_engine_120mhz`` and
+  ``segment_finder_120mhz`` (commit 89c50a2; Release 4.1 below),
+  and 4.0 still rebuilds to its hashes.
+- Release 4.1 is the 120 MHz grade signed off at its own clocks: a bench
+  release on 4.0's layouts, whose final DEFs are 4.0's byte for byte. The
+  top bench takes the fabric clock's period as an option of its own, every
+  top bench run passes ``clk`` at 8.333 ns and ``fabric_clk`` at 20 ns,
+  every clock edge lies on the bench's time step, and the resets run sweeps
+  every core cycle of a stop handshake at the clocks' ratio of 2.4; the
+  X-check and bus latency benches take the same clocks (verification notes,
+  Release 4.1). It stands in ``eco/4.1/`` with a file ``kind`` that makes it
+  a bench release and its configurations ``fit_engine_120mhz.toml`` and
+  ``segment_finder_120mhz.toml``, with no pending list. Both levels passed
+  the whole sign-off in run R33, the top's power and IR drop at full rate
+  included, and with the release bars in the release run R34 from a clean
+  export (Release 4.1 below). 4.1 takes 4.0's place as the
+  120 MHz product, as 2.1 took 2.0's; 4.0 is still built and checked by
+  hash.
+
+Releases 2.1, 3.0 and 4.1 are the three products: 2.1 for the 5:1 strip at
+80 MHz, 3.0 for the 4,100 um strip at 80 MHz and 4.1 for the 5:1 strip at
+120 MHz. All three stay buildable and are signed off by ``make signoff``.
+
+Targets and results of the products
+-----------------------------------
+
+The README gives this table in short; each cell here is in full.
+
+Release 2.1's figures come from run R25 in its copy, whose layouts are
+release 2.0's (every layout figure equals that of 2.0's sign-off R23),
+release 3.0's from run R27 and release 4.1's from run R33 in their copies,
+whose layouts are 4.0's of R29 (Runs). Each is the whole sign-off
+of both levels with the release's own configurations, SIGNOFF PASS, then
+the project's own checks. Release 1.2's power, measured at full
+rate in R22, is the baseline of 2.0; the earlier releases' figures are in
+the sections of their releases below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Specification
+     - Release 2.1 (R25)
+     - Release 3.0 (R27)
+     - Release 4.1 (R33)
+   * - core clock, setup at ss 1.60 V 100 C with OCV
+     - 12.5 ns, and 0.25 ns of margin from release 2.0
+     - engine +0.442 ns, top +0.748 ns, flat +0.340 ns
+     - engine +0.471 ns, top +1.200 ns, flat +0.349 ns
+     - 8.333 ns, 0.17 ns of margin: engine +0.385 ns, top +0.260 ns, flat
+       +0.319 ns
+   * - hold at ff
+     - met
+     - engine +0.086 ns, top +0.133 ns, flat +0.138 ns
+     - engine +0.124 ns, top +0.142 ns, flat +0.136 ns
+     - engine +0.104 ns, top +0.153 ns, flat +0.115 ns
+   * - fabric clock and shift mode
+     - 20 ns, 40 ns
+     - met in every mode at every corner; flat shift setup +3.790 ns at ss
+     - met in every mode at every corner; flat shift setup +3.713 ns at ss
+     - met in every mode at every corner; flat shift setup +2.155 ns at ss
+   * - power at full rate, tt (engine on its passthrough run, top over the
+       workload's traffic window)
+     - 2.0: 15% and 12% below release 1.2 (R22: 25.798 and 175.150 mW);
+       3.0: no more than 2.1
+     - engine 20.773 mW, top 153.045 mW
+     - engine 20.474 mW, top 152.103 mW
+     - engine 32.932 mW, top 218.6 mW (4.0's estimate like for like:
+       219.8 mW)
+   * - throughput
+     - one window per 6 cycles
+     - 5.92 cycles per window (bench run ``test=workload``)
+     - 5.92 cycles per window
+     - 5.92 cycles per window at 8.333 ns, ``fabric_clk`` at 20 ns
+   * - window bus latency to the farthest engine
+     - at most 4 cycles
+     - 4 (bus latency simulation)
+     - 4
+     - 4
+   * - segment latency to the east edge
+     - at most 5 cycles
+     - 4 from engine 0 (bus latency simulation)
+     - 4 from engine 0
+     - 4 from engine 0
+   * - end-to-end latency equal at every engine
+     - L + 5
+     - 90 cycles at all four (bus latency simulation)
+     - 90 cycles at all four
+     - 90 cycles at all four, 96 from the last hit
+   * - engine utilization
+     - 50% at RTL freeze for the 5:1 product; 54 to 66% for 3.0, 50 to 60%
+       for 4.0 (specification, Release 3.0 outline, Release 4.0 timing)
+     - 50.9% at freeze (R09), 51.2% on the frozen outline, spares included
+     - 56.3% placed, 59.2% final
+     - 52.3% placed, 56.4% final
+   * - outlines (die area goals)
+     - 2.1: 452,535 and 4,986,349 um2; 3.0: at most 390,000 and 4,092,784 um2
+     - engine 945.30 x 478.72 um (452,534 um2), top 4,995.14 x 998.24 um
+       (4,986,349 um2, 5.0:1)
+     - engine 814.20 x 478.72 um (389,774 um2), top 4,096.76 x 998.24 um
+       (4,089,550 um2, 4.1:1)
+     - 2.1's (452,534 and 4,986,349 um2)
+   * - pins
+     - edges and order of release 1.2
+     - shapes and places as release 1.2
+     - edges and order as release 2.1 (sign-off's frozen pin order), places
+       on the new floorplan
+     - shapes, places and order as release 2.1 (sign-off's frozen pins, pin
+       order and outline)
+   * - static IR drop, with the chip's feeds at the met5 strap ends
+     - 1% engine, 2% top
+     - engine 0.009%, top 0.30% (5.48 mV)
+     - engine 0.009%, top 0.25% (4.45 mV)
+     - engine 0.013% (0.242 mV) at 32.932 mW, top 0.451% (8.12 mV)
+   * - size
+     - about 16,000 cells an engine, 14,000 of the top's own, 78,000 placed
+     - 14,972 an engine (FIT_MULTIPLIERS = 2), 8,319 of the top's own
+       synthesized (R01: the top's units are narrow control and register
+       paths)
+     - 14,972 an engine, 8,346 of the top's own synthesized
+     - 19,357 an engine (carry networks for 8.333 ns), 8,819 of the top's
+       own synthesized
+   * - ``clk`` at the top's port registers, ss
+     - at most 4.6 ns; 2.0 and 2.1 within 0.15 ns of 1.2; 3.0 no later than
+       2.1 and within 0.30 ns; 4.0 within 0.15 ns of 2.1 and within 0.30 ns
+     - 4.25 to 4.50 ns, mean 4.39
+     - 4.23 to 4.40 ns, mean 4.34
+     - 4.44 to 4.58 ns, mean 4.50
+   * - the engine's clock insertion (view), ss
+     - 3.0 and 4.0: at most 2.5 ns
+     - 2.06 to 2.16 ns
+     - 2.26 ns
+     - 2.32 ns
+   * - scan chains, shift per pattern
+     - eight chains, 25 MHz
+     - four of 2,582 flops and four of 2,581, 2,582 cycles, 103.28 us a
+       pattern; shift with SDF delays: 0.458 ns of hold at the lockup latch
+       at ff
+     - the same chains; shift with SDF delays: 0.303 ns of hold at the
+       lockup latch at ff
+     - the same chains; shift with SDF delays: 0.437 ns of hold at the
+       lockup latch at ff
+   * - mutants caught, all modules and control logic
+     - 85% and 70%
+     - top 29 of 30 and 19 of 20, engine 30 of 30 and 20 of 20
+     - the same bench and RTL, the same figures
+     - the same figures at 8.333 and 20 ns
+   * - spare cells
+     - about 2%, a cluster within 200 um of every free point
+     - engine 8 clusters, 368 gates (2.13%), 168.7 um; top 49 clusters, 294
+       gates (2.19%), 185.5 um
+     - engine 8 clusters, 368 gates (2.12%), 152.3 um; top 32 clusters, 256
+       gates (1.89%), 180.4 um
+     - engine 8 clusters, 368 gates (1.61% of the larger netlist), 168.6 um;
+       top 49 clusters, 294 gates (2.20%), 185.5 um
+
+Open items of the products
+--------------------------
+
+The README lists each of these in a line.
+
+- Two mutants survive at the top within the bars: the valid of engine 0's
+  window station and ``vote_first`` of engine 3 without reset. Neither
+  changes any port of the top in any sequence, resets between clock edges
+  included, so no test can catch them (verification notes, Survivors).
+- Two parts of the QMIN logic cannot be seen at the ports (the hold
+  enable's reset term and the copy's reset value); mutants there survive
+  every run, release 2.1's reset pulses included (verification notes, Not covered).
+- Sign-off's frozen check refuses a start DEF equal to the final DEF, so
+  release 2.1's configurations freeze the ports, netlist and clock tree
+  against 2.0's final netlists, and its placement, pins, pin order and
+  outline rest on the DEF hash check, which found them byte for byte equal
+  to 2.0's (R25). Release 4.1's configurations rest on 4.0's hashes in the
+  same way (Release 4.1 below).
+- The scan shift with SDF delays times the SRAMs' bench models at their
+  pins from their typical view at both corners, the SDF carries no derate,
+  and the simulator does not honour the negative setup and hold pairs on
+  the scan flops' SCE pin, which shift holds still (run R25, Scan shift
+  with SDF delays).
+- The cycles in which the 2,830 flops an engine that follow a live or valid
+  bit hold are not proved against release 1.2; their data are
+  (verification notes, Release 2.0).
+- The SRAM timing rests on typical-only Liberty with a 10% derate, and the
+  SRAMs' power on the specification's 6 mW. Figures through them are
+  estimates (integration notes, Estimates).
+- The 0.04 ns input slew limit of the SRAMs' Liberty is met by no cell; the
+  SRAM inputs are held to the SDC's 0.75 ns instead (Release 1.0 below).
+- The locked planned sizes (32,000 cells for ``fit_engine``, 28,000 for
+  ``segment_finder``) are twice the requirement's estimates, so the size
+  check allows three times the estimate. Nothing fails under it, and the
+  measured sizes lie within the estimates (Release 1.0 below).
+- The clk pin over the middle of the north edge needs the chip's clock at
+  that point (integration notes, Outline and pins).
+- No bench checks ``win_out_*`` data while ``win_out_valid`` is low
+  (verification notes, Release 2.1).
+- Release 3.0: the top's tree script reaches the clock targets on this
+  placement, but its figures move with small changes before or after the
+  tree. Buffers at the engines' scan inputs, added before the routed repair
+  against a long wire's antenna, put the last port register at 4.65 ns at ss
+  (R27), and were taken out again once that wire no longer broke the rule.
+  Any later change to 3.0's layout must be judged with the clock arrival
+  check before sign-off.
+- Release 3.0: the router reads less slew and load than sign-off on some long
+  top nets (up to 34% less slew on one SRAM address wire that runs the wrong
+  way on met3, in R27's layout rounds), so the routed repair aims under the limits; a changed layout
+  can still find a net beyond that aim.
+- Releases 4.0 and 4.1: the engine's spare cells are 2.1's 368 gates, 1.61%
+  of its larger netlist (R29), within the spare check but under the
+  specification's 2% (2.1: 2.13%).
+- Releases 4.0 and 4.1: the router's extraction and sign-off's differ. On
+  some long top nets sign-off's reads up to 41% more capacitance (31.6
+  against 22.3 fF, and 36% more on a 70 fF net), and on the engine's short
+  nets the router's reads 13% more in all (run R29, Router against sign-off
+  on the routed top). The routed repair aims at
+  0.62 ns of slew, and the flat timing and port budget checks read sign-off's
+  own extraction; the hand-off set's flat timing, on the router's, reads
+  0.06 ns less setup.
 
 Release 4.1
 -----------
@@ -257,12 +553,17 @@ own would close them (verification notes, Release 4.0).
 
 Sign-off's lock check asks every configuration of a design to include every
 locked limits file of that design's name. With 4.0's limits locked beside the
-tree's, every configuration fails it (R31): those at 12.5 ns on 4.0's limits,
+tree's, every configuration failed it (R31): those at 12.5 ns on 4.0's limits,
 4.0's on the tree's, and sign-off takes no pending row on the lock. The tree
-now runs sign-off's lock comparison once, its design check on each release
-configuration, and an own check that each configuration includes exactly its
-own release's limits file, which stands in for that item (README, Open
-items).
+then ran sign-off's lock comparison once, its design check on each release
+configuration, and an own check that each configuration included exactly its
+own release's limits file, which stood in for that item until the grade's
+limits took names of their own (Release 4.1, The lock).
+
+Release 4.0 is now built and checked by hash only, and keeps these records:
+its top's sign-off ended SIGNOFF OPEN on the bench's fabric clock, power
+and IR items, and the simulator missed the locked ahb run at 8.333 ns (R29,
+R31). Release 4.1 closes both on the same layouts (R33).
 
 Release 3.0
 -----------
@@ -387,7 +688,7 @@ Top
   leaves 0.3 ns or more.
 - The top's spare clusters hold two inverters and two NAND gates each: the
   shorter strip takes 32 clusters, and one gate of each kind gave 1.47% of
-  the logic cells against the 1.5% floor. They are now 256 gates, 1.91%.
+  the logic cells against the 1.5% floor. They are now 256 gates, 1.89% (R27).
 - The clock tree merges engine 1's spine node into the root, splits the
   west section into two taps, keeps 0.12 ns of skew in the tap trees and
   aims the pads at the latest branch, with misses past the target weighed

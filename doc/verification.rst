@@ -459,8 +459,9 @@ kit's cell models. From the project root, with Verilator:
    verilator --binary --timing -j 2 -f tb/segment_finder.f --top segment_finder_tb -Mdir build/tb_top
    build/tb_top/Vsegment_finder_tb +test=stream +case=wrap +seed=5 +period_ns=12.5
 
-The README names the same runs for the simulator. ``+vectors=DIR`` reads the
-vector files from another folder.
+The team's simulator runs the same benches through the make include in
+``tools/`` (Team tools, Steps). ``+vectors=DIR`` reads the vector files
+from another folder.
 
 The SRAM models register their inputs at the rising edge, write at the
 falling edge and give read data 3 ns after the falling edge, held until the

@@ -170,7 +170,7 @@ window issue, 96 from the last hit, at every engine), flat timing with the
 0.25 ns margin, port budgets, clock arrivals, layout, bus plan, the
 floorplan checks on the placed and final layouts with 3.0's window and
 their bad layouts, spares (engine 8 clusters, 368 gates, 2.12%, 152.3 um;
-top 32, 256, 1.93%, 180.4 um) and power sources. Flat timing::
+top 32, 256, 1.89%, 180.4 um) and power sources. Flat timing::
 
     mode   corner         setup flat  setup top  setup eng  hold flat   hold top   hold eng
     func   ss_100C_1v60        0.349      1.046      0.349      0.426      0.426      0.505
@@ -199,6 +199,11 @@ at ss against a 34.6 ns budget in shift), which the SDF shift covers.
 The documents written from this run: the flat timing notes of release 3.0
 (``scripts/flat_timing_doc.py --run R27``), the bus plan's and the
 integration notes' sections on release 3.0.
+
+Correction: this record first gave the top's spare gates as 1.93% of its
+logic cells, the figure of a check on an earlier top in the working copy.
+The run's own spare check, and that of every release run since (R28, R30,
+R31, R34), gives 256 gates, 1.89% of 13,526 logic cells.
 
 CI time
 -------

@@ -131,8 +131,8 @@ slower with the router's, 0.225 ns in all, and the clock paths differ by
 0.04 ns. The derates are the same SDC's, and the clock slew at the pins
 differs by under 0.01 ns. Over the whole engine the router's extraction
 gives 144,816 fF against sign-off's 128,312 fF (``scripts/extraction_gap.py``),
-13% more. On the top it gives 6% more in all but up to 41% less on some long
-nets. So 4.0's flat timing, port budget and layout checks read sign-off's own
+13% more. On the top it gives 6% more in all, but on some long nets
+sign-off's reads up to 41% more than the router's (below). So 4.0's flat timing, port budget and layout checks read sign-off's own
 extraction of both levels. The flat view's engine-alone figure then equals
 the engine's sign-off, +0.385 ns, and the top's level view the top's,
 +0.259 ns (Flat timing of release 4.0).
@@ -152,6 +152,11 @@ every input pin timed with each:
 The first top had a 500 um net at 0.7512 ns at sign-off where the router
 read 0.623 ns: aimed at 0.68 ns the repair had cut its slew margin to 8% and
 left it. The repair now aims at 0.62 ns, and no pin passes the limit.
+
+Correction: this record first said that the router's extraction gives up
+to 41% less on some long top nets. The ratios above are sign-off's over
+the router's, so sign-off reads up to 41% more there, and the router 29%
+less.
 
 Own checks
 ----------

@@ -48,7 +48,8 @@ failed as they must over the three products):
 The design checks of every release configuration passed from the tree. The
 lock check ran there too but had no locked files in reach of the export, so
 it compared nothing (N/A lock); with the locked files in reach, its limits
-item fails every configuration (README, Open items; R31).
+item fails every configuration (R31; release notes, Release 4.0, Open in
+release 4.0).
 
 ``make handoff`` wrote the three sets, each with GDS and LEF checks PASS.
 4.0's set gave a flat +0.260 ns of setup at ss and +0.132 ns of hold at ff in

@@ -23,7 +23,8 @@ definition, so none does. A pending row on the item is refused::
 
     SIGNOFF ERROR: signoff/pending: fit_engine:lock:limits: the lock can't be left open
 
-The item is therefore open as a ``tool:`` item in the README (Open items),
+The item was therefore open as a ``tool:`` item in the README's open items
+of that time (release notes, Release 4.0, Open in release 4.0),
 and the tree's check (``check-release-locks``, commit 8c71c34) now runs:
 
 - the own check of the limits includes, which stands in for that item: each
