@@ -197,9 +197,10 @@ the sections of their releases below.
        219.8 mW)
    * - throughput
      - one window per 6 cycles
-     - 5.92 cycles per window (bench run ``test=workload``)
-     - 5.92 cycles per window
-     - 5.92 cycles per window at 8.333 ns, ``fabric_clk`` at 20 ns
+     - 6.00 cycles per window, sustained over whole rounds of the four
+       engines (bench run ``test=workload``, R35)
+     - 6.00 cycles per window (2.1's bench, R35)
+     - 6.00 cycles per window at 8.333 ns, ``fabric_clk`` at 20 ns (R35)
    * - window bus latency to the farthest engine
      - at most 4 cycles
      - 4 (bus latency simulation)
@@ -386,7 +387,7 @@ off (R33):
 - Timing as 4.0: setup at ss +0.385 ns (engine), +0.260 ns (top) and
   +0.319 ns flat in func mode, +0.406, +2.156 and +2.155 ns in shift mode;
   hold at ff +0.104, +0.153 and +0.115 ns.
-- Throughput 5.92 cycles per window; latencies in cycles as 2.1's (90 from
+- Throughput 6.00 cycles per window (R35); latencies in cycles as 2.1's (90 from
   window issue and 96 from the last hit at all four engines, bus latency
   simulation at 8.333 and 20 ns).
 

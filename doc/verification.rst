@@ -208,7 +208,10 @@ Runs
      -
    * - ``test=workload,case=workload,seed=1``
      - top: full rate and above; prints ``FIGURE cycles_per_window`` and the
-       traffic window (``traffic_start_ns``, ``traffic_end_ns``) for power
+       traffic window (``traffic_start_ns``, ``traffic_end_ns``) for power.
+       The throughput is taken over whole rounds of the four engines, from
+       the first segment to the last one whose distance from the first is a
+       multiple of four, divided by that distance
      -
    * - ``test=stream,case=rate,seed=2``
      - top: four-hit windows every 6 cycles, then noise windows whose
