@@ -212,3 +212,40 @@ checks: check-scan-engine check-scan-top check-xcheck-rtl check-xcheck-netlist c
     check-port-budgets check-clock-arrivals check-layout check-bus-plan check-bad
 
 .PHONY: checks
+
+# RESET RACES
+# Each test of the reset race bench on this source's RTL, where it must pass, and on the RTL of the
+# release before the reset mend, whose copy RACE_BEFORE names, where it must fail on its own rule. A
+# release sets RACE_BEFORE, and RACE_CLOCKS for clocks other than 12.5 and 20 ns.
+RACE_BENCH := poppy sim --threads 2 --top reset_race_tb -f
+RACE_TESTS := drops_reset table_reset bank_reset
+race_rule_drops_reset := DROPS read during rst_n
+race_rule_table_reset := table inputs still in ahb_hresetn
+race_rule_bank_reset := bank inputs still in rst_n
+races := $(CHECKS)/races
+races_before := $(CHECKS)/races_before
+
+check-reset-races:
+	rm -rf $(races)
+	mkdir -p $(races)
+	sed '$$d' tb/segment_finder.f > $(races)/race.f
+	echo tb/reset_race_tb.sv >> $(races)/race.f
+	$(foreach test,$(RACE_TESTS),$(RACE_BENCH) $(races)/race.f +test=$(test) +seed=1 $(RACE_CLOCKS) \
+	    > $(races)/$(test).log 2>&1 || { tail -5 $(races)/$(test).log; exit 1; }; \
+	    grep -qx "RACE PASS" $(races)/$(test).log || { echo "$(test): no RACE PASS"; exit 1; };)
+	@echo "the reset race bench passes its three tests"
+
+check-reset-races-before:
+	test -f $(RACE_BEFORE)/rtl/ahb_slave.sv || { echo "no RTL of the release before the mend in '$(RACE_BEFORE)'"; exit 1; }
+	! cmp -s rtl/ahb_slave.sv $(RACE_BEFORE)/rtl/ahb_slave.sv
+	rm -rf $(races_before)
+	mkdir -p $(races_before)
+	sed '$$d' $(RACE_BEFORE)/tb/segment_finder.f > $(races_before)/race.f
+	echo $(abspath tb/reset_race_tb.sv) >> $(races_before)/race.f
+	$(foreach test,$(RACE_TESTS),cd $(RACE_BEFORE) && $(RACE_BENCH) $(abspath $(races_before))/race.f +test=$(test) +seed=1 \
+	    $(RACE_CLOCKS) > $(abspath $(races_before))/$(test).log 2>&1; test $$? -ne 0 || { echo "$(test) passed"; exit 1; }; \
+	    cd $(CURDIR) && grep -qF "RACE FAIL: $(race_rule_$(test))" $(races_before)/$(test).log \
+	    || { tail -5 $(races_before)/$(test).log; exit 1; };)
+	@echo "the reset race bench fails each test on the RTL before the mend as it must"
+
+.PHONY: check-reset-races check-reset-races-before
