@@ -35,6 +35,15 @@ PRODUCTS += 4.0
 RELEASES += 4.1
 release_base_4.1 := 4.0
 PRODUCTS := $(filter-out 4.0,$(PRODUCTS)) 4.1
+
+# The reset mend of the three products (2.2 on 2.1, 3.1 on 3.0, 4.2 on 4.1) is a design release on each:
+# the same RTL change, each product's top laid out again with its own flow, the engines kept. The three
+# take the products' places, and 2.1, 3.0 and 4.1 are still built and checked by hash.
+RELEASES += 2.2 3.1 4.2
+release_base_2.2 := 2.1
+release_base_3.1 := 3.0
+release_base_4.2 := 4.1
+PRODUCTS := 2.2 3.1 4.2
 LATEST := $(lastword $(RELEASES))
 releases_up_to = $(firstword $(2))$(if $(filter $(1),$(firstword $(2))),, $(call releases_up_to,$(1),$(wordlist 2,99,$(2))))
 previous_release = $(lastword 1.0 $(filter-out $(1),$(call releases_up_to,$(1),$(RELEASES))))
@@ -135,16 +144,16 @@ handoff: release-$(LATEST)
 	$(foreach product,$(PRODUCTS),$(call release_make,$(call release_copy,$(product))) handoff-views check-handoff-timing && \
 	    echo "hand-off set of release $(product): $(call release_build,$(product))/handoff" &&) true
 
-# Every release file of 2.1 and 3.0 is locked, so those two products drop in CI to sign-off's lock and
-# design checks of their configurations (check-release-locks). Release 4.1 runs its bench runs, coverage,
-# mutants and bench bad cases in its copy, and release 4.0, whose layouts 4.1 keeps, the first layout
-# steps of both levels with the layout checks' bad cases, which stand in for the tree's: release 1.0's
-# layouts are checked by hash in the release chain. Both prove the engine's netlist against release 2.1's
-# RTL, whose copy they read.
+# Every release file of 2.1 and 3.0 is locked, so those releases drop in CI to sign-off's lock and design
+# checks of their configurations (check-release-locks), as do 4.0 and 4.1. Of the products, release 4.2 runs
+# its bench runs, coverage, mutants and bench bad cases, the first layout steps of both levels with the
+# layout checks' bad cases, which stand in for the tree's, and the reset race bench on its RTL and on 4.1's.
+# Release 2.2 runs its bench runs, coverage, mutants and bad cases at 12.5 ns, which also serve 3.1, whose
+# RTL and bench are 2.2's. Release 1.0's layouts are checked by hash in the release chain.
 ci-releases: check-release-locks
-	$(MAKE) release-2.1-source release-4.0-source release-4.1-source
-	$(call release_make,$(call release_copy,4.1)) release-ci
-	$(call release_make,$(call release_copy,4.0)) release-ci-layout
+	$(MAKE) release-2.1-source release-2.2-source release-4.1-source release-4.2-source
+	$(call release_make,$(call release_copy,4.2)) release-ci
+	$(call release_make,$(call release_copy,2.2)) release-ci
 
 # The hash check on final DEFs that differ from the committed ones must fail and name them.
 hashes_bad := $(BUILD)/hashes_bad
