@@ -536,7 +536,8 @@ N4. It found no fault in the RTL.
      - low
      - With the copy at 0 every segment passes; with QMIN unwritten since
        both resets the block is 1.0's apart from 0x0010 and the ID; a QMIN
-       read gives the value that the next start takes.
+       read gives the value that the next start after an acknowledged
+       stop takes.
      - ``test=qmin,case=quality,seed=12``: a write while running reads back
        at once, and the probe still meets the old copy
    * - N3

@@ -97,7 +97,8 @@ Engine ports
    * - ``clk``, ``rst_n``
      - in
      - 1
-     - core clock and the synchronized core reset
+     - core clock and the synchronized core reset; its assertion clears the
+       engine's reset registers at once, without a clock edge
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - in, in, out
      - 1, 2, 2
@@ -132,6 +133,13 @@ Engine ports
 
 Every engine output is driven from a register. ``vote_bin`` and
 ``vote_intercept`` are zero when ``vote_valid`` is low.
+
+Window bus
+~~~~~~~~~~
+
+From release 2.0 the ``win_out_*`` data hold the last window while
+``win_out_valid`` is low, through ``rst_n`` as well. After power-up they are
+unknown until the first window.
 
 Result bus
 ~~~~~~~~~~
@@ -180,7 +188,8 @@ SEQ is served as NONSEQ. IDLE and BUSY transfers get a zero-wait OKAY.
      - same
    * - first data cycle D1
      - ``hreadyout`` 0, ``hresp`` 0; a write takes effect at the end of D1
-       (table writes on port 0 of both tables)
+       (table writes on port 0 of both tables); a register read takes the
+       register's value at the end of D1
      - ``hreadyout`` 0, ``hresp`` 0
    * - D2
      - ``hreadyout`` 1, ``hresp`` 0, read data on ``ahb_hrdata``
@@ -189,7 +198,8 @@ SEQ is served as NONSEQ. IDLE and BUSY transfers get a zero-wait OKAY.
      -
      - ``hreadyout`` 1, ``hresp`` 1
 
-The error decision is registered at the end of D1, because a refused change
+Outside the data phase of a transfer, and during ``ahb_hresetn``,
+``hreadyout`` is 1 and ``hresp`` 0. The error decision is registered at the end of D1, because a refused change
 of the stop bit depends on ``ahb_hwdata``, which arrives late in D1.
 ``ahb_hrdata`` is zero outside the last cycle of an OKAY read.
 
@@ -224,7 +234,11 @@ Registers
      - DROPS
      - RO
      - 0x0
-     - [15:0] windows dropped at the full queue, saturating
+     - [15:0] windows dropped at the full queue, saturating. From
+       releases 2.2, 3.1 and 4.2 a read returns a count that the core
+       held, as it stood at most four ``fabric_clk`` cycles before the end
+       of the read's D1. Only in a burst of drops at two ``fabric_clk``
+       edges in a row or more can it return an older count
    * - 0x000C
      - ID
      - RO
@@ -250,9 +264,10 @@ Registers
      -
      - [7:0] as TABLE_A; a read returns table B
 
-A write to either table range writes the entry of both tables. ``haddr[1:0]``
-is ignored. Any other address, and a write to a read-only register, gets
-ERROR and changes nothing.
+A write to either table range writes the entry of both tables.
+``haddr[1:0]`` is ignored at every address. Any other address, and a write
+to a read-only register, gets ERROR and changes nothing. Bits that a
+register does not list read 0 and are ignored on write.
 
 Release 1.1 added QMIN without changing ID, so software tells release 1.1
 from 1.0 only by the response to a QMIN access, which 1.0 answers with
@@ -261,7 +276,7 @@ ERROR. Release 1.2 reads ID 0x53460002.
 With QMIN unwritten since both resets the block behaves as release 1.0, bit
 for bit, apart from a read or write of 0x0010, which release 1.0 answered
 with ERROR, and the ID. A read of QMIN returns the value that the next start
-takes, which can differ from the threshold in force after a write while
+after an acknowledged stop takes, which can differ from the threshold in force after a write while
 running. A
 segment leaves only if its hits used (``seg_data[14:12]``) is at least
 QMIN[2:0] and, with QMIN[3] set, its rejected bit (``seg_data[15]``) is 0; a
@@ -302,8 +317,8 @@ value is 0.
   but not the running core, and waits for the next stop and start. A write
   after a stop but before its acknowledge is taken by the hold register
   once the acknowledge arrives.
-- A segment is judged by the copy in force in the cycle in which it reaches
-  the collector. The stop bit halts only the lookups and the hit intake, and
+- A segment is judged by the copy in force in the cycle in which it stands
+  on engine 3's result bus, one cycle before ``seg_valid``. The stop bit halts only the lookups and the hit intake, and
   windows already taken drain for up to about 150 cycles of ``clk``. If the
   core is started again within that time, the stopped run's last segments
   are judged by the copy taken at that start. To judge every segment of a run by its own

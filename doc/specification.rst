@@ -310,8 +310,8 @@ that passes leaves in the same cycle as in release 1.0, 90 cycles after its
 window left the dispatcher. With the core's copy at 0 every segment passes.
 With QMIN unwritten since both resets the block behaves as release 1.0, bit
 for bit, apart from the answer at 0x0010 and, from release 1.2, the ID. A
-read of QMIN gives the value that the next start takes, which from release
-1.2 can differ from the threshold in force.
+read of QMIN gives the value that the next start after an acknowledged stop
+takes, which from release 1.2 can differ from the threshold in force.
 
 The threshold crosses from the fabric to the core in three registers:
 
@@ -368,9 +368,9 @@ acknowledged stop, never in the middle of a run. With writes at any time
   and sets the stop bit, and the hold register and the copy keep their
   values.
 
-A segment is judged by the copy in force in the cycle in which it reaches the
-collector. The stop bit halts only the lookups and the hit intake, so windows
-already taken drain for up to about 150 cycles after a stop (the lookup, the
+A segment is judged by the copy in force in the cycle in which it stands on
+engine 3's result bus, one cycle before ``seg_valid``. The stop bit halts
+only the lookups and the hit intake, so windows already taken drain for up to about 150 cycles after a stop (the lookup, the
 window builder and queue, and the 90-cycle path from the dispatcher). A start
 inside that time loads the new QMIN, and the stopped run's last segments are
 judged by it.
@@ -462,9 +462,9 @@ The station registers the window bus and drives it on to the east with the
 target rotated right by one (bit 0 moves to bit 3), so the four copies need no
 position input. The valid and target registers load in every cycle. From
 release 2.0 the data registers load only when the incoming valid is set and
-hold the last window otherwise, so ``win_out_*`` data are defined only while
-``win_out_valid`` is set. The engine takes the window when the
-registered valid and target bit 0 are both set. A rotation rather than a shift
+hold the last window while ``win_out_valid`` is low, through ``rst_n`` as
+well. After power-up they are unknown until the first window. The engine
+takes the window when the registered valid and target bit 0 are both set. A rotation rather than a shift
 keeps every bit of ``win_out_target`` driven by the bus; a shift would leave
 bit 3 constant, an output without a timing arc in the engine's views. Engine
 3's ``win_out_*`` is left open.

@@ -144,9 +144,9 @@ and ``ahb_hresetn`` high, and the core's copy takes the hold register in the
 first cycle of a run and clears with the core reset. Every QMIN read in every
 run must return the rebuilt QMIN of its D1, and every QMIN write must get
 OKAY. The bench logs the rebuilt copy in every core cycle, so that a segment
-can be judged by the copy in force in the cycle in which it reaches the
-collector. Where a sequence has a known outcome, the probe must also meet the
-copy that the specification gives for it, which checks the rebuilt copy as
+can be judged by the copy in force in the cycle in which it stands on engine
+3's result bus, one cycle before ``seg_valid``. Where a sequence has a
+known outcome, the probe must also meet the copy that the specification gives for it, which checks the rebuilt copy as
 well. The bench expects ID 0x53460002 in every run.
 
 The ahb run also places transfers at both edges of the synchronized
