@@ -149,9 +149,10 @@ handoff: release-$(LATEST)
 # its bench runs, coverage, mutants and bench bad cases, the first layout steps of both levels with the
 # layout checks' bad cases, which stand in for the tree's, and the reset race bench on its RTL and on 4.1's.
 # Release 2.2 runs its bench runs, coverage, mutants and bad cases at 12.5 ns, which also serve 3.1, whose
-# RTL and bench are 2.2's. Release 1.0's layouts are checked by hash in the release chain.
+# RTL and bench are 2.2's, and the proof's bad case against release 1.2's RTL, whose copy it reads.
+# Release 1.0's layouts are checked by hash in the release chain.
 ci-releases: check-release-locks
-	$(MAKE) release-2.1-source release-2.2-source release-4.1-source release-4.2-source
+	$(MAKE) release-1.2-source release-2.1-source release-2.2-source release-4.1-source release-4.2-source
 	$(call release_make,$(call release_copy,4.2)) release-ci
 	$(call release_make,$(call release_copy,2.2)) release-ci
 
