@@ -895,3 +895,102 @@ every design file, and that 4.0's layouts already meet the 0.17 ns goals.
        reach, and the project keeps no copy of a sign-off check.
      - sign-off's lock check of every configuration in CI
        (``check-release-locks``)
+
+Review of the reset mend (releases 2.2, 3.1 and 4.2)
+----------------------------------------------------
+
+Two reset races at the block's crossings, J1 and J2, came in from outside
+the reviews, and the same reading of the banks' write ports gave J3. Both
+races need a reset inside a window of well under a nanosecond and show
+nothing at the ports in a simulation without delays, so the new reset race
+bench models the reset tree's skew or watches the memories' inputs. The
+mend was then read by one reviewer who had not written it, against the
+RTL before and after, the interface notes and the specification, with cases
+worked in simulation. That reading gave J4 to J7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - J1
+     - Five drops (Gray 0x0007). ``rst_n`` falls 0.2 ns before a
+       ``fabric_clk`` edge, and with the reset tree's skew the fabric's first
+       stages take bit 2 still set and bits 1 and 0 cleared. A DROPS read
+       whose D1 follows returns 7, a count that the core never held.
+     - medium
+     - The fabric takes a synchronized word only when it equals the word of
+       the cycle before, which a word mixed by the clear never does.
+     - reset race bench ``test=drops_reset``: 44 events, every mixed subset
+       of counts 5, 10 and 32,768, with a read's D1 in each of the six
+       cycles after the edge (R36)
+   * - J2
+     - ``ahb_hresetn`` falls 0.2 ns before the edge that ends a table write's
+       D1, with the next transfer's address on the bus. Port 0's chip
+       select, write enable and address come from registers that the reset
+       clears, so they move inside the memories' setup window and another
+       entry of both tables can be written.
+     - high
+     - The write is decided at the end of its address phase in a register
+       without reset, and the acknowledge synchronizer's second stage has no
+       reset, so port 0's inputs change only at edges.
+     - ``test=table_reset``: no port 0 input moves between the reset's fall
+       and the next edge, for falls in A, D1 and D2 of writes and reads, and
+       every entry of both tables is read back (R36)
+   * - J3
+     - ``rst_n`` falls 0.2 ns before a ``clk`` edge while a bank write is
+       pending. Stage W's valid clears at once and raises the bank's chip
+       select inside its setup window.
+     - low
+     - Stage W's valid has no reset and clears at the first ``clk`` edge of
+       the reset. A cut write lands at that edge on its own bin, whose epoch
+       tag the next window ignores.
+     - ``test=bank_reset``: 20 events over all four banks (R36)
+   * - J4
+     - A master that is not reset keeps driving the bus. In the last cycle
+       of ``ahb_hresetn`` it shows a table write, and in the first cycle
+       after the release a table read of another entry. The mend's write
+       register took the write during the reset, so the read was addressed
+       from the held index and returned the wrong entry.
+     - medium
+     - The write register takes ``ahb_hresetn`` as data, so it is 0 after
+       every reset.
+     - ``test=table_reset``: the read after the release returns its own
+       entry (R36)
+   * - J5
+     - A start write sets the stop bit to 0 while the acknowledge is still
+       1, and a table write follows, which must be refused. ``ahb_hresetn``
+       falls late in its address phase and reaches the stop bit 0.3 ns or
+       more before the acknowledge synchronizer's first stage. The stop bit
+       and the stale acknowledge then both arm the write in D1 while the
+       core may be reading.
+     - medium
+     - The write register takes the stop bit from a copy that only clock
+       edges load, the stop register's own next value, so a stop bit set by
+       the reset between edges never arms it.
+     - ``test=table_reset``: with the acknowledge's first stage held at 1
+       past the edge, and with the stop bit set 0.2 ns before the edge and
+       the rest of the reset 0.5 ns after it, no port 0 write and no entry
+       changed (R36)
+   * - J6
+     - An interconnect that feeds ``ahb_hreadyout`` back to ``ahb_hready``
+       at once, and a master that holds a NONSEQ table read into the reset:
+       the reset raises ``hreadyout``, so the read's chip select falls
+       late in the cycle.
+     - low
+     - None. The write enable, address and data stay still, so no entry can
+       be written, and the cut transfer's read data are dropped.
+     - listed in the verification notes (Reset races); a probe with such an
+       interconnect showed only the chip select of a read moving
+   * - J7
+     - In a burst of drops at two ``fabric_clk`` edges in a row or more
+       (the window builder can emit two windows in three ``clk`` cycles),
+       no two samples agree and DROPS holds the last count that stood still.
+     - low
+     - None. A read still returns a count that the core held, and the lag
+       is stated in the interface notes (Registers).
+     - reasoning, and a simulation of a 37-cycle burst in the review

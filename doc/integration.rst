@@ -304,7 +304,10 @@ synchronizer so that the tester controls both resets. ``scan_in[7]`` is
 timed against ``fabric_clk``, every other scan port against ``clk``.
 
 One pattern needs 2,582 shift cycles, the length of the longest chain, which
-is 103.28 us at 25 MHz (2,580 cycles in release 1.0, 4,303 in run R10).
+is 103.28 us at 25 MHz (2,580 cycles in release 1.0, 4,303 in run R10). In
+releases 2.2, 3.1 and 4.2 the AHB slave has 34 more flops, and the chains
+are six of 2,586 flops and two of 2,585, so a pattern needs 2,586 cycles,
+103.44 us.
 
 The lengths were traced and every chain was shifted in the scan shift
 simulation (``make check-scan-top``) on the routed netlists of run R25
@@ -581,9 +584,11 @@ added, removed, resized or moved, 3 nets rerouted), ``routing`` and ``lvs``
 Hand-off set
 ------------
 
-``make handoff`` writes each product's set, release 2.1's into
-``build/release_2.1/build/handoff/`` and release 3.0's into
-``build/release_3.0/build/handoff/``, with the same files. In the release run
+``make handoff`` writes each product's set, release 2.2's into
+``build/release_2.2/build/handoff/``, release 3.1's into
+``build/release_3.1/build/handoff/`` and release 4.2's into
+``build/release_4.2/build/handoff/``, with the same files (Releases 2.2,
+3.1 and 4.2 below). Releases 2.1 and 3.0 wrote theirs in the same way. In the release run
 R28 both sets passed the GDS check (4 ``fit_engine``, 2 table and 4 bank
 SRAMs; 3.0's die 4,096.76 by 998.24 um) and the LEF check (229 pins), and
 3.0's set timed flat at +0.349 ns of setup at ss and +0.136 ns of hold at ff
@@ -1331,5 +1336,48 @@ notes, Open items of the products).
 Hand-off set
 ~~~~~~~~~~~~
 
-``make handoff`` writes 4.1's set in ``build/release_4.1/build/handoff/``, in
-the same form as 4.0's, from the same layouts.
+4.1's set was written in ``build/release_4.1/build/handoff/``, in the same
+form as 4.0's, from the same layouts; 4.2's takes its place.
+
+Releases 2.2, 3.1 and 4.2
+-------------------------
+
+Each of the three products now stands as its reset mend release: 2.2 in
+2.1's slot, 3.1 in 3.0's and 4.2 in 4.1's. Sign-off's frozen check held each
+top's ports, pin shapes, pin order and outline to the product's final DEF,
+so the chip sees the same pins, and each engine is the product's byte for
+byte. The top is laid out again, so its timing views, netlists and
+parasitics are new, and the chip takes them from each release's hand-off
+set. The block's behaviour at the pins changes only under a reset
+(interface notes, Registers and Resets).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (R36)
+     - 2.2
+     - 3.1
+     - 4.2
+   * - ``clk`` at the top's port registers, ss: first, last, mean
+     - 4.328, 4.530, 4.420 ns
+     - 4.266, 4.432, 4.352 ns
+     - 4.324, 4.575, 4.506 ns
+   * - flat setup at ss, func and shift
+     - +0.340, +3.857 ns
+     - +0.349, +2.328 ns
+     - +0.229, +0.682 ns
+   * - top power at full rate, tt, with four engines
+     - 153.125 mW
+     - 152.060 mW
+     - 218.388 mW
+   * - static IR drop of the top, VPWR
+     - 0.30% (5.49 mV)
+     - 0.25% (4.45 mV)
+     - 0.451% (8.12 mV)
+   * - scan: longest chain, a pattern at 25 MHz
+     - 2,586 flops, 103.44 us
+     - the same
+     - the same
+
+The SRAMs' power and timing in these figures rest on the same estimates as
+before (Estimates, above).

@@ -398,7 +398,9 @@ Resets
      - 2 cycles of ``fabric_clk``
      - AHB slave: CTRL (stop = 1), QMIN (0), a transfer in progress, the
        fabric's acknowledge and drop count synchronizers; not the QMIN hold
-       register
+       register. From releases 2.2, 3.1 and 4.2 the acknowledge
+       synchronizer's second stage clears at the first rising edge of
+       ``fabric_clk`` in the reset
      - the address phase in the first cycle after the release
 
 A reset of one domain alone leaves the other running. After ``rst_n`` alone
@@ -406,7 +408,10 @@ the core is stopped until its synchronizer has taken the fabric's stop bit,
 and the acknowledge reads 1 while the core is in reset. After
 ``ahb_hresetn`` alone the stop bit is 1, so the core stops within a few
 cycles, and table writes are refused until the core's acknowledge has
-arrived. Table contents are kept through both resets.
+arrived. Table contents are kept through both resets. From releases 2.2,
+3.1 and 4.2 a table write that ``ahb_hresetn`` cuts in its D1 still takes
+effect at the end of D1, one cut in its address phase does not, and no
+other entry changes.
 
 The QMIN threshold under each reset: during ``ahb_hresetn`` the slave takes
 no transfer, so no write reaches QMIN. After ``ahb_hresetn`` alone QMIN reads

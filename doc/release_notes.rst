@@ -14,8 +14,9 @@ the bench and the documents on 2.0's layouts; release 3.0 lays both levels
 out again from 2.1's RTL and bench for a shorter strip; release 4.0
 synthesizes and lays out 2.1's RTL again for 8.333 ns, on 2.1's copy;
 release 4.1 changes the bench on 4.0's layouts, so that the 120 MHz grade
-is signed off at its own clocks. Releases 2.1, 3.0 and 4.1 are the three
-products. Each folder holds:
+is signed off at its own clocks; releases 2.2, 3.1 and 4.2 carry the reset
+mend into 2.1, 3.0 and 4.1, each top laid out again. Releases 2.2, 3.1 and
+4.2 are the three products. Each folder holds:
 
 - ``release.patch``, the patch of every file of the tree that the release
   changes (RTL, bench, model, constraints, flow settings and scripts, the
@@ -31,10 +32,11 @@ products. Each folder holds:
 ``make`` applies the patches of the releases in order to copies of the tree,
 ``build/release_1.1`` and so on (``scripts/release_copy.py``), and runs each
 release's flow in its copy: for 1.1 and 1.2 an ECO on the layouts of the
-release before, which the tree or the previous copy has built, for 2.0,
-2.1, 3.0, 4.0 and 4.1 every stage from synthesis. Release 4.0's copy is
+release before, which the tree or the previous copy has built, for 2.0 and
+every later release every stage from synthesis. Release 4.0's copy is
 2.1's with 4.0's patch, since it grades 2.1, and 4.1's is 4.0's with 4.1's
-patch. From release 2.0 on every release has a kind, which
+patch; 2.2's, 3.1's and 4.2's are those of 2.1, 3.0 and 4.1 with their own
+patches. From release 2.0 on every release has a kind, which
 its folder gives: a bench release has a file ``kind`` that says ``bench``,
 a layout release one that says ``layout``, and any other is a design
 release. The copy step refuses a layout release whose patch changes
@@ -144,15 +146,121 @@ The releases in order
   export (Release 4.1 below). 4.1 takes 4.0's place as the
   120 MHz product, as 2.1 took 2.0's; 4.0 is still built and checked by
   hash.
+- Releases 2.2, 3.1 and 4.2 carry the mend of two reset races at the
+  block's crossings into 2.1, 3.0 and 4.1: the same RTL patch, each top laid
+  out again from synthesis with its product's flow, each engine kept byte
+  for byte. They stand in ``eco/2.2/``, ``eco/3.1/`` and ``eco/4.2/`` as
+  design releases, with configurations that freeze each top's ports, pins,
+  pin order and outline against its product's final DEF, and were signed
+  off in run R36 and again in the release run R37 (Releases 2.2, 3.1 and
+  4.2 below). They take the products' places; 2.1, 3.0 and 4.1 are still
+  built and checked by hash.
 
-Releases 2.1, 3.0 and 4.1 are the three products: 2.1 for the 5:1 strip at
-80 MHz, 3.0 for the 4,100 um strip at 80 MHz and 4.1 for the 5:1 strip at
+Releases 2.2, 3.1 and 4.2 are the three products: 2.2 for the 5:1 strip at
+80 MHz, 3.1 for the 4,100 um strip at 80 MHz and 4.2 for the 5:1 strip at
 120 MHz. All three stay buildable and are signed off by ``make signoff``.
 
 Targets and results of the products
 -----------------------------------
 
-The README gives this table in short; each cell here is in full.
+The README gives the first table in short; each cell here is in full.
+
+The products' figures come from run R36 in their copies: the whole sign-off
+of both levels with each release's own configurations, SIGNOFF PASS, then
+the project's own checks. Each engine is its product's of before, byte for
+byte, so its figures are those of R25, R27 and R33.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Specification
+     - Release 2.2 (R36)
+     - Release 3.1 (R36)
+     - Release 4.2 (R36)
+   * - core clock, setup at ss 1.60 V 100 C with OCV
+     - 12.5 ns, and 0.25 ns of margin from release 2.0
+     - engine +0.442 ns, top +1.194 ns, flat +0.340 ns
+     - engine +0.471 ns, top +0.578 ns, flat +0.349 ns
+     - 8.333 ns, 0.17 ns of margin: engine +0.385 ns, top +0.256 ns, flat
+       +0.229 ns
+   * - hold at ff
+     - met
+     - engine +0.086 ns, top +0.155 ns, flat +0.138 ns
+     - engine +0.124 ns, top +0.118 ns, flat +0.123 ns
+     - engine +0.104 ns, top +0.139 ns, flat +0.115 ns
+   * - fabric clock and shift mode
+     - 20 ns, 40 ns
+     - met in every mode at every corner; flat shift setup +3.857 ns at ss
+     - met in every mode at every corner; flat shift setup +2.328 ns at ss
+     - met in every mode at every corner; flat shift setup +0.682 ns at ss
+   * - power at full rate, tt
+     - 2.0: 12% below release 1.2's top (154.132 mW); 3.0: no more than
+       2.1
+     - engine 20.773 mW, top 153.125 mW
+     - engine 20.474 mW, top 152.060 mW
+     - engine 32.932 mW, top 218.388 mW
+   * - static IR drop
+     - 1% engine, 2% top
+     - top 0.30% (5.49 mV)
+     - top 0.25% (4.45 mV)
+     - top 0.451% (8.12 mV)
+   * - throughput
+     - one window per 6 cycles
+     - 6.00 cycles per window
+     - 6.00 cycles per window
+     - 6.00 cycles per window at 8.333 ns, ``fabric_clk`` at 20 ns
+   * - latencies (bus latency simulation)
+     - window bus 4, segment 5, end to end L + 5 equal
+     - 4, 4 from engine 0, 90 cycles at all four (96 from the last hit)
+     - the same
+     - the same at 8.333 and 20 ns
+   * - utilization, final: engine, top
+     - engine 50% (3.0: 54 to 66%, 4.0: 50 to 60%)
+     - 51.2%, 64.4%
+     - 59.2%, 72.2%
+     - 56.4%, 64.6%
+   * - outline and pins
+     - as the product before
+     - 2.1's, frozen by sign-off against 2.1's final DEF (ports, pins, pin
+       order, outline)
+     - 3.0's, frozen against 3.0's final DEF
+     - 4.1's, frozen against 4.1's final DEF
+   * - size: engine, top's own synthesized
+     - about 16,000 and 14,000 cells
+     - 14,972 and 8,471
+     - 14,972 and 8,444
+     - 19,357 and 8,813
+   * - ``clk`` at the top's port registers, ss
+     - at most 4.6 ns, and the product's own window
+     - 4.328 to 4.530 ns, mean 4.420 ns
+     - 4.266 to 4.432 ns, mean 4.352 ns
+     - 4.324 to 4.575 ns, mean 4.506 ns
+   * - scan chains
+     - eight chains, 25 MHz
+     - six of 2,586 flops and two of 2,585, 2,586 cycles a pattern; shift
+       with SDF delays: 0.457 ns of hold at the lockup latch at ff
+     - the same chains; 0.333 ns at the lockup latch at ff
+     - the same chains; 0.581 ns at the lockup latch at ff
+   * - mutants caught, all modules and control logic
+     - 85% and 70%
+     - top 28 of 30 and 19 of 20, engine 30 of 30 and 20 of 20
+     - the same RTL and bench, the same figures
+     - the same figures at 8.333 and 20 ns
+   * - spare cells
+     - about 2%, a cluster within 200 um of every free point
+     - engine as 2.1; top 49 clusters, 294 gates (2.26%), 185.5 um
+     - engine as 3.0; top 32 clusters, 256 gates (1.87%), 180.4 um
+     - engine as 4.1 (1.61%); top 49 clusters, 294 gates (2.18%), 185.5 um
+   * - reset races (verification notes, Reset races)
+     - no DROPS read of a count that the core never held, no memory input
+       moved by a reset between clock edges
+     - every test passes, and each fails on 2.1's RTL
+     - the same, against 3.0's RTL
+     - the same at 8.333 and 20 ns, against 4.1's RTL
+
+The earlier products' figures, in the table below, stand as they were
+signed off.
 
 Release 2.1's figures come from run R25 in its copy, whose layouts are
 release 2.0's (every layout figure equals that of 2.0's sign-off R23),
@@ -288,8 +396,9 @@ Open items of the products
 
 The README lists each of these in a line.
 
-- Two mutants survive at the top within the bars: the valid of engine 0's
-  window station and ``vote_first`` of engine 3 without reset. Neither
+- Three mutants survive at the top within the bars: the valid of engine 0's
+  window station, ``vote_first`` of engine 3 and, from 2.2, 3.1 and 4.2, the
+  second stage of one drop count synchronizer, each without reset. None
   changes any port of the top in any sequence, resets between clock edges
   included, so no test can catch them (verification notes, Survivors).
 - Two parts of the QMIN logic cannot be seen at the ports (the hold
@@ -300,7 +409,8 @@ The README lists each of these in a line.
   against 2.0's final netlists, and its placement, pins, pin order and
   outline rest on the DEF hash check, which found them byte for byte equal
   to 2.0's (R25). Release 4.1's configurations rest on 4.0's hashes in the
-  same way (Release 4.1 below).
+  same way (Release 4.1 below), and so do the engines of 2.2, 3.1 and 4.2,
+  whose tops sign-off freezes against 2.1's, 3.0's and 4.1's final DEFs.
 - The scan shift with SDF delays times the SRAMs' bench models at their
   pins from their typical view at both corners, the SDF carries no derate,
   and the simulator does not honour the negative setup and hold pairs on
@@ -322,6 +432,11 @@ The README lists each of these in a line.
   that point (integration notes, Outline and pins).
 - No bench checks ``win_out_*`` data while ``win_out_valid`` is low
   (verification notes, Release 2.1).
+- Releases 2.2, 3.1 and 4.2: the top's clock arrivals at the port
+  registers rest on the tree script and the placement of each layout. 2.2's
+  mean lies 1 ps inside its window of release 1.2's mean plus 0.15 ns
+  (run R36, The layout rounds), so any change to 2.2's layout must be judged
+  with the clock arrival check before sign-off.
 - Release 3.0: the top's tree script reaches the clock targets on this
   placement, but its figures move with small changes before or after the
   tree. Buffers at the engines' scan inputs, added before the routed repair
@@ -333,10 +448,10 @@ The README lists each of these in a line.
   top nets (up to 34% less slew on one SRAM address wire that runs the wrong
   way on met3, in R27's layout rounds), so the routed repair aims under the limits; a changed layout
   can still find a net beyond that aim.
-- Releases 4.0 and 4.1: the engine's spare cells are 2.1's 368 gates, 1.61%
+- Releases 4.0, 4.1 and 4.2: the engine's spare cells are 2.1's 368 gates, 1.61%
   of its larger netlist (R29), within the spare check but under the
   specification's 2% (2.1: 2.13%).
-- Releases 4.0 and 4.1: the router's extraction and sign-off's differ. On
+- Releases 4.0, 4.1 and 4.2: the router's extraction and sign-off's differ. On
   some long top nets sign-off's reads up to 41% more capacitance (31.6
   against 22.3 fF, and 36% more on a 70 fF net), and on the engine's short
   nets the router's reads 13% more in all (run R29, Router against sign-off
@@ -344,6 +459,52 @@ The README lists each of these in a line.
   0.62 ns of slew, and the flat timing and port budget checks read sign-off's
   own extraction; the hand-off set's flat timing, on the router's, reads
   0.06 ns less setup.
+- Releases 2.2, 3.1 and 4.2: the reset tree's skew at assertion is not
+  timed, and the reset race bench models single cases of it (verification
+  notes, Reset races). With an interconnect that feeds ``hreadyout`` back to
+  HREADY at once, a table read's chip select can fall late in the cycle in
+  which ``ahb_hresetn`` falls; the write enable, address and data stay
+  still (design review, J6). DROPS holds its last steady count through a
+  burst of drops at consecutive ``fabric_clk`` edges (design review, J7).
+
+Releases 2.2, 3.1 and 4.2
+-------------------------
+
+Releases 2.2, 3.1 and 4.2 of ``segment_finder`` (commit 5d83f2c) carry one
+mend of two reset races at the block's crossings into the three products:
+2.2 into 2.1 (5:1 strip, 80 MHz), 3.1 into 3.0 (4,100 um strip, 80 MHz)
+and 4.2 into 4.1 (5:1 strip, 120 MHz). Each takes its product's place, and
+2.1, 3.0 and 4.1 are still built and checked by hash.
+
+- The mend (specification, Window queue and Memories; interface notes,
+  Registers and Resets). The fabric takes the Gray-coded drop count only
+  from two equal samples in a row, so a DROPS read during ``rst_n`` returns
+  the count before the reset or 0 and never a mixed one, and lags the core's
+  count by at most four ``fabric_clk`` cycles outside bursts of drops. No
+  asynchronous reset moves a memory's input between clock edges: a table
+  write is decided at the end of its address phase in a register without
+  reset, the acknowledge synchronizer's second stage has no reset, and a
+  bank's write enable has none either. A table write cut in its D1 still
+  takes effect, one cut in its address phase does not, and no other entry
+  changes.
+- Each is a design release on its product, with the same patch of three RTL
+  files (AHB slave, synchronizer, vote unit), the copy's Makefile (release
+  number, the reset race checks, the engine alone in the proof against the
+  RTL before) and the run table's figures. 2.2's patch also changes the
+  top's tree script (spread gates get a leaf per group, gated trees may use
+  buf_16), and 3.1's holds the core's copy of QMIN beside the collector
+  (run R36, The layout rounds).
+- The top is laid out again from synthesis with the product's own flow. The
+  engine's final DEF is the product's byte for byte.
+- The configurations, ``eco/2.2/``, ``eco/3.1/`` and ``eco/4.2/``, include
+  the same locked limits as the product's, keep its goals, freeze the top's
+  ports, pins, pin order and outline against the product's final DEF, and
+  the engine's ports, netlist and clock tree against its final netlist.
+- The reset race bench runs on each release's RTL and must pass, and on the
+  product's RTL before the mend, where each test must fail (verification
+  notes, Reset races).
+- Both levels of each passed the whole sign-off with ``--record`` and every
+  own check in run R36, and with the release bars in the release run R37.
 
 Release 4.1
 -----------

@@ -251,6 +251,15 @@ cycle n+1 is written at the end of n+1, unless the queue held 8 windows at
 the start of n+1, in which case it is dropped and the drop count (16 bits,
 saturating) is incremented. A pop in the same cycle does not make room.
 
+The count is kept in Gray code, so that the fabric can sample it bit by bit
+through two-flop synchronizers. Each increment changes one bit, but the core
+reset clears every set bit at once, and a sample taken during that clear
+can mix old and cleared bits. From releases 2.2, 3.1 and 4.2 the AHB slave
+therefore takes a synchronized word only when it equals the word of the
+cycle before, which a mixed word never does, and DROPS decodes the word so
+taken. A read then lags the count by up to four ``fabric_clk`` cycles
+(interface notes, Registers).
+
 Dispatcher
 ~~~~~~~~~~
 
@@ -328,11 +337,15 @@ The threshold crosses from the fabric to the core in three registers:
   clearing the register. The hold register is therefore still from the CTRL
   write that clears the stop bit until the core has acknowledged the next
   stop, with a fabric reset in between included.
-- The copy (four ``clk`` flops beside the collector, reset by the core reset
+- The copy (four ``clk`` flops of the collector, reset by the core reset
   to 0). It takes the hold register only in the cycle in which the core's
   synchronized stop bit falls, that is the first cycle of a run, and holds
-  otherwise. That pulse comes from the stop control at the west end and runs
-  with the four hold bits a strip's length to the collector at the east end.
+  otherwise. That pulse comes from the stop control at the west end, and
+  the copy's four bits reach the collector's segment judge at the east end.
+  Release 3.1's flow holds the copy beside the collector, so the pulse and
+  the hold bits run the strip's length; in the other releases the placer
+  sets the copy at the west end, beside the hold register, and its outputs
+  run the strip's length.
 
 The hold register changes last at the edge at which the stop bit falls, and
 the copy takes it at least two ``clk`` cycles after the synchronizer's first
@@ -695,6 +708,21 @@ stop bit is 1 and the synchronized stop acknowledge from the core is 1; any
 other table write gets an ERROR response. The stop bit itself may change
 only while the synchronized acknowledge equals its present value, so a stale
 acknowledge can never admit a write.
+
+From releases 2.2, 3.1 and 4.2 no asynchronous reset moves an input of a
+memory between two edges of its clock, so a reset near an edge can cut a
+write but never write another entry. A table write is decided at the end of
+its address phase in a register without reset, and the acknowledge
+synchronizer's second stage has no reset either and clears at the first
+``fabric_clk`` edge of ``ahb_hresetn``, so port 0's address, chip select and
+write enable change only at edges. The stop bit cannot change between a
+write's address phase and its D1. The decision takes ``ahb_hresetn`` as data,
+and the stop bit from a copy that only clock edges load, so no transfer seen
+during the reset arms a write, and neither does a reset that sets the stop
+bit late in a refused write's address phase while the acknowledge is still
+1. In a bank, the write enable is stage W's
+valid, which has no reset and clears at the first ``clk`` edge of the core
+reset, since stage C's valid is then 0.
 
 The macros' Liberty models are typical only. Figures that rest on them are
 estimates, and their timing carries a 10% derate.

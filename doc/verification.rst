@@ -687,6 +687,14 @@ Survivors
   the bit takes 0 from the reset tangent pipeline. The short pulses of
   release 2.1 meet the bit in every phase of engine 3's windows, and the
   mutant survives them (R25).
+- The second stage of the drop count's synchronizer for bit 7 without its
+  reset, in releases 2.2, 3.1 and 4.2 (R36, mutant 12). ``ahb_hresetn``
+  lasts at least two cycles of ``fabric_clk``, and the first stage is reset,
+  so at the reset's first edge the second stage takes 0. The word taken for
+  DROPS needs two equal samples in a row and is reset as well, so the
+  unknown sample before that edge never reaches a read. The reset race
+  bench's DROPS and table tests pass on a copy of the RTL in which no drop
+  synchronizer's second stage has a reset.
 - The fit's sum registers loaded in every cycle rather than in their two
   steps (R14, mutant 96). Their inputs change only in steps that
   no product reads between a load and its use, as long as an engine takes a
@@ -694,9 +702,9 @@ Survivors
   specification, sections Dispatcher and Data flow of the engine). Every bench
   run keeps to that rule, so no run can show the difference.
 
-These survivors are the project's listed weaknesses. The two without reset
-differ from the design only in a state that no port shows, so no test of the
-top can catch them. The result station's valid is argued in the same way as
+These survivors are the project's listed weaknesses. The three without
+reset differ from the design only in a state that no port shows, so no test
+of the top can catch them. The result station's valid is argued in the same way as
 the window station's for resets that meet the rules, and the restart run
 catches it from a start of ones.
 
@@ -1037,3 +1045,70 @@ The X-check at 8.333 ns has more core cycles and one status poll fewer,
 since the acknowledge arrives in fewer fabric cycles. In sign-off's
 Verilator the twelve top runs take 11.3 s in all, the drops run 5.6 s of
 it.
+
+Reset races
+-----------
+
+Two reset races at the crossings need a reset inside a window of well under
+a nanosecond and show nothing at the ports in a simulation without delays.
+The reset race bench (``tb/reset_race_tb.sv``) therefore models the reset
+tree's skew with forces on the RTL, or watches the memories' inputs between
+clock edges. Its three tests run on the RTL of releases 2.2, 3.1 and 4.2,
+where each must pass, and on that of 2.1, 3.0 and 4.1, before the mend,
+where each must fail on its own rule (``check-reset-races`` and
+``check-reset-races-before``, in ``make signoff`` and, for 4.2, in CI). 4.2
+runs them at 8.333 and 20 ns, the others at 12.5 and 20 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - What it does
+     - Rule
+   * - ``drops_reset``
+     - drop counts of 5 (Gray 0x0007) and 10 (0x000F) from floods of
+       windows, and 32,768 (0xC000) loaded by force; ``rst_n`` falls 0.2 ns
+       before a ``fabric_clk`` edge, and the synchronizers' inputs of every
+       mixed subset of the set bits hold their old value until just after
+       that edge; back-to-back DROPS reads put a D1 in each of the six
+       cycles after it; 44 events
+     - every read returns the count before the reset or 0, and DROPS reads
+       0 at the end
+   * - ``table_reset``
+     - all 1024 entries loaded; pipelined writes to 0x13FC and 0x1400, and
+       the same pair as reads, with ``ahb_hresetn`` falling 0.2 ns before the
+       end of A, in the middle of D1, 0.2 ns before the end of D1 and in D2;
+       a table write on the bus in the last cycle of a reset and a read of
+       another entry right after it; a refused table write right behind a
+       start, with the reset reaching the acknowledge synchronizer's first
+       stage 0.7 ns late, and again with the reset setting the stop bit
+       0.2 ns before the edge and reaching the rest of the slave 0.5 ns
+       after it
+     - no port 0 input of either table moves between the reset's fall and
+       the next edge; no port 0 write in a reset that cuts a refused write;
+       the read after the reset returns its own entry; after each event
+       every entry of both tables holds its byte, entry 0x0FF the old or
+       the new one
+   * - ``bank_reset``
+     - a hit file streamed with the core running; ``rst_n`` falls 0.2 ns
+       before a ``clk`` edge at which a bank write is pending, 20 times over
+       the four banks
+     - no port 0 input of any bank moves between the reset's fall and the
+       next edge
+
+On the RTL before the mend, ``drops_reset`` reads 7 for Gray 0x0004, 6, 4
+and 2 for the other mixed words of 0x0007 and 65,535 for 0x8000, and
+``table_reset`` and ``bank_reset`` see the chip selects rise at the reset's
+fall. Each new term of the table write's decision was taken out of a
+scratch copy of the mended RTL once: without the reset term the read after
+the reset returns the entry that the bus showed during the reset, and with
+the stop bit in place of its clocked copy the refused write is written
+(R36).
+
+The bench's HREADY takes ``hreadyout`` 5% of a cycle after each edge, so
+that the bench's own bus inputs stay still after a reset. With an
+interconnect that feeds ``hreadyout`` back to HREADY at once, a probe saw the
+chip select of a table read fall late in a reset's cycle (design review,
+J6). The write enable, address and data stay still, so no entry can be
+written. The skews that the bench models are single cases; the reset tree's
+real skew is not timed for assertion.

@@ -405,3 +405,18 @@ record beside this table.
      - 0
      - 4,986,349 (top die)
      - R34_release_4_1
+   * - R36
+     - 5d83f2c
+     - both
+     - releases 2.2, 3.1 and 4.2, the reset mend: each top laid out again from synthesis, engines kept; both levels of each PASS with ``--record``, every own check, reset race bench on each RTL and the one before
+     - 2.2: +0.442, +1.194; 3.1: +0.471, +0.578; 4.2: +0.385, +0.256 (engine, top)
+     - 0
+     - 2.2: +0.155; 3.1: +0.118; 4.2: +0.139 (top)
+     - 0
+     - 0
+     - 4,986,349 and 4,089,550 (top dies)
+     - R36_reset_mend_signoff
+
+R35, which ran sign-off's bench check alone in the copies of releases 2.1 and
+4.1, reached no synthesis and has its record without a row
+(R35_throughput_rounds).
