@@ -22,12 +22,12 @@ the RTL or the bench and a design release that changes a bench run beyond
 its clock period option. From the tree it runs sign-off's lock comparison
 and sign-off's lock and design checks of every configuration of every
 release (the tree's, each release's own and those of their power and corner
-runs). Every file of 2.1 and 3.0 is locked, so those two products stay at
-these checks in CI, and their bench runs and layouts are checked in full by
-``make signoff``.
-CI then runs, in 4.1's copy:
+runs). Every file of 2.1, 3.0, 4.0 and 4.1 is locked or kept by hash, so
+those releases stay at these checks in CI, and their layouts are checked by
+hash in ``make signoff``. CI then runs, in the copy of 4.2, the 120 MHz
+product:
 
-- the sign-off command's source checks of both levels with 4.1's
+- the sign-off command's source checks of both levels with 4.2's
   configurations (design, bench, coverage, mutants), every top bench run at
   8.333 and 20 ns, and the bad cases that need no layout: the benches'
   assertions (a collision at an engine's result station, a slave that
@@ -36,9 +36,6 @@ CI then runs, in 4.1's copy:
   run's handshake sweep on a stop control with a wrong reset state, the
   QMIN mutant check and its bad case, and the RTL X-checks at 8.333 and
   20 ns on registers without reset;
-
-and in 4.0's copy, whose layouts 4.1 keeps:
-
 - the spare, hand-off, bus plan, flat margin and worst-path checks on bad
   inputs;
 - the first layout steps of both levels from synthesis: the engine through
@@ -47,11 +44,19 @@ and in 4.0's copy, whose layouts 4.1 keeps:
   the proof against 2.1's RTL on a netlist with a tied gate and on a bad
   list, both levels placed (the top on the engine's placed views), the early
   sign-off of both placed layouts, and the floorplan checks with 4.0's
-  utilization window and their bad layouts.
+  utilization window and their bad layouts;
+- the reset race bench on 4.2's RTL, where it must pass, and on 4.1's, where
+  each of its tests must fail (verification notes, Reset races);
+
+and in the copy of 2.2, the 80 MHz product, the source checks of both
+levels with 2.2's configurations at 12.5 and 20 ns and the same bad cases
+that need no layout. Release 3.1's RTL and bench are 2.2's, so its bench
+runs there.
 
 The tree's own release 1.0 is not laid out in CI, since the release chain
 checks its layouts by hash. CI runs ``make ci`` through ``.ci/run``, in
-about 8 minutes on eight threads (494 s; R34 gives each step's time).
+about 20 minutes on eight threads (1,184 s on commit 17df165, beside the
+release run R37).
 
 .. list-table::
    :header-rows: 1
@@ -76,20 +81,23 @@ Sign-off of the products
 
 ``make signoff`` builds release 1.0 from the tree and every later release
 from its copy, checks each one's final DEFs against its hashes, and runs,
-for each product (2.1, 3.0, then 4.1), the whole sign-off of both levels
+for each product (2.2, 3.1, then 4.2), the whole sign-off of both levels
 with the release's own configurations and the release bars, then the
-project's own checks in its copy: the proof against the previous RTL
-(release 1.2's for 2.1 and 3.0, 2.1's for 4.1), the scan shift without and
+project's own checks in its copy: the engine's proof against the previous
+RTL (release 1.2's for 2.2 and 3.1, 2.1's for 4.2), the reset race bench
+on the product's RTL and on that of the release before the mend, the scan
+shift without and
 with SDF delays, X-check, bus latency (at 8.333 and 20 ns for 4.1), flat
 timing with the 0.25 ns margin (0.17 ns for 4.1), port budget, clock
 arrival, layout and bus plan checks with their bad cases, the floorplan
 checks of the placed and final layouts and the spare cell checks, and for
 4.1 the side-by-side comparison of the engine's netlist with 2.1's RTL.
-Release 4.0 is built and checked by hash, and its records stand. Since a
+Releases 2.1, 3.0, 4.0 and 4.1 are built and checked by hash, and their
+records stand. Since a
 copy lies under ``build/``, out of reach of the locked files, the lock
 comparison and the lock and design checks of every configuration run from
-the tree. ``make signoff`` took 70 minutes on eight threads in the release
-run R34 and runs outside CI.
+the tree. ``make signoff`` took 122 minutes on eight threads in the release
+run R37 and runs outside CI.
 
 ``make power-baseline`` measures release 1.2 at full rate, as in R22.
 
@@ -103,7 +111,7 @@ Targets of the tree
      - Result
    * - ``make release-1.0``, ``release-1.1``, ``release-1.2``,
        ``release-2.0``, ``release-2.1``, ``release-3.0``, ``release-4.0``,
-       ``release-4.1``
+       ``release-4.1``, ``release-2.2``, ``release-3.1``, ``release-4.2``
      - a release's layouts, each checked against its hashes; a later
        release builds the ones before it first
    * - ``make signoff-1.0``
@@ -111,9 +119,9 @@ Targets of the tree
        project's own checks (R32)
    * - ``make handoff``
      - each product's views for chip integration in
-       ``build/release_2.1/build/handoff/``,
-       ``build/release_3.0/build/handoff/`` and
-       ``build/release_4.1/build/handoff/``, with the GDS and LEF checks
+       ``build/release_2.2/build/handoff/``,
+       ``build/release_3.1/build/handoff/`` and
+       ``build/release_4.2/build/handoff/``, with the GDS and LEF checks
        and the flat timing of each set (integration notes, Hand-off set)
    * - ``make engine-gds``, ``make top-gds``
      - a level of the tree from RTL to GDS, stage by stage under

@@ -416,6 +416,17 @@ record beside this table.
      - 0
      - 4,986,349 and 4,089,550 (top dies)
      - R36_reset_mend_signoff
+   * - R37
+     - 5d83f2c
+     - both
+     - release run from a clean export with the locked files in reach: 1.0 to 4.2 hashes matched (21 final DEFs), 2.2, 3.1 and 4.2 sign-off PASS with the release bars and the record check, own checks with the reset race bench, lock check of 40 configurations
+     - as R36
+     - 0
+     - as R36
+     - 0
+     - 0
+     - as R36
+     - R37_reset_mend_release
 
 R35, which ran sign-off's bench check alone in the copies of releases 2.1 and
 4.1, reached no synthesis and has its record without a row
