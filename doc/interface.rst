@@ -238,7 +238,9 @@ Registers
        releases 2.2, 3.1 and 4.2 a read returns a count that the core
        held, as it stood at most four ``fabric_clk`` cycles before the end
        of the read's D1. Only in a burst of drops at two ``fabric_clk``
-       edges in a row or more can it return an older count
+       edges in a row or more can it return an older count. After
+       ``ahb_hresetn`` a read whose address phase falls in one of the
+       first three ``fabric_clk`` cycles after the release returns 0
    * - 0x000C
      - ID
      - RO

@@ -480,8 +480,9 @@ and 4.2 into 4.1 (5:1 strip, 120 MHz). Each takes its product's place, and
   Registers and Resets). The fabric takes the Gray-coded drop count only
   from two equal samples in a row, so a DROPS read during ``rst_n`` returns
   the count before the reset or 0 and never a mixed one, and lags the core's
-  count by at most four ``fabric_clk`` cycles outside bursts of drops. No
-  asynchronous reset moves a memory's input between clock edges: a table
+  count by at most four ``fabric_clk`` cycles outside bursts of drops and
+  the first cycles after ``ahb_hresetn``. No asynchronous reset moves the
+  inputs of a memory write between clock edges: a table
   write is decided at the end of its address phase in a register without
   reset, the acknowledge synchronizer's second stage has no reset, and a
   bank's write enable has none either. A table write cut in its D1 still

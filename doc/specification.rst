@@ -647,8 +647,9 @@ The station registers the result bus. In the cycle in which the engine's own
 segment is ready it inserts it; if the incoming bus is valid in that cycle
 the station raises its collision assertion and the engine's segment wins.
 From release 2.0 the segment register loads only when the incoming bus or the
-engine's own segment is valid, so ``res_out_segment`` is defined only while
-``res_out_valid`` is set.
+engine's own segment is valid, and holds the last segment while
+``res_out_valid`` is low, through ``rst_n`` as well. After power-up it is
+unknown until the first segment.
 
 Clock gates
 -----------
@@ -709,9 +710,10 @@ other table write gets an ERROR response. The stop bit itself may change
 only while the synchronized acknowledge equals its present value, so a stale
 acknowledge can never admit a write.
 
-From releases 2.2, 3.1 and 4.2 no asynchronous reset moves an input of a
-memory between two edges of its clock, so a reset near an edge can cut a
-write but never write another entry. A table write is decided at the end of
+From releases 2.2, 3.1 and 4.2 no asynchronous reset moves the chip
+select, write enable, address or data of a memory write between two edges of
+its clock; the inputs of a read can move, which changes no entry. A reset
+near an edge can therefore cut a write but never write another entry. A table write is decided at the end of
 its address phase in a register without reset, and the acknowledge
 synchronizer's second stage has no reset either and clears at the first
 ``fabric_clk`` edge of ``ahb_hresetn``, so port 0's address, chip select and
